@@ -1,0 +1,565 @@
+Websterite-RXE specification
+============================
+
+Websterite-RXE is the receive placement engine of one 400 GbE SmartNIC port.
+It takes packets for 64 sockets from the parser on a 512-bit AXI4-Stream,
+stages them cut-through, takes host frame addresses from per-socket fill
+rings, writes each packet into one or more host frames at the socket's
+headroom, and posts one 128-bit descriptor per frame to the socket's
+completion ring once the data's write responses are back. The chip carries
+two instances, one per port. The block is one flat level, ``rxe``,
+implemented in ASAP7 at 1.35 GHz with 25 SRAM macros.
+
+What is seen at the ports and registers is specified in the
+Websterite-RXE interface chapter. This chapter gives the structure that
+meets it.
+
+Rates and sizing
+----------------
+
+The block takes one stream beat a cycle. LANES placement lanes (planned 4,
+accepted 2 to 5) each take a new packet at most once in 8 cycles, so the
+packet rate is one per 8/LANES cycles. At four lanes that is one packet
+every two cycles, 675 Mpps at 1.35 GHz, above the 595 Mpps of minimum-size
+frames at 400 Gb/s. LANES is the parameter of ``rxe`` that sets the size.
+
+Each packet of 64 bytes at a headroom that is not a multiple of 64 takes
+two data beats and one descriptor beat, 1.5 write beats a cycle at four
+lanes against the two that the write masters carry. Packets of 65 to 128
+bytes that spread over three output beats load both masters fully at one
+packet every two cycles, with no room for a bubble. This is a limit of the
+block: such traffic runs below the full packet rate whenever a write master
+stalls.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - module
+     - memories
+   * - stream input
+     - ``u_stream_in``
+     - ``rxe_stream_in``
+     - 
+   * - staging buffer
+     - ``u_staging``
+     - ``rxe_staging``
+     - 16 x fakeram_256x64
+   * - frame allocator
+     - ``u_alloc``
+     - ``rxe_alloc``
+     - 
+   * - fill cache
+     - ``u_fill_cache``
+     - ``rxe_fill_cache``
+     - 4 x fakeram_256x64
+   * - refill fetcher
+     - ``u_refill``
+     - ``rxe_refill``
+     - 
+   * - doorbell
+     - ``u_doorbell``
+     - ``rxe_doorbell``
+     - 
+   * - placement lanes
+     - ``g_lane[i].u_lane``
+     - ``rxe_lane``
+     - 
+   * - write masters
+     - ``g_wr[j].u_wr_master``
+     - ``rxe_wr_master``
+     - 
+   * - completion writer
+     - ``u_compl``
+     - ``rxe_compl``
+     - 4 x fakeram_256x64
+   * - ring state
+     - ``u_ring_state``
+     - ``rxe_ring_state``
+     - 1 x fakeram7_64x256
+   * - APB bridge
+     - ``u_apb``
+     - ``rxe_apb``
+     - 
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through ``rxe_sram_256x64``, ``rxe_sram_64x256``, ``rxe_clock_gate``,
+``rxe_sync`` and ``rxe_reset_sync``. Each unit clocks its registers from its
+own ``rxe_clock_gate``, whose enable is high whenever a register of the unit
+can change. The SRAM clock pins take the free-running clock.
+
+Every core register uses the synchronized core reset ``core_rst_n_sync`` as
+a synchronous reset, because ASAP7 has no scan flip-flop with an
+asynchronous reset. Only the reset synchronizers use asynchronous clears.
+
+Data flow
+---------
+
+The latency from a packet's first beat to its first write address, with
+nothing contending, is fixed by the pipeline below. The port's receive
+latency budget allots at most 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - first beat to first write address
+   * - 0
+     - beat accepted into the input register
+   * - 1
+     - staging write issued, header pushed to the allocator
+   * - 2
+     - allocator grant, fill cache read issued
+   * - 3
+     - frame address registered from the fill cache into the lane
+   * - 4
+     - lane computes AWADDR and AWLEN
+   * - 5
+     - write master arbitration
+   * - 6
+     - AW valid at the port
+
+Stream input
+~~~~~~~~~~~~
+
+The stream input registers each beat, checks TKEEP, and writes the beat into
+the staging buffer at the write pointer. Pointers into the staging buffer are
+10 bits wide and count modulo 1,024. The slot is the pointer modulo 512, and
+its bank is bit 0. It queues a header for each packet (socket, pointer of the
+first beat, and for a one-beat packet its length and TKEEP error) for the
+allocator, and an end record for every packet (pointer of its last beat,
+length, truncated and error flags) once the packet closes. A packet closes at
+TLAST, or when it reaches 9,600 bytes, after which its remaining beats are
+discarded without being written. ``s_axis_tready`` is registered, and is high
+while the staging buffer has at least four free slots and the header and end
+queues (64 entries each) have room for four more.
+
+The stream input also publishes ``stage_open`` and ``stage_open_first``: the
+packet now being received has not closed and its first beat is at that
+pointer. A lane whose packet is the open one knows that every written beat
+from its first pointer up to the write pointer is its own and not the last.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Sixteen 256x64 macros form two banks of eight, each bank 512 bits wide with
+256 rows. Bank b holds the slots whose bit 0 is b, at row slot[8:1]. The
+stream writes one beat a cycle, which alternates banks. The read scheduler
+gives the bank not being written (or both when the stream idles) to a lane
+whose next beat lies in it, round robin among the lanes. Read data returns
+one cycle after the grant. Each beat is read exactly once. A lane that
+discards the rest of its packet marks beats as consumed without reading
+them, and a dropped packet's beats are marked one a cycle by a walker from
+its first to its last pointer. The release pointer passes up to two consumed
+beats a cycle, in order.
+
+Frame allocator
+~~~~~~~~~~~~~~~
+
+The allocator keeps each socket's fill cache head (4 bits) and count (5
+bits) in flops and makes one grant a cycle. Continuation requests from
+lanes come first, round robin, then the next header. A header is granted
+only when the lane that is next in the rotation is free. If the socket is
+disabled or its count is 0 the packet is dropped, ``DROPPED`` counts it and
+its beats go to the walker. A grant reads the fill cache entry at the head
+and writes back head + 1 and count - 1 in the same cycle, so a second packet
+of the same socket in the next cycle sees the first one's update.
+
+Refill writes arrive from the refill fetcher one R beat at a time, up to
+eight entries. The allocator writes them at head + count, which grants do
+not move, into all four fill cache banks in two cycles, taking each bank only
+in a cycle when no grant reads it, and raises the count by the number of
+entries when the writes are done. The loop count + refilled - granted is
+the one-cycle path that has to close at the slow corner.
+
+Packets are assigned to lanes in strict rotation over the packets that are
+not dropped. The allocator routes each end record, in packet order, to the
+lane that took the packet, or to the staging walker for a dropped packet,
+after the packet's start has reached its lane.
+
+Fill cache
+~~~~~~~~~~
+
+Four 256x64 macros hold 16 frame addresses a socket. Entry index e of socket
+s lies in bank e[1:0] at row {s, e[3:2]}.
+
+Refill fetcher
+~~~~~~~~~~~~~~
+
+The fetcher keeps each socket's fill consumer index, reads in flight (0 to 2)
+and entries in flight in flops. A socket is eligible under the conditions of
+the interface chapter's Refill reads section. A round-robin pick among the 64
+sockets chooses one, the ring state supplies its fill ring base and size,
+and the read goes out with the consumer index advanced. An outstanding read
+queue of 64 entries holds each read's socket, first entry offset and entry
+count, so that R beats, which return in order, are handed to the allocator.
+
+Doorbell
+~~~~~~~~
+
+The doorbell unit keeps each socket's fill producer index in flops and
+replaces it on every doorbell for an enabled socket.
+
+Placement lanes
+~~~~~~~~~~~~~~~
+
+A lane holds its current packet and one waiting packet. It starts the waiting
+packet when the current one has read all its beats and at least 8 cycles have
+passed since its last start. When it starts a packet, it takes the write
+master with fewer W beats queued, and every burst of the packet goes there.
+
+The lane reads its packet's beats in order as they are written, and rotates
+them by r = H mod 64 in two stages (8-byte steps, then bytes). Output beat k
+holds stream bytes 64k - r to 64k - r + 63, so its bytes below r come from
+input beat k - 1 and the rest from input beat k. The packet takes
+ceil((r + L) / 64) output beats. The first frame's output beats start at
+frame address + (H - r) and it holds FS/64 - floor(H/64) of them. Every later
+frame holds FS/64. Frame ends therefore fall on output beat boundaries, and
+the rotation is the same for the whole packet. Rotated beats go into an
+output FIFO of four beats, so staging reads do not wait for W while it has
+room.
+
+A burst covers up to eight output beats whose input beats are written, and
+never crosses a frame end. A lane has one AW request pending at a time and
+issues the next as soon as it is granted. When a frame fills and the packet
+has more bytes, the lane asks the allocator for a continuation frame. If
+none is granted it discards the rest of its packet. It writes one descriptor
+a frame into its queue in the completion writer, once the frame's fate is
+known (packet end, continuation granted or refused), and holds a credit for
+each free entry of its queue. When the packet's last descriptor is accepted,
+it pushes a packet record (socket, master, burst count target, frame count,
+truncated and error flags) to the completion writer.
+
+Each lane counts the bursts it has issued on each master, modulo 256, and
+stalls a new burst while 127 of them lack a write response.
+
+Write masters
+~~~~~~~~~~~~~
+
+Each write master arbitrates per burst, round robin, among the lanes and
+the completion writer, and sends W beats in the order of its AW transfers.
+The AW, W and B registers stand at the east edge. Each master counts B
+responses per lane ID, modulo 256, and queues up to four error responses per
+lane as the count value at which each arrived. B responses with ID 7 go to the
+completion writer.
+
+Completion writer
+~~~~~~~~~~~~~~~~~
+
+Four 256x64 macros hold 512 descriptor entries of 128 bits, as two pairs
+of macros (pair = entry bit 0, row = entry bits 8:1). Lane i owns entries
+i x Q to i x Q + Q - 1, with Q = floor(512 / LANES), at least 102. A packet
+record queue of 32 entries per lane holds the packets whose descriptors are
+written.
+
+The writer takes packets in the same rotation as the lanes. For the oldest
+packet it waits until the master's B count for the packet's lane has reached
+the packet's target, reads the socket's completion ring base and size from
+the ring state, reads the packet's descriptors, stamps the phase bit from
+the socket's completion producer index and the truncated and error flags,
+and writes them to consecutive ring entries, one beat per aligned group of
+four, through the master with fewer W beats queued. It then returns the
+entries to the lane as credits. Per-socket counters of packets granted and
+not posted, and of completion writes without B, give the busy status.
+
+The rotation cannot deadlock: the oldest unposted packet never waits for room
+in its own lane's queue, because everything in that queue is its own (a lane
+finishes one packet's descriptors before the next) and it needs at most 20
+entries of at least 102.
+
+Ring state
+~~~~~~~~~~
+
+The 64x256 macro holds each socket's 256-bit configuration word as committed
+from the APB window. Frame size, headroom, watermark and the enable bits are
+also kept in flops, because the macro has no spare access for the allocator
+and lanes at the full rate. The macro serves one access a cycle: completion
+writer reads first, then refill reads, then commands from the register
+block. The unit also holds the core-side registers of the interface chapter.
+
+APB bridge
+~~~~~~~~~~
+
+The APB slave runs on ``pclk``. It answers ``ID`` and ``STATUS`` itself and
+passes every other access to the core by a four-phase request and
+acknowledge through ``rxe_sync``. Address, write data, strobes and direction
+are held stable in registers that ``presetn`` does not clear, loaded only
+while both the request and the synchronized acknowledge are low. The core's
+read data is held in a ``pclk`` register that the core reset does not clear.
+A synchronized core-ready flag tells the APB side whether the core can
+answer.
+
+Unit interfaces
+---------------
+
+All signals below are in the ``core_clk`` domain. A valid/ready pair
+transfers when both are high at a clock edge. Per-lane signals are packed
+arrays indexed by lane, ``[LANES-1:0]``.
+
+Stream input to staging, allocator and lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``stage_wr_valid``, ``stage_wr_addr``, ``stage_wr_data``
+     - 1, 10, 512
+     - write a beat at slot ``stage_wr_addr[8:0]`` in this cycle
+   * - ``stage_wr_ptr``
+     - 10
+     - next pointer to write; beats before it are written and readable
+   * - ``stage_open``, ``stage_open_first``
+     - 1, 10
+     - the packet being received has not closed, and its first pointer
+   * - ``hdr_valid``, ``hdr_ready``
+     - 1, 1
+     - header queue head
+   * - ``hdr_socket``, ``hdr_first``
+     - 6, 10
+     - socket and first beat pointer
+   * - ``hdr_single``, ``hdr_length``, ``hdr_error``
+     - 1, 7, 1
+     - one-beat packet, its length (1 to 64) and TKEEP error
+   * - ``end_valid``, ``end_ready``
+     - 1, 1
+     - end queue head, one record per packet in arrival order
+   * - ``end_last``, ``end_length``, ``end_truncated``, ``end_error``
+     - 10, 14, 1, 1
+     - last beat pointer, length (1 to 9,600), flags
+   * - ``truncated_count``, ``keep_error_count``
+     - 32, 32
+     - counters for the registers
+
+Staging to lanes and allocator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``stage_rel_ptr``
+     - 10
+     - oldest beat still in use
+   * - ``rd_req``, ``rd_addr``, ``rd_gnt``
+     - [LANES], [LANES][10], [LANES]
+     - lane asks to read the beat at ``rd_addr``; ``rd_gnt`` in the same cycle
+   * - ``rd_valid``, ``rd_bank``
+     - [LANES], [LANES]
+     - one cycle after a grant: data for the lane is on bank ``rd_bank``
+   * - ``rd_data``
+     - [2][512]
+     - read data of bank 0 and bank 1 (SRAM outputs)
+   * - ``discard_valid``, ``discard_addr``
+     - [LANES], [LANES][10]
+     - mark a written beat as consumed without reading it; always taken
+   * - ``drop_valid``, ``drop_ready``, ``drop_first``, ``drop_last``
+     - 1, 1, 10, 10
+     - mark a dropped packet's beats as consumed
+
+Allocator to lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``lane_free``
+     - [LANES]
+     - the lane's waiting slot is empty (from the lane)
+   * - ``start_valid``
+     - [LANES]
+     - a new packet for the lane, in the cycle after its grant
+   * - ``start_socket``, ``start_first``, ``start_fsize``, ``start_headroom``
+     - 6, 10, 2, 12
+     - packet fields
+   * - ``start_single``, ``start_length``, ``start_error``
+     - 1, 7, 1
+     - as the header's
+   * - ``grant_frame``
+     - 64
+     - frame address for ``start_valid`` or ``cont_done`` with bits below the frame size cleared
+   * - ``cont_req``, ``cont_socket``
+     - [LANES], [LANES][6]
+     - continuation request, held until ``cont_done``
+   * - ``cont_done``, ``cont_ok``
+     - [LANES], 1
+     - request answered; ``cont_ok`` low when the cache was empty
+   * - ``end_lane_valid``
+     - [LANES]
+     - end record for the lane's oldest packet without one, with ``end_last``, ``end_length``, ``end_truncated`` and ``end_error`` on shared wires
+   * - ``pkt_start_valid``, ``pkt_start_socket``
+     - 1, 6
+     - a packet was granted its first frame (to the completion writer's busy counters)
+   * - ``dropped_count``
+     - 32
+     - counter for the registers
+
+The allocator never grants a header to a lane whose ``lane_free`` is low
+or to which a start is already in flight. A lane always takes
+``start_valid`` and ``end_lane_valid``.
+
+Allocator, fill cache, refill fetcher and doorbell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``fc_ce``, ``fc_we``, ``fc_addr``, ``fc_wdata``, ``fc_rdata``
+     - [4], [4], [4][8], [4][64], [4][64]
+     - fill cache bank ports, driven by the allocator
+   * - ``fill_valid``, ``fill_ready``, ``fill_socket``, ``fill_count``, ``fill_data``
+     - 1, 1, 6, 4, [8][64]
+     - an R beat's entries, entry 0 first, ``fill_count`` of them (1 to 8)
+   * - ``fill_done_valid``, ``fill_done_socket``, ``fill_done_count``
+     - 1, 6, 4
+     - the entries are written and counted
+   * - ``sock_count``
+     - [64][5]
+     - fill cache counts
+   * - ``fill_producer``
+     - [64][10]
+     - fill producer indices (from the doorbell unit)
+   * - ``read_error_valid``, ``read_error_socket``
+     - 1, 6
+     - a refill read returned an error (to the ring state)
+   * - ``refill_busy``
+     - [64]
+     - reads in flight or entries not yet counted
+
+Lanes, write masters and completion writer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``aw_req``, ``aw_master``, ``aw_addr``, ``aw_len``
+     - [LANES], [LANES], [LANES][64], [LANES][3]
+     - the lane's pending burst and its master
+   * - ``aw_gnt``
+     - [2][LANES]
+     - master j took the lane's burst
+   * - ``w_valid``, ``w_master``, ``w_data``, ``w_strb``, ``w_last``
+     - [LANES], [LANES], [LANES][512], [LANES][64], [LANES]
+     - head of the lane's output FIFO and the master it belongs to
+   * - ``w_ready``
+     - [2][LANES]
+     - master j takes the lane's W beat
+   * - ``w_queued``
+     - [2][8]
+     - W beats granted on master j and not yet sent
+   * - ``b_count``
+     - [2][LANES][8]
+     - B responses received per lane ID, modulo 256
+   * - ``b_error_valid``, ``b_error_count``, ``b_error_pop``
+     - [2][LANES], [2][LANES][8], [2][LANES]
+     - head of the error queue: the B count value at an error response
+   * - ``b_error_lost``
+     - [2]
+     - an error response found its queue full
+   * - ``cmp_aw_req``, ``cmp_aw_master``, ``cmp_aw_addr``, ``cmp_aw_gnt``
+     - 1, 1, 64, [2]
+     - completion write address (``awlen`` 0, ``awid`` 7)
+   * - ``cmp_w_valid``, ``cmp_w_master``, ``cmp_w_data``, ``cmp_w_strb``, ``cmp_w_ready``
+     - 1, 1, 512, 64, [2]
+     - completion write data
+   * - ``cmp_b_valid``, ``cmp_b_error``
+     - [2], [2]
+     - a B response with ID 7
+   * - ``dq_valid``, ``dq_ready``, ``dq_data``
+     - [LANES], [LANES], [LANES][128]
+     - descriptor queue write
+   * - ``dq_credit``
+     - [LANES]
+     - one queue entry freed
+   * - ``rec_valid``, ``rec_ready``
+     - [LANES], [LANES]
+     - packet record
+   * - ``rec_socket``, ``rec_master``, ``rec_target``, ``rec_frames``, ``rec_truncated``, ``rec_error``
+     - [LANES] of 6, 1, 8, 5, 1, 1
+     - socket, master, B count target, frames (1 to 20), flags
+   * - ``compl_busy``
+     - [64]
+     - packets not posted or completion writes without B
+   * - ``bresp_lost``
+     - 1
+     - pulse to the ``ERROR_STATUS`` register
+
+A descriptor queue entry carries the descriptor of the interface chapter
+with the phase, truncated and error bits still 0. The completion writer sets
+them from the socket's completion producer index, the packet record and the
+write master's error queue when it posts.
+
+Ring state, refill fetcher, completion writer and APB bridge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rs_fill_req``, ``rs_fill_socket``, ``rs_fill_gnt``, ``rs_fill_rsp``
+     - 1, 6, 1, 1
+     - refill read of a configuration word; ``rs_fill_rsp`` two cycles after the grant
+   * - ``rs_cmp_req``, ``rs_cmp_socket``, ``rs_cmp_gnt``, ``rs_cmp_rsp``
+     - 1, 6, 1, 1
+     - the same for the completion writer
+   * - ``rs_rdata``
+     - 256
+     - configuration word for the response
+   * - ``sock_enable``, ``sock_fsize``, ``sock_headroom``, ``sock_watermark``
+     - [64], [64][2], [64][12], [64][5]
+     - per-socket configuration flops
+   * - ``sock_clear``
+     - [64]
+     - the socket is disabled and not busy: hold its cache empty and its indices at 0
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_strb``
+     - 1, 1, 12, 32, 4
+     - one register access from the APB bridge's core side (a pulse; fields stay stable until ``reg_done``)
+   * - ``reg_done``, ``reg_rdata``, ``reg_error``
+     - 1, 32, 1
+     - access complete, read data, PSLVERR
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+   * - ``core_clk``
+     - 1.35 GHz (740.7 ps), setup uncertainty 22 ps, hold 8 ps
+     - 200 MHz
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``core_clk``, setup uncertainty 300 ps, hold 8 ps
+     - 200 MHz, in phase with ``core_clk``
+
+The modes are ``func`` and ``shift``. Each reset is asserted asynchronously
+and released through a two-stage ``rxe_reset_sync`` in its own domain, which
+``scan_mode`` bypasses. The APB-to-core crossings are the four-phase request
+and acknowledge and the core-ready flag, each through a two-stage
+``rxe_sync``, with data held stable while qualified.
+
+The minimum reset length of 40 ns covers the slowest path that a reset must
+clear: the core-ready flag falls at the first ``core_clk`` edge of a core
+reset and must be seen by the ``pclk`` domain, which takes up to three
+``pclk`` cycles (30 ns) through its synchronizer, and an APB request cleared
+by ``presetn`` must be seen low by the core, which takes three ``core_clk``
+cycles. Four ``pclk`` cycles cover both with a margin of one cycle.
+
+Full scan has 16 chains, balanced within 1% and stitched by placement. The
+``pclk`` flops lead one chain and hand over to ``core_clk`` flops through a
+lockup latch. No chain ends on a synchronizer's first stage.
