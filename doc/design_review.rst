@@ -1,0 +1,103 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work from the requirements
+and the plan alone, by working concrete cases through it. A second review of
+the plan and the requirements added five cases (S1 to S5). Each row gives the
+failing case, its severity, the fix now in the specification and the bench
+run or flow step that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Both rings of 512 entries with 1,024 frames owned by software: 527 one-frame packets post 527 descriptors into 512 entries, and 15 unread ones are overwritten.
+     - high
+     - Software contract: frames on the fill ring and not yet taken back from the completion ring never exceed the completion ring's size (interface chapter, Host memory structures).
+     - the bench's software model holds completions at that bound, and the scoreboard fails on any completion entry overwritten before software took it
+   * - R2
+     - A lane does not wait for B before its next packet, so with a B round trip over 1,024 cycles a descriptor queue fills.
+     - medium
+     - A credit per free queue entry, a stall at none, and the deadlock argument from the oldest unposted packet (specification, Completion writer).
+     - bench run with a B latency of 2,000 cycles that drives more than 384 descriptors pending
+   * - R3
+     - A packet over 65,536 bytes, or a lost TLAST, fills its lane's queue with its own descriptors and stops the stream.
+     - medium
+     - Truncation at 9,600 bytes with the rest discarded up to TLAST, at most 20 frames a packet.
+     - bench case of a 12,000-byte packet at 512-byte frames and headroom 63
+   * - R4
+     - An APB read acknowledged just before a core reset loses its data when the core reset clears the read-data register.
+     - medium
+     - Read-data holding register off the core reset; an acknowledged access completes with OKAY, an unacknowledged one with PSLVERR; the core ignores a request raised before its reset.
+     - reset run with a core reset in each cycle of an APB read and write handshake
+   * - R5
+     - A socket recommitted while a packet waits for B puts its descriptor in the new ring and old frames into new packets.
+     - medium
+     - Reconfiguration only while disabled and idle; busy status; commit to an enabled or busy socket refused with PSLVERR.
+     - bench case that disables a socket in mid-traffic, polls busy and recommits
+   * - R6
+     - Fixed lane-to-master mapping with alternating 1,500 and 64-byte packets puts every large packet on one master (0.96 beat a cycle).
+     - high
+     - Master chosen per packet by fewer W beats queued; B counted per lane at each master.
+     - workload run, alternating 1,500 and 64-byte packets, FIGURE cycles_per_beat
+   * - R7
+     - Eight refill reads in flight against a host read latency of 700 cycles supply 0.09 frames a cycle.
+     - high
+     - 64 one-beat reads in flight, two per socket; the per-socket limit of 16 frames per round trip stated in the interface chapter.
+     - bench run with a read latency of 1,000 cycles over 64 sockets and zero drops, and a single-socket run that prints the per-socket rate
+   * - R8
+     - Refill and completion bursts can cross 4 KB or the ring end.
+     - medium
+     - Every ring read is one aligned beat; every completion write is one beat inside one aligned 64-byte group.
+     - bench AXI checks (no burst across 4 KB or a ring end), rings on 4 KB boundaries and wrapped
+   * - R9
+     - Multi-frame packets of one socket in several lanes around a ring wrap get the wrong phase bit.
+     - medium
+     - Phase bit and truncation flag stamped at posting.
+     - bench case of a ring wrap with multi-frame packets of one socket over several lanes
+   * - R10
+     - The north band cannot hold four fill cache macros and the 64x256 macro beside the keep-out.
+     - medium
+     - Ring state macro on the east side below the keep-out; fill cache as two pairs above the shorter staging columns.
+     - floorplan stage and the floorplan check in CI
+   * - R11
+     - A full stream of 1,518-byte packets loses staging read slots when W stalls, and staging fills.
+     - medium
+     - Lane output FIFO; the read scheduler gives the free bank's slot to any lane with a beat in it; completion posts go to the less loaded master.
+     - workload run with 1,500-byte packets, FIGURE cycles_per_beat
+   * - R12
+     - At five lanes a fixed mapping overloads one master; at four lanes 65 to 128-byte packets load both masters fully.
+     - medium
+     - Per-packet master choice; the full-load case stated as a limit in the specification.
+     - workload run with 64-byte packets at headroom 2, and a bench case that prints the 65 to 128-byte rate
+   * - S1
+     - A disabled socket keeps refilling, and its old indices carry over to a newly committed ring.
+     - high
+     - Refill reads only for enabled sockets; while a socket is disabled and not busy its cache is empty and its fill producer, fill consumer and completion producer indices are held at 0 (interface chapter, Socket life cycle).
+     - bench case that disables a socket with unread fill entries, waits for idle and recommits a new ring
+   * - S2
+     - Busy clears while the last completion write is still in flight, so a late write lands in a freed or recommitted ring.
+     - high
+     - Completion writes use AWID 7, and a socket stays busy until every completion write has its write response.
+     - bench case with a long B latency on completion writes and busy polling
+   * - S3
+     - An APB reset during a request clears the request's address and data while the core still acts on the request.
+     - medium
+     - Request address, data, strobes and direction are held in registers off ``presetn``, loaded only while request and synchronized acknowledge are low.
+     - reset run with an APB reset in each cycle of a register write handshake
+   * - S4
+     - Ring data from a failed refill read is cached as frame addresses, and a data burst with an error response posts as good.
+     - high
+     - On an RRESP error nothing is cached, the socket is disabled and its read error bit set; a BRESP error sets the error bit in the packet's descriptors.
+     - bench case with read and write error responses
+   * - S5
+     - A fill ring filled completely looks empty, because the 10-bit producer index equals the consumer index, and the socket never receives.
+     - medium
+     - Software leaves at least one fill-ring entry unused (interface chapter, Fill ring).
+     - the bench's software model keeps the rule, and the protocol model checks it
