@@ -1,0 +1,83 @@
+# core clock
+create_clock -name core_clk -period 740.7 [get_ports core_clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# apb clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only, so the macros carry twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# test mode is off and the chains hold in functional mode
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival pclk]
+
+# stream in
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid}]
+set_input_delay {*}$core -max 296 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 296 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# write masters
+set write_inputs [get_ports -filter "direction == input" {m_axi_wr0_* m_axi_wr1_*}]
+set write_outputs [get_ports -filter "direction == output" {m_axi_wr0_* m_axi_wr1_*}]
+set_input_delay {*}$core -max 370 $write_inputs
+set_input_delay {*}$core -min 0 $write_inputs
+set_output_delay {*}$core -max 370 $write_outputs
+set_output_delay {*}$core -min 0 $write_outputs
+
+# read master and doorbell
+set read_inputs [get_ports -filter "direction == input" {m_axi_rd_* db_*}]
+set read_outputs [get_ports -filter "direction == output" {m_axi_rd_* db_*}]
+set_input_delay {*}$core -max 333 $read_inputs
+set_input_delay {*}$core -min 0 $read_inputs
+set_output_delay {*}$core -max 333 $read_outputs
+set_output_delay {*}$core -min 0 $read_outputs
+
+# apb
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# apb requests reach the core through synchronizers, with address and data held while qualified
+set_max_delay -ignore_clock_latency 740.7 -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+
+# acknowledge, ready flag and read data return the same way, held while qualified
+set_max_delay -ignore_clock_latency 740.7 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+
+# resets assert asynchronously and are released through their own synchronizers
+set_max_delay 740.7 -from [get_ports {core_rst_n presetn}]
+set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
+# scan_in carries nothing while the chains hold, but keeps a one-cycle bound so its paths stay timed
+set_max_delay 740.7 -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
+# scan_out carries nothing either and keeps the same bound
+set_max_delay 740.7 -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

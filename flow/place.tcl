@@ -1,0 +1,30 @@
+source [file dirname [info script]]/load.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+set_mode func
+read_sdc constraints/rxe.sdc
+source [file dirname [info script]]/rc.tcl
+set_dont_use $dont_use_cells
+
+# first placement, for the scan stitch
+global_placement -density $place_density
+source [file dirname [info script]]/scan_stitch.tcl
+
+# timing- and routability-driven placement with the chains in
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# electrical repair, scan_en tree included
+repair_design -case_ports
+detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,53 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_64x256.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set site asap7sc7p5t
+
+# floorplan
+# cell area in um2 of the scan netlist as placement starts, fixed at rtl freeze from the measured area
+set cell_area_um2 20410
+set target_utilization 0.56
+set aspect_ratio 1.6
+set core_margin_um 1.08
+set macro_edge_um 10
+set macro_channel_um 10
+set macro_halo_um 2
+set north_strip_um 20
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set keepout_um 40
+set pin_corner_um 40
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance_um 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width_um 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# the M8 offset keeps each M8 strap clear of the other net's M6 straps, so the stacked vias from M5 fit
+set mesh_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.52}
+set mesh_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 3.0}
+
+# scan
+set scan_chains 16
+set scan_balance 0.01
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# placement
+# repair may size scan flops but adds no plain flop, clock gate or latch, and the narrow xp cells crowd pin access
+set dont_use_cells {DFF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# of 0.55 to 0.85, 0.70 left the most setup slack and the least congestion after placement
+set place_density 0.70
