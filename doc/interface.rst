@@ -282,7 +282,7 @@ while the core is in reset, ends with PSLVERR and has no effect.
    * - 0x00C
      - ``TRUNCATED``
      - RO
-     - truncated packets, modulo 2^32
+     - packets posted with the truncated bit, modulo 2^32 (a packet dropped at its first beat counts only in ``DROPPED``)
    * - 0x010
      - ``KEEP_ERRORS``
      - RO

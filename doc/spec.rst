@@ -90,7 +90,10 @@ SRAMs, clock gates, synchronizers and reset synchronizers are used only
 through ``rxe_sram_256x64``, ``rxe_sram_64x256``, ``rxe_clock_gate``,
 ``rxe_sync`` and ``rxe_reset_sync``. Each unit clocks its registers from its
 own ``rxe_clock_gate``, whose enable is high whenever a register of the unit
-can change. The SRAM clock pins take the free-running clock.
+can change. Wide register groups that load together (FIFO entries, per-socket
+configuration, packet records) have a gate of their own as well, which
+replaces a hold multiplexer on every bit. The SRAM clock pins take the
+free-running clock.
 
 Every core register uses the synchronized core reset ``core_rst_n_sync`` as
 a synchronous reset, because ASAP7 has no scan flip-flop with an
@@ -136,7 +139,7 @@ length, truncated and error flags) once the packet closes. A packet closes at
 TLAST, or when it reaches 9,600 bytes, after which its remaining beats are
 discarded without being written. ``s_axis_tready`` is registered, and is high
 while the staging buffer has at least four free slots and the header and end
-queues (64 entries each) have room for four more.
+queues (16 entries each) hold at most 12.
 
 The stream input also publishes ``stage_open`` and ``stage_open_first``: the
 packet now being received has not closed and its first beat is at that
@@ -195,8 +198,12 @@ and entries in flight in flops. A socket is eligible under the conditions of
 the interface chapter's Refill reads section. A round-robin pick among the 64
 sockets chooses one, the ring state supplies its fill ring base and size,
 and the read goes out with the consumer index advanced. An outstanding read
-queue of 64 entries holds each read's socket, first entry offset and entry
-count, so that R beats, which return in order, are handed to the allocator.
+queue of 64 entries holds each read's socket and entry count, so that R
+beats, which return in order, are handed to the allocator. The first entry's
+offset is recomputed when the beat returns, as the consumer index less the
+entries still in flight, because older reads of the socket have been
+released by then. Reads in flight are kept per socket as entries in flight
+and a flag for a second read.
 
 Doorbell
 ~~~~~~~~
@@ -252,9 +259,10 @@ Completion writer
 
 Four 256x64 macros hold 512 descriptor entries of 128 bits, as two pairs
 of macros (pair = entry bit 0, row = entry bits 8:1). Lane i owns entries
-i x Q to i x Q + Q - 1, with Q = floor(512 / LANES), at least 102. A packet
-record queue of 32 entries per lane holds the packets whose descriptors are
-written.
+i x Q to i x Q + Q - 1, with Q = floor(512 / LANES), at least 102. Lanes
+write straight into the macros, one lane a pair a cycle, and a read by the
+writer takes the pair in the cycles left free. A packet record queue of 16
+entries per lane holds the packets whose descriptors are written.
 
 The writer takes packets in the same rotation as the lanes. For the oldest
 packet it waits until the master's B count for the packet's lane has reached
@@ -263,8 +271,17 @@ the ring state, reads the packet's descriptors, stamps the phase bit from
 the socket's completion producer index and the truncated and error flags,
 and writes them to consecutive ring entries, one beat per aligned group of
 four, through the master with fewer W beats queued. It then returns the
-entries to the lane as credits. Per-socket counters of packets granted and
-not posted, and of completion writes without B, give the busy status.
+entries to the lane as credits. A buffer of three completion beats covers
+the five cycles from descriptor read to write data at one packet every two
+cycles.
+
+Busy status does not need a counter per socket, because packets post in the
+order in which they were granted. Each socket has an open bit and a one-bit
+epoch tag. Two epochs are live at a time, and the older one retires once its
+packets are posted and every completion write issued by then has its write
+response. A socket is therefore never reported idle early, but it can stay
+busy for up to two such passes (about 150 cycles at the bench's response
+latency) after its last response.
 
 The rotation cannot deadlock: the oldest unposted packet never waits for room
 in its own lane's queue, because everything in that queue is its own (a lane
@@ -332,9 +349,9 @@ Stream input to staging, allocator and lanes:
    * - ``end_last``, ``end_length``, ``end_truncated``, ``end_error``
      - 10, 14, 1, 1
      - last beat pointer, length (1 to 9,600), flags
-   * - ``truncated_count``, ``keep_error_count``
-     - 32, 32
-     - counters for the registers
+   * - ``keep_error_count``
+     - 32
+     - counter for the registers
 
 Staging to lanes and allocator:
 
@@ -417,9 +434,9 @@ Allocator, fill cache, refill fetcher and doorbell:
    * - ``fc_ce``, ``fc_we``, ``fc_addr``, ``fc_wdata``, ``fc_rdata``
      - [4], [4], [4][8], [4][64], [4][64]
      - fill cache bank ports, driven by the allocator
-   * - ``fill_valid``, ``fill_ready``, ``fill_socket``, ``fill_count``, ``fill_data``
-     - 1, 1, 6, 4, [8][64]
-     - an R beat's entries, entry 0 first, ``fill_count`` of them (1 to 8)
+   * - ``fill_valid``, ``fill_ready``, ``fill_socket``, ``fill_count``, ``fill_first``, ``fill_data``
+     - 1, 1, 6, 4, 3, [8][64]
+     - a whole R beat, whose ``fill_count`` entries (1 to 8) start at word ``fill_first``; held until ``fill_ready``, which comes with ``fill_done_valid``
    * - ``fill_done_valid``, ``fill_done_socket``, ``fill_done_count``
      - 1, 6, 4
      - the entries are written and counted

@@ -1,0 +1,914 @@
+module rxe_compl #(
+  parameter int LANES = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  input  logic [LANES-1:0]           dq_valid,
+  output logic [LANES-1:0]           dq_ready,
+  input  logic [LANES-1:0][127:0]    dq_data,
+  output logic [LANES-1:0]           dq_credit,
+
+  input  logic [LANES-1:0]           rec_valid,
+  output logic [LANES-1:0]           rec_ready,
+  input  logic [LANES-1:0][5:0]      rec_socket,
+  input  logic [LANES-1:0]           rec_master,
+  input  logic [LANES-1:0][7:0]      rec_target,
+  input  logic [LANES-1:0][4:0]      rec_frames,
+  input  logic [LANES-1:0]           rec_truncated,
+  input  logic [LANES-1:0]           rec_error,
+
+  input  logic [1:0][LANES-1:0][7:0] b_count,
+  input  logic [1:0][LANES-1:0]      b_error_valid,
+  input  logic [1:0][LANES-1:0][7:0] b_error_count,
+  output logic [1:0][LANES-1:0]      b_error_pop,
+  input  logic [1:0]                 b_error_lost,
+  input  logic [1:0][7:0]            w_queued,
+
+  output logic                       cmp_aw_req,
+  output logic                       cmp_aw_master,
+  output logic [63:0]                cmp_aw_addr,
+  input  logic [1:0]                 cmp_aw_gnt,
+  output logic                       cmp_w_valid,
+  output logic                       cmp_w_master,
+  output logic [511:0]               cmp_w_data,
+  output logic [63:0]                cmp_w_strb,
+  input  logic [1:0]                 cmp_w_ready,
+  input  logic [1:0]                 cmp_b_valid,
+  input  logic [1:0]                 cmp_b_error,
+
+  output logic                       rs_cmp_req,
+  output logic [5:0]                 rs_cmp_socket,
+  input  logic                       rs_cmp_gnt,
+  input  logic                       rs_cmp_rsp,
+  input  logic [255:0]               rs_rdata,
+
+  input  logic                       pkt_start_valid,
+  input  logic [5:0]                 pkt_start_socket,
+  input  logic [63:0]                sock_clear,
+  output logic [31:0]                truncated_count,
+  output logic [63:0]                compl_busy,
+  output logic                       bresp_lost
+);
+
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int QUEUE = 512 / LANES;
+  localparam int RECORDS = 16;
+  localparam int RECORD_BITS = 22;
+  localparam int PACKETS = 4;
+  localparam int BEATS = 3;
+  localparam int AHEAD_BITS = 13;
+  localparam int SLOT_BITS = 78;
+
+  typedef logic [LANE_BITS-1:0] lane_t;
+
+  function automatic logic [8:0] region_base(input int lane);
+    return 9'(lane * QUEUE);
+  endfunction
+
+  function automatic logic [8:0] next_entry(input logic [8:0] entry, input int lane);
+    if (entry == region_base(lane) + 9'(QUEUE - 1))
+      return region_base(lane);
+    return entry + 9'd1;
+  endfunction
+
+  function automatic logic [1:0] next_beat(input logic [1:0] beat);
+    return (beat == 2'(BEATS - 1)) ? 2'd0 : beat + 2'd1;
+  endfunction
+
+  logic gated_clk;
+  logic clock_enable;
+
+  rxe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // descriptor writes go straight into the macros
+
+  logic [LANES-1:0]      dq_push;
+  logic [LANES-1:0][8:0] write_entry;
+  logic [LANES-1:0][8:0] stored;
+  logic [LANES-1:0]      stored_any;
+  logic [LANES-1:0]      lane_read;
+  logic [LANES-1:0]      write_pair_next;
+  logic [1:0][LANES-1:0] slot_candidate;
+  logic [1:0][LANES-1:0] slot_grant;
+  lane_t [1:0]           slot_pointer;
+  logic [1:0]            pair_reserved;
+  logic [1:0]            pair_write;
+
+  assign dq_push = dq_valid & dq_ready;
+
+  always_comb
+    for (int i = 0; i < LANES; i++)
+      write_pair_next[i] = write_entry[i][0] ^ dq_push[i];
+
+  // a lane waiting with a descriptor is offered its pair in the next cycle, and reads of that
+  // pair wait for the cycle, which keeps the handshake out of the read decision
+  always_comb
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < LANES; i++)
+        slot_candidate[p][i] = dq_valid[i] & !dq_push[i] & (write_pair_next[i] == 1'(p));
+
+  // lanes at or after the pointer first, then the rest, lowest index winning in each group
+  always_comb begin
+    slot_grant = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = LANES - 1; i >= 0; i--)
+        if (slot_candidate[p][i])
+          slot_grant[p] = LANES'(1) << i;
+      for (int i = LANES - 1; i >= 0; i--)
+        if (slot_candidate[p][i] & (lane_t'(i) >= slot_pointer[p]))
+          slot_grant[p] = LANES'(1) << i;
+    end
+  end
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      pair_write[p] = 1'b0;
+      for (int i = 0; i < LANES; i++)
+        pair_write[p] = pair_write[p] | (dq_push[i] & (write_entry[i][0] == 1'(p)));
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      dq_ready <= '0;
+      pair_reserved <= '0;
+      slot_pointer <= '0;
+      stored <= '0;
+      for (int i = 0; i < LANES; i++)
+        write_entry[i] <= region_base(i);
+    end
+    else begin
+      dq_ready <= slot_grant[0] | slot_grant[1];
+      for (int p = 0; p < 2; p++)
+        pair_reserved[p] <= |slot_grant[p];
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < LANES; i++)
+          if (slot_grant[p][i])
+            slot_pointer[p] <= (i == LANES - 1) ? '0 : lane_t'(i + 1);
+      for (int i = 0; i < LANES; i++) begin
+        stored[i] <= stored[i] + 9'(dq_push[i]) - 9'(lane_read[i]);
+        if (dq_push[i])
+          write_entry[i] <= next_entry(write_entry[i], i);
+      end
+    end
+
+  always_comb
+    for (int i = 0; i < LANES; i++)
+      stored_any[i] = stored[i] != 9'd0;
+
+  // packet record queues, one clock gate an entry
+
+  logic [RECORD_BITS-1:0] rec_memory [LANES][RECORDS];
+  logic [LANES-1:0][3:0]  rec_write_ptr;
+  logic [LANES-1:0][3:0]  rec_read_ptr;
+  logic [LANES-1:0][4:0]  rec_count;
+  logic [LANES-1:0]       rec_push;
+  logic [LANES-1:0]       rec_pop;
+
+  assign rec_push = rec_valid & rec_ready;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_record_lane
+    for (genvar e = 0; e < RECORDS; e++) begin : g_record
+      logic                   record_clk;
+      logic [RECORD_BITS-1:0] record;
+
+      rxe_clock_gate u_record_gate (
+        .clk         (gated_clk),
+        .enable      (rec_push[i] & (rec_write_ptr[i] == 4'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+      );
+
+      always_ff @(posedge record_clk)
+        record <= {rec_socket[i], rec_master[i], rec_target[i], rec_frames[i], rec_truncated[i], rec_error[i]};
+
+      assign rec_memory[i][e] = record;
+    end
+  end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      rec_write_ptr <= '0;
+      rec_read_ptr <= '0;
+      rec_count <= '0;
+      rec_ready <= '0;
+    end
+    else begin
+      for (int i = 0; i < LANES; i++) begin
+        rec_write_ptr[i] <= rec_write_ptr[i] + 4'(rec_push[i]);
+        rec_read_ptr[i] <= rec_read_ptr[i] + 4'(rec_pop[i]);
+        rec_count[i] <= rec_count[i] + 5'(rec_push[i]) - 5'(rec_pop[i]);
+        rec_ready[i] <= (rec_count[i] + 5'(rec_push[i]) - 5'(rec_pop[i])) != 5'(RECORDS);
+      end
+    end
+
+  // rotation and ring state request
+
+  lane_t                  turn;
+  logic                   front_take;
+  logic [RECORD_BITS-1:0] front_record;
+  logic                   request_valid;
+  lane_t                  request_lane;
+  logic [RECORD_BITS-1:0] request_record;
+  logic                   request_done;
+  logic                   packet_room;
+
+  assign front_record = rec_memory[turn][rec_read_ptr[turn]];
+  assign request_done = rs_cmp_req & rs_cmp_gnt;
+  assign front_take = (rec_count[turn] != 5'd0) & (!request_valid | request_done);
+  assign rs_cmp_req = request_valid & packet_room;
+  assign rs_cmp_socket = request_record[21:16];
+
+  always_comb
+    for (int i = 0; i < LANES; i++)
+      rec_pop[i] = front_take & (turn == lane_t'(i));
+
+  always_ff @(posedge gated_clk)
+    if (front_take) begin
+      request_lane <= turn;
+      request_record <= front_record;
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      turn <= '0;
+      request_valid <= 1'b0;
+    end
+    else begin
+      if (front_take)
+        turn <= (turn == lane_t'(LANES - 1)) ? '0 : turn + lane_t'(1);
+      if (front_take)
+        request_valid <= 1'b1;
+      else if (request_done)
+        request_valid <= 1'b0;
+    end
+
+  // packets waiting for their ring configuration
+
+  lane_t                  packet_lane [PACKETS];
+  logic [RECORD_BITS-1:0] packet_record [PACKETS];
+  logic [57:0]            packet_base [PACKETS];
+  logic [3:0]             packet_size [PACKETS];
+  logic [1:0]             packet_write_ptr;
+  logic [1:0]             packet_config_ptr;
+  logic [1:0]             packet_read_ptr;
+  logic [2:0]             packet_count;
+  logic [2:0]             packet_ready_count;
+  logic                   packet_take;
+
+  assign packet_room = packet_count != 3'(PACKETS);
+
+  always_ff @(posedge gated_clk) begin
+    if (request_done) begin
+      packet_lane[packet_write_ptr] <= request_lane;
+      packet_record[packet_write_ptr] <= request_record;
+    end
+    if (rs_cmp_rsp) begin
+      packet_base[packet_config_ptr] <= rs_rdata[127:70];
+      packet_size[packet_config_ptr] <= rs_rdata[139:136];
+    end
+  end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      packet_write_ptr <= '0;
+      packet_config_ptr <= '0;
+      packet_read_ptr <= '0;
+      packet_count <= '0;
+      packet_ready_count <= '0;
+    end
+    else begin
+      packet_write_ptr <= packet_write_ptr + 2'(request_done);
+      packet_config_ptr <= packet_config_ptr + 2'(rs_cmp_rsp);
+      packet_read_ptr <= packet_read_ptr + 2'(packet_take);
+      packet_count <= packet_count + 3'(request_done) - 3'(packet_take);
+      packet_ready_count <= packet_ready_count + 3'(rs_cmp_rsp) - 3'(packet_take);
+    end
+
+  // responses are counted here at full width, because a lane's 8-bit count can run
+  // 256 or more past a packet that still waits behind an older one
+
+  logic [1:0][LANES-1:0][7:0]            b_seen;
+  logic [1:0][LANES-1:0][7:0]            last_target;
+  logic [1:0][LANES-1:0][AHEAD_BITS-1:0] ahead;
+
+  // head packet: waits for its data responses and collects error responses
+
+  logic                   head_valid;
+  lane_t                  head_lane;
+  logic [RECORD_BITS-1:0] head_record;
+  logic [57:0]            head_base;
+  logic [3:0]             head_size;
+  logic [7:0]             head_needed;
+  logic                   head_error;
+  logic [5:0]             head_socket;
+  logic                   head_master;
+  logic [7:0]             head_target;
+  logic                   head_ready;
+  logic [7:0]             head_error_offset;
+  logic                   head_error_match;
+  logic                   head_leave;
+  logic                   head_accept;
+  logic [RECORD_BITS-1:0] front_packet;
+  lane_t                  front_lane;
+  logic [1:0][LANES-1:0]  lane_ready;
+  logic [1:0][LANES-1:0]  lane_error_match;
+
+  assign head_socket = head_record[21:16];
+  assign head_master = head_record[15];
+  assign head_target = head_record[14:7];
+  assign front_packet = packet_record[packet_read_ptr];
+  assign front_lane = packet_lane[packet_read_ptr];
+
+  // every lane and master is compared against the head's need before the head's one is picked
+  always_comb
+    for (int m = 0; m < 2; m++)
+      for (int i = 0; i < LANES; i++) begin
+        head_error_offset = b_error_count[m][i] - last_target[m][i];
+        lane_ready[m][i] = ahead[m][i] >= AHEAD_BITS'(head_needed);
+        lane_error_match[m][i] = b_error_valid[m][i] & (head_error_offset != 8'd0) & (head_error_offset <= head_needed);
+      end
+
+  assign head_ready = lane_ready[head_master][head_lane];
+  assign head_error_match = lane_error_match[head_master][head_lane];
+  assign head_accept = !head_valid | head_leave;
+  assign packet_take = (packet_ready_count != 3'd0) & head_accept;
+
+  always_comb
+    for (int m = 0; m < 2; m++)
+      for (int i = 0; i < LANES; i++)
+        b_error_pop[m][i] = head_valid & head_ready & head_error_match & (head_master == 1'(m)) & (head_lane == lane_t'(i));
+
+  always_ff @(posedge gated_clk)
+    if (packet_take) begin
+      head_lane <= front_lane;
+      head_record <= front_packet;
+      head_base <= packet_base[packet_read_ptr];
+      head_size <= packet_size[packet_read_ptr];
+      head_needed <= front_packet[14:7] - last_target[front_packet[15]][front_lane];
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_error <= 1'b0;
+    end
+    else begin
+      if (packet_take)
+        head_valid <= 1'b1;
+      else if (head_leave)
+        head_valid <= 1'b0;
+      if (head_accept)
+        head_error <= 1'b0;
+      else if (head_ready & head_error_match)
+        head_error <= 1'b1;
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      b_seen <= '0;
+      last_target <= '0;
+      ahead <= '0;
+    end
+    else begin
+      b_seen <= b_count;
+      for (int m = 0; m < 2; m++)
+        for (int i = 0; i < LANES; i++) begin
+          if (head_leave & (head_master == 1'(m)) & (head_lane == lane_t'(i))) begin
+            last_target[m][i] <= head_target;
+            ahead[m][i] <= ahead[m][i] + AHEAD_BITS'(8'(b_count[m][i] - b_seen[m][i])) - AHEAD_BITS'(head_needed);
+          end
+          else begin
+            ahead[m][i] <= ahead[m][i] + AHEAD_BITS'(8'(b_count[m][i] - b_seen[m][i]));
+          end
+        end
+    end
+
+  // index stage: takes the socket's completion producer index
+
+  logic [10:0] producer [64];
+  logic [63:0] producer_used;
+  logic        producer_write;
+  logic [10:0] producer_value;
+
+  logic        index_valid;
+  logic        index_follows;
+  lane_t       index_lane;
+  logic [5:0]  index_socket;
+  logic [4:0]  index_frames;
+  logic        index_truncated;
+  logic        index_error;
+  logic [57:0] index_base;
+  logic [3:0]  index_size;
+  logic [10:0] index_read;
+  logic [10:0] index_start;
+  logic [10:0] index_end;
+  logic [9:2]  index_mask;
+  logic [10:0] index_phase_select;
+  logic        index_leave;
+  logic        index_accept;
+
+  logic        engine_valid;
+  logic        engine_accept;
+  logic [5:0]  engine_socket;
+  logic [10:0] engine_end;
+
+  assign index_accept = !index_valid | index_leave;
+  assign index_leave = index_valid & engine_accept;
+  assign head_leave = head_valid & head_ready & !head_error_match & index_accept;
+
+  // the packet that left at the edge this one arrived has not reached the producer flops yet
+  assign index_start = (index_follows & (engine_socket == index_socket)) ? engine_end : index_read;
+  assign index_end = index_start + 11'(index_frames);
+
+  always_comb
+    for (int b = 2; b < 10; b++)
+      index_mask[b] = 4'(b) < index_size;
+
+  always_comb
+    for (int b = 0; b < 11; b++)
+      index_phase_select[b] = 4'(b) == index_size;
+
+  // the stage loads whenever it can take a packet, which keeps head_leave off its enables
+  always_ff @(posedge gated_clk)
+    if (index_accept) begin
+      index_lane <= head_lane;
+      index_socket <= head_socket;
+      index_frames <= head_record[6:2];
+      index_truncated <= head_record[1];
+      index_error <= head_record[0] | head_error;
+      index_base <= head_base;
+      index_size <= head_size;
+      if (producer_write & (engine_socket == head_socket))
+        index_read <= engine_end;
+      else
+        index_read <= producer_used[head_socket] ? producer[head_socket] : 11'd0;
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      index_valid <= 1'b0;
+      index_follows <= 1'b0;
+    end
+    else begin
+      if (head_leave)
+        index_valid <= 1'b1;
+      else if (index_leave)
+        index_valid <= 1'b0;
+      if (head_leave)
+        index_follows <= index_leave;
+    end
+
+  // the index is written back a cycle after the packet leaves, from a copy of the engine's end
+  // that drives only the 64 index registers; a packet reading in that cycle takes the engine's
+  // a cleared socket only drops its used bit, and its index registers read as 0 until written
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      producer_write <= 1'b0;
+      producer_used <= '0;
+    end
+    else begin
+      producer_write <= index_leave;
+      for (int s = 0; s < 64; s++)
+        if (sock_clear[s])
+          producer_used[s] <= 1'b0;
+        else if (producer_write & (engine_socket == 6'(s)))
+          producer_used[s] <= 1'b1;
+    end
+
+  for (genvar s = 0; s < 64; s++) begin : g_producer
+    logic        producer_clk;
+    logic [10:0] index_value;
+
+    rxe_clock_gate u_producer_gate (
+      .clk         (gated_clk),
+      .enable      (producer_write & (engine_socket == 6'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (producer_clk)
+    );
+
+    always_ff @(posedge producer_clk)
+      index_value <= producer_value;
+
+    assign producer[s] = index_value;
+  end
+
+  // engine: reads the packet's descriptors one a cycle
+
+  lane_t       engine_lane;
+  logic [4:0]  engine_frames;
+  logic        engine_first;
+  logic [10:0] engine_index;
+  logic [9:2]  engine_mask;
+  logic [10:0] engine_phase_select;
+  logic [57:0] engine_base;
+  logic        engine_truncated;
+  logic        engine_error;
+  logic        engine_beat_first;
+  logic        engine_beat_last;
+  logic        engine_read;
+  logic        engine_wants;
+  logic [8:0]  engine_entry;
+  logic [7:0]  engine_group;
+  logic [LANES-1:0][8:0] read_entry;
+
+  logic [BEATS-1:0] beat_busy;
+  logic [1:0]       fill_ptr;
+
+  assign engine_entry = read_entry[engine_lane];
+  assign engine_beat_first = engine_first | (engine_index[1:0] == 2'd0);
+  assign engine_beat_last = (engine_frames == 5'd1) | (engine_index[1:0] == 2'd3);
+  assign engine_wants = engine_valid & stored_any[engine_lane] & !pair_reserved[engine_entry[0]];
+  assign engine_read = engine_wants & (!engine_beat_first | !beat_busy[fill_ptr]);
+  assign engine_accept = !engine_valid | (engine_read & (engine_frames == 5'd1));
+  assign engine_group = engine_index[9:2] & engine_mask;
+
+  always_comb
+    for (int i = 0; i < LANES; i++)
+      lane_read[i] = engine_read & (engine_lane == lane_t'(i));
+
+  always_ff @(posedge gated_clk)
+    if (index_leave) begin
+      engine_lane <= index_lane;
+      engine_socket <= index_socket;
+      engine_end <= index_end;
+      producer_value <= index_end;
+      engine_mask <= index_mask;
+      engine_phase_select <= index_phase_select;
+      engine_base <= index_base;
+      engine_truncated <= index_truncated;
+      engine_error <= index_error;
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      engine_valid <= 1'b0;
+      engine_frames <= '0;
+      engine_first <= 1'b0;
+      engine_index <= '0;
+      fill_ptr <= '0;
+      dq_credit <= '0;
+      for (int i = 0; i < LANES; i++)
+        read_entry[i] <= region_base(i);
+    end
+    else begin
+      dq_credit <= lane_read;
+      if (index_leave) begin
+        engine_valid <= 1'b1;
+        engine_frames <= index_frames;
+        engine_first <= 1'b1;
+        engine_index <= index_start;
+      end
+      else if (engine_read) begin
+        engine_valid <= engine_frames != 5'd1;
+        engine_frames <= engine_frames - 5'd1;
+        engine_first <= 1'b0;
+        engine_index <= engine_index + 11'd1;
+      end
+      if (engine_read & engine_beat_last)
+        fill_ptr <= next_beat(fill_ptr);
+      for (int i = 0; i < LANES; i++)
+        if (lane_read[i])
+          read_entry[i] <= next_entry(read_entry[i], i);
+    end
+
+  // descriptor macros, one pair per entry bit 0
+
+  logic [1:0]        macro_ce;
+  logic [1:0]        macro_we;
+  logic [1:0][7:0]   macro_addr;
+  logic [1:0][127:0] macro_wdata;
+  logic [1:0][127:0] macro_rdata;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      macro_ce[p] = pair_write[p] | (engine_read & (engine_entry[0] == 1'(p)));
+      macro_we[p] = pair_write[p];
+      macro_addr[p] = engine_entry[8:1];
+      macro_wdata[p] = '0;
+      for (int i = 0; i < LANES; i++)
+        if (dq_push[i] & (write_entry[i][0] == 1'(p))) begin
+          macro_addr[p] = write_entry[i][8:1];
+          macro_wdata[p] = dq_data[i];
+        end
+    end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      rxe_sram_256x64 u_sram (
+        .clk   (clk),
+        .ce    (macro_ce[p]),
+        .we    (macro_we[p]),
+        .addr  (macro_addr[p]),
+        .wdata (macro_wdata[p][64*h +: 64]),
+        .rdata (macro_rdata[p][64*h +: 64])
+      );
+    end
+  end
+
+  // read tags travel one cycle beside the macro access
+
+  logic        tag_valid;
+  logic        tag_pair;
+  logic [1:0]  tag_slot;
+  logic [1:0]  tag_beat;
+  logic        tag_first;
+  logic        tag_last;
+  logic        tag_packet_last;
+  logic        tag_phase;
+  logic        tag_truncated;
+  logic        tag_error;
+  logic [5:0]  tag_socket;
+  logic [57:0] tag_address;
+  logic [SLOT_BITS-1:0] descriptor;
+
+  always_ff @(posedge gated_clk)
+    if (engine_read) begin
+      tag_pair <= engine_entry[0];
+      tag_slot <= engine_index[1:0];
+      tag_beat <= fill_ptr;
+      tag_first <= engine_beat_first;
+      tag_last <= engine_beat_last;
+      tag_packet_last <= engine_frames == 5'd1;
+      tag_phase <= !(|(engine_index & engine_phase_select));
+      tag_truncated <= engine_truncated;
+      tag_error <= engine_error;
+      tag_socket <= engine_socket;
+      tag_address <= engine_base + 58'(engine_group);
+    end
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n)
+      tag_valid <= 1'b0;
+    else
+      tag_valid <= engine_read;
+
+  assign descriptor = macro_rdata[tag_pair][SLOT_BITS-1:0];
+
+  // completion beats: address, length and continuation a slot; the flags, socket and
+  // phase are one packet's and one ring pass's for the whole aligned group, so kept a beat
+
+  logic [SLOT_BITS-1:0]         beat_slot [BEATS][4];
+  logic [BEATS-1:0][57:0]       beat_address;
+  logic [BEATS-1:0][5:0]        beat_socket;
+  logic [BEATS-1:0]             beat_phase;
+  logic [BEATS-1:0]             beat_truncated;
+  logic [BEATS-1:0]             beat_error;
+  logic [BEATS-1:0][3:0]        beat_slots;
+  logic [BEATS-1:0]             beat_packet_last;
+  logic [BEATS-1:0]             beat_master;
+  logic [BEATS-1:0]             beat_full;
+  logic [BEATS-1:0]             beat_sent;
+  logic [1:0]                   address_ptr;
+  logic [1:0]                   data_ptr;
+  logic                         address_take;
+  logic                         data_take;
+  logic                         master_choice;
+  logic [1:0][7:0]              write_issued;
+  logic [1:0][7:0]              write_answered;
+  logic [1:0]                   write_room;
+
+  assign master_choice = w_queued[1] < w_queued[0];
+
+  always_comb
+    for (int m = 0; m < 2; m++)
+      write_room[m] = 8'(write_issued[m] - write_answered[m]) != 8'd255;
+
+  for (genvar b = 0; b < BEATS; b++) begin : g_beat
+    logic        header_clk;
+    logic [57:0] address;
+    logic [5:0]  socket;
+    logic        phase;
+    logic        truncated;
+    logic        error;
+
+    rxe_clock_gate u_header_gate (
+      .clk         (gated_clk),
+      .enable      (tag_valid & tag_first & (tag_beat == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      address <= tag_address;
+      socket <= tag_socket;
+      phase <= tag_phase;
+      truncated <= tag_truncated;
+      error <= tag_error;
+    end
+
+    assign beat_address[b] = address;
+    assign beat_socket[b] = socket;
+    assign beat_phase[b] = phase;
+    assign beat_truncated[b] = truncated;
+    assign beat_error[b] = error;
+
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      logic                 slot_clk;
+      logic [SLOT_BITS-1:0] slot;
+
+      rxe_clock_gate u_slot_gate (
+        .clk         (gated_clk),
+        .enable      (tag_valid & (tag_beat == 2'(b)) & (tag_slot == 2'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk)
+        slot <= descriptor;
+
+      assign beat_slot[b][k] = slot;
+    end
+  end
+
+  always_ff @(posedge gated_clk)
+    if (tag_valid & tag_last)
+      beat_packet_last[tag_beat] <= tag_packet_last;
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      beat_master <= '0;
+      beat_busy <= '0;
+      beat_full <= '0;
+      beat_sent <= '0;
+      beat_slots <= '0;
+      address_ptr <= '0;
+      data_ptr <= '0;
+    end
+    else begin
+      if (engine_read & engine_beat_first)
+        beat_busy[fill_ptr] <= 1'b1;
+      if (tag_valid) begin
+        if (tag_first)
+          beat_slots[tag_beat] <= 4'b0001 << tag_slot;
+        else
+          beat_slots[tag_beat][tag_slot] <= 1'b1;
+        if (tag_last) begin
+          beat_full[tag_beat] <= 1'b1;
+          beat_master[tag_beat] <= master_choice;
+        end
+      end
+      if (address_take) begin
+        beat_sent[address_ptr] <= 1'b1;
+        address_ptr <= next_beat(address_ptr);
+      end
+      if (data_take) begin
+        beat_busy[data_ptr] <= 1'b0;
+        beat_full[data_ptr] <= 1'b0;
+        beat_sent[data_ptr] <= 1'b0;
+        data_ptr <= next_beat(data_ptr);
+      end
+    end
+
+  // completion write address and data
+
+  assign cmp_aw_req = beat_full[address_ptr] & !beat_sent[address_ptr] & write_room[beat_master[address_ptr]];
+  assign cmp_aw_master = beat_master[address_ptr];
+  assign cmp_aw_addr = {beat_address[address_ptr], 6'd0};
+  assign address_take = cmp_aw_req & cmp_aw_gnt[cmp_aw_master];
+
+  assign cmp_w_valid = beat_sent[data_ptr];
+  assign cmp_w_master = beat_master[data_ptr];
+  assign data_take = cmp_w_valid & cmp_w_ready[cmp_w_master];
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      cmp_w_data[128*k +: 128] = {beat_phase[data_ptr], 41'd0, beat_socket[data_ptr], beat_error[data_ptr],
+                                  beat_truncated[data_ptr], beat_slot[data_ptr][k]};
+      cmp_w_strb[16*k +: 16] = {16{beat_slots[data_ptr][k]}};
+    end
+
+  // busy status
+  //
+  // Packets are posted in the order they were granted, so busy is tracked in two epochs of
+  // packets rather than by per-socket counters. The older epoch retires once every packet
+  // granted before its end is posted and every completion write issued by then has its
+  // response. A socket then stays busy for at most about two pipeline passes after its last
+  // write is answered. The 8-bit packet counts need fewer than 256 packets between grant
+  // and post: with 16 records a lane, two packets a lane in the lanes and ten in the
+  // writer's own stages, five lanes reach about 100.
+
+  logic [1:0]       response_valid;
+  logic [7:0]       start_count;
+  logic [7:0]       post_count;
+  logic [7:0]       drain_boundary;
+  logic             drain_posted;
+  logic [1:0][7:0]  drain_issued;
+  logic [1:0]       drain_reached;
+  logic [1:0]       drain_answered;
+  logic             epoch;
+  logic             epoch_retire;
+  logic             packet_post;
+  logic [63:0]      packet_started;
+  logic [63:0]      socket_open;
+  logic [63:0]      socket_epoch;
+
+  assign packet_post = address_take & beat_packet_last[address_ptr];
+  // each master's count passes the snapshot on its own, so the match is kept per master
+  always_comb
+    for (int m = 0; m < 2; m++)
+      drain_answered[m] = drain_reached[m] | (write_answered[m] == drain_issued[m]);
+
+  assign epoch_retire = drain_posted & (&drain_answered);
+
+  always_comb
+    for (int s = 0; s < 64; s++)
+      packet_started[s] = pkt_start_valid & (pkt_start_socket == 6'(s));
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      response_valid <= '0;
+      write_issued <= '0;
+      write_answered <= '0;
+      start_count <= '0;
+      post_count <= '0;
+      drain_boundary <= '0;
+      drain_posted <= 1'b0;
+      drain_issued <= '0;
+      drain_reached <= '0;
+      epoch <= 1'b0;
+      socket_open <= '0;
+      socket_epoch <= '0;
+      truncated_count <= '0;
+      bresp_lost <= 1'b0;
+    end
+    else begin
+      response_valid <= cmp_b_valid;
+      bresp_lost <= |b_error_lost;
+      for (int m = 0; m < 2; m++) begin
+        if (address_take & (cmp_aw_master == 1'(m)))
+          write_issued[m] <= write_issued[m] + 8'd1;
+        if (response_valid[m])
+          write_answered[m] <= write_answered[m] + 8'd1;
+      end
+      start_count <= start_count + 8'(pkt_start_valid);
+      post_count <= post_count + 8'(packet_post);
+      if (packet_post & beat_truncated[address_ptr])
+        truncated_count <= truncated_count + 32'd1;
+      if (epoch_retire) begin
+        drain_posted <= 1'b0;
+        drain_boundary <= start_count;
+        epoch <= !epoch;
+      end
+      else if (!drain_posted & (post_count == drain_boundary)) begin
+        drain_posted <= 1'b1;
+        drain_issued <= write_issued;
+        drain_reached <= '0;
+      end
+      else if (drain_posted) begin
+        drain_reached <= drain_answered;
+      end
+      for (int s = 0; s < 64; s++)
+        if (packet_started[s]) begin
+          socket_open[s] <= 1'b1;
+          socket_epoch[s] <= epoch ^ epoch_retire;
+        end
+        else if (epoch_retire & (socket_epoch[s] != epoch)) begin
+          socket_open[s] <= 1'b0;
+        end
+    end
+
+  // a packet granted in this cycle counts as busy before its open bit is set
+  assign compl_busy = socket_open | packet_started;
+
+  // clock enable
+
+  logic b_moved;
+
+  assign b_moved = b_count != b_seen;
+
+  assign clock_enable = !rst_n
+                      | (|dq_valid)
+                      | (|dq_ready)
+                      | (|rec_valid)
+                      | (|rec_count)
+                      | request_valid
+                      | (packet_count != 3'd0)
+                      | head_valid
+                      | index_valid
+                      | engine_valid
+                      | tag_valid
+                      | (|beat_busy)
+                      | (|dq_credit)
+                      | b_moved
+                      | (|b_error_lost)
+                      | bresp_lost
+                      | (|cmp_b_valid)
+                      | (|response_valid)
+                      | pkt_start_valid
+                      | producer_write
+                      | (|socket_open)
+                      | (|(sock_clear & producer_used));
+
+  logic unused;
+
+  assign unused = ^{cmp_b_error, rs_rdata[255:140], rs_rdata[135:128], rs_rdata[69:0],
+                    macro_rdata[0][127:SLOT_BITS], macro_rdata[1][127:SLOT_BITS]};
+
+endmodule

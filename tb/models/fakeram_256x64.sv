@@ -1,0 +1,31 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // an unknown address or write enable spoils every row
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^addr_in === 1'bx) || (we_in === 1'bx)) begin
+        for (int row = 0; row < 256; row++)
+          memory[row] <= 'x;
+        rd_out <= 'x;
+      end
+      else begin
+        if (we_in)
+          memory[addr_in] <= wd_in;
+        rd_out <= memory[addr_in];
+      end
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
