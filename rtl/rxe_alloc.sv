@@ -307,9 +307,9 @@ module rxe_alloc #(
   // frame address straight from the macro, bits below the frame size cleared
   assign frame_read = fc_rdata[grant_bank][63:9];
   assign grant_frame = {frame_read[63:12],
-                        frame_read[11] & (grant_fsize == 2'd3),
-                        frame_read[10] & (grant_fsize[1]),
-                        frame_read[9] & (grant_fsize != 2'd0),
+                        frame_read[11] & (grant_fsize != 2'd3),
+                        frame_read[10] & (!grant_fsize[1]),
+                        frame_read[9] & (grant_fsize == 2'd0),
                         9'd0};
 
   // decision queue, pushed in the start cycle so an end record never overtakes its start
