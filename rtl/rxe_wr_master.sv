@@ -298,7 +298,7 @@ module rxe_wr_master #(
   // or'ed with the entry
   rxe_clock_gate u_w_gate (
     .clk         (gated_clk),
-    .enable      (main_load & (hold_valid | transfer)),
+    .enable      (~rst_n | main_load & (hold_valid | transfer)),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
@@ -312,7 +312,10 @@ module rxe_wr_master #(
 
   always_ff @(posedge w_clk) begin
     wdata <= in_data | (hold_data & {512{hold_valid}});
-    wstrb <= in_strobe | (hold_strobe & {64{hold_valid}});
+    if (!rst_n)
+      wstrb <= '0;
+    else
+      wstrb <= in_strobe | (hold_strobe & {64{hold_valid}});
   end
 
   always_ff @(posedge w_hold_clk) begin
