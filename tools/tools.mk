@@ -14,3 +14,9 @@ SIM_RUN = poppy sim --threads $(SIM_THREADS)
 # equivalence: runs the job file that follows, whose threads key takes EQUIV_THREADS
 EQUIV_THREADS := 8
 EQUIV_RUN = eqcheck --config
+
+# own checks: thread count, then the simulator's options that name the top and turn cell timing off
+CHECK_THREADS := 4
+CHECK_SIM_RUN = poppy sim --threads $(CHECK_THREADS)
+SIM_TOP := --top
+SIM_NO_TIMING := -nospecify
