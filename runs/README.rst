@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty,
+in ps; before the clock tree the clocks are ideal. Area is the standard-cell
+area reported by the stage, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - setup WNS func / shift
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - area
+   * - `r01 <r01_first_synthesis.rst>`_
+     - before 3b843ea
+     - synthesis
+     - 203,985
+     - -184 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 46,978
+   * - `r02 <r02_lanes.rst>`_
+     - 3b843ea
+     - synthesis at LANES 2 to 5
+     - 82,135 to 131,104
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r03 <r03_first_placement.rst>`_
+     - 34bba55
+     - placement and global route
+     - 116,005
+     - +37.9 / +338.3
+     - 0
+     - -8.2 (ideal clocks)
+     - 0
+     - not routed
+     - 36,114
