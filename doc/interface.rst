@@ -365,7 +365,14 @@ until the bit is 0. Packets already in progress complete, and may still take
 frames from the socket's cache for their later frames. While a socket is
 disabled and not busy, its fill cache is empty and its fill producer, fill
 consumer and completion producer indices are held at 0, so a newly
-committed ring starts at entry 0 with phase 1.
+committed ring starts at entry 0 with phase 1. Frames that were still in the
+fill cache when it was emptied, or that were lost to a read error, return to
+software at that point, since the block never uses them.
+
+Software commits a socket only after every doorbell that it rang for the
+socket has been accepted on the doorbell port. The block cannot tell a late
+doorbell for the old ring from one for the new ring, so a doorbell accepted
+after the commit would make it read an entry that software never wrote.
 
 Register access and clock domains
 ---------------------------------
