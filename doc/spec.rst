@@ -91,7 +91,7 @@ through ``rxe_sram_256x64``, ``rxe_sram_64x256``, ``rxe_clock_gate``,
 ``rxe_sync`` and ``rxe_reset_sync``. Each unit clocks its registers from its
 own ``rxe_clock_gate``, whose enable is high whenever a register of the unit
 can change. Wide register groups that load together (FIFO entries, per-socket
-configuration, packet records) have a gate of their own as well, which
+configuration) have a gate of their own as well, which
 replaces a hold multiplexer on every bit. The SRAM clock pins take the
 free-running clock.
 
@@ -237,9 +237,9 @@ has more bytes, the lane asks the allocator for a continuation frame. If
 none is granted it discards the rest of its packet. It writes one descriptor
 a frame into its queue in the completion writer, once the frame's fate is
 known (packet end, continuation granted or refused), and holds a credit for
-each free entry of its queue. When the packet's last descriptor is accepted,
-it pushes a packet record (socket, master, burst count target, frame count,
-truncated and error flags) to the completion writer.
+each free entry of its queue. After the packet's last descriptor, it
+rewrites the upper half of the packet's first entry with the packet record
+(master, burst count target, frame count, truncated and error flags).
 
 Each lane counts the bursts it has issued on each master, modulo 256, and
 stalls a new burst while 127 of them lack a write response.
@@ -258,35 +258,44 @@ Completion writer
 ~~~~~~~~~~~~~~~~~
 
 Four 256x64 macros hold 512 descriptor entries of 128 bits, as two pairs
-of macros (pair = entry bit 0, row = entry bits 8:1). Lane i owns entries
-i x Q to i x Q + Q - 1, with Q = floor(512 / LANES), at least 102. Lanes
-write straight into the macros, one lane a pair a cycle, and a read by the
-writer takes the pair in the cycles left free. A packet record queue of 16
-entries per lane holds the packets whose descriptors are written.
+of macros (pair = entry bit 0, row = entry bits 8:1). The lower macro of a
+pair holds bits 63:0 and the upper one bits 127:64, each with its own enable
+and address. Lane i owns entries i x Q to i x Q + Q - 1, with
+Q = floor(512 / LANES), at least 102. Lanes write straight into the macros,
+one lane a pair a cycle, and a read by the writer takes the pair in the
+cycles left free. After a packet's last descriptor, its lane rewrites the
+upper half of the packet's first entry with the packet record in bits 101:86
+(master 101, burst count target 100:93, frame count 92:88, truncated 87,
+error 86). The writer keeps each lane's write entry, the first entry of its
+open packet and a count of complete packets, so every entry of the store can
+be pending and no record queue limits the packets in flight.
 
-The writer takes packets in the same rotation as the lanes. For the oldest
-packet it waits until the master's B count for the packet's lane has reached
-the packet's target, reads the socket's completion ring base and size from
-the ring state, reads the packet's descriptors, stamps the phase bit from
-the socket's completion producer index and the truncated and error flags,
-and writes them to consecutive ring entries, one beat per aligned group of
-four, through the master with fewer W beats queued. It then returns the
-entries to the lane as credits. A buffer of three completion beats covers
-the five cycles from descriptor read to write data at one packet every two
-cycles.
+The writer takes complete packets in the same rotation as the lanes. It
+reads the upper half of the packet's first entry for the record, and the
+socket's completion ring base and size from the ring state (a queue of four
+packets covers both reads). It then waits until the master's B count for the
+packet's lane has reached the packet's target, reads the packet's
+descriptors (the first from the lower macro only, because its upper half
+came with the record), stamps the phase bit from the socket's completion
+producer index and the truncated and error flags, and writes them to
+consecutive ring entries, one beat per aligned group of four, through the
+master with fewer W beats queued. It then returns the entries to the lane as
+credits. A buffer of three completion beats covers the five cycles from
+descriptor read to write data.
 
 Busy status does not need a counter per socket, because packets post in the
 order in which they were granted. Each socket has an open bit and a one-bit
 epoch tag. Two epochs are live at a time, and the older one retires once its
 packets are posted and every completion write issued by then has its write
-response. A socket is therefore never reported idle early, but it can stay
+response. The per-socket packet counts are 10 bits wide, because up to about
+520 packets can lie between grant and post. A socket is therefore never reported idle early, but it can stay
 busy for up to two such passes (about 150 cycles at the bench's response
 latency) after its last response.
 
 The rotation cannot deadlock: the oldest unposted packet never waits for room
 in its own lane's queue, because everything in that queue is its own (a lane
-finishes one packet's descriptors before the next) and it needs at most 20
-entries of at least 102.
+finishes one packet's descriptors and its rewrite before the next), it needs
+at most 20 entries of at least 102, and a rewrite takes no credit.
 
 Ring state
 ~~~~~~~~~~
@@ -494,18 +503,12 @@ Lanes, write masters and completion writer:
    * - ``cmp_b_valid``, ``cmp_b_error``
      - [2], [2]
      - a B response with ID 7
-   * - ``dq_valid``, ``dq_ready``, ``dq_data``
-     - [LANES], [LANES], [LANES][128]
-     - descriptor queue write
+   * - ``dq_valid``, ``dq_ready``, ``dq_data``, ``dq_rewrite``
+     - [LANES], [LANES], [LANES][128], [LANES]
+     - descriptor queue write; with ``dq_rewrite``, bits 127:64 of the first entry of the lane's packet, with the record in bits 101:86, taking no credit
    * - ``dq_credit``
      - [LANES]
      - one queue entry freed
-   * - ``rec_valid``, ``rec_ready``
-     - [LANES], [LANES]
-     - packet record
-   * - ``rec_socket``, ``rec_master``, ``rec_target``, ``rec_frames``, ``rec_truncated``, ``rec_error``
-     - [LANES] of 6, 1, 8, 5, 1, 1
-     - socket, master, B count target, frames (1 to 20), flags
    * - ``compl_busy``
      - [64]
      - packets not posted or completion writes without B

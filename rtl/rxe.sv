@@ -209,15 +209,8 @@ module rxe #(
   logic [LANES-1:0]             dq_valid;
   logic [LANES-1:0]             dq_ready;
   logic [LANES-1:0][127:0]      dq_data;
+  logic [LANES-1:0]             dq_rewrite;
   logic [LANES-1:0]             dq_credit;
-  logic [LANES-1:0]             rec_valid;
-  logic [LANES-1:0]             rec_ready;
-  logic [LANES-1:0][5:0]        rec_socket;
-  logic [LANES-1:0]             rec_master;
-  logic [LANES-1:0][7:0]        rec_target;
-  logic [LANES-1:0][4:0]        rec_frames;
-  logic [LANES-1:0]             rec_truncated;
-  logic [LANES-1:0]             rec_error;
   logic [63:0]                  compl_busy;
   logic                         bresp_lost;
 
@@ -481,15 +474,8 @@ module rxe #(
       .dq_valid         (dq_valid[i]),
       .dq_ready         (dq_ready[i]),
       .dq_data          (dq_data[i]),
-      .dq_credit        (dq_credit[i]),
-      .rec_valid        (rec_valid[i]),
-      .rec_ready        (rec_ready[i]),
-      .rec_socket       (rec_socket[i]),
-      .rec_master       (rec_master[i]),
-      .rec_target       (rec_target[i]),
-      .rec_frames       (rec_frames[i]),
-      .rec_truncated    (rec_truncated[i]),
-      .rec_error        (rec_error[i])
+      .dq_rewrite       (dq_rewrite[i]),
+      .dq_credit        (dq_credit[i])
     );
   end
 
@@ -604,15 +590,8 @@ module rxe #(
     .dq_valid         (dq_valid),
     .dq_ready         (dq_ready),
     .dq_data          (dq_data),
+    .dq_rewrite       (dq_rewrite),
     .dq_credit        (dq_credit),
-    .rec_valid        (rec_valid),
-    .rec_ready        (rec_ready),
-    .rec_socket       (rec_socket),
-    .rec_master       (rec_master),
-    .rec_target       (rec_target),
-    .rec_frames       (rec_frames),
-    .rec_truncated    (rec_truncated),
-    .rec_error        (rec_error),
     .b_count          (b_count),
     .b_error_valid    (b_error_valid),
     .b_error_count    (b_error_count),

@@ -8,16 +8,8 @@ module rxe_compl #(
   input  logic [LANES-1:0]           dq_valid,
   output logic [LANES-1:0]           dq_ready,
   input  logic [LANES-1:0][127:0]    dq_data,
+  input  logic [LANES-1:0]           dq_rewrite,
   output logic [LANES-1:0]           dq_credit,
-
-  input  logic [LANES-1:0]           rec_valid,
-  output logic [LANES-1:0]           rec_ready,
-  input  logic [LANES-1:0][5:0]      rec_socket,
-  input  logic [LANES-1:0]           rec_master,
-  input  logic [LANES-1:0][7:0]      rec_target,
-  input  logic [LANES-1:0][4:0]      rec_frames,
-  input  logic [LANES-1:0]           rec_truncated,
-  input  logic [LANES-1:0]           rec_error,
 
   input  logic [1:0][LANES-1:0][7:0] b_count,
   input  logic [1:0][LANES-1:0]      b_error_valid,
@@ -54,14 +46,25 @@ module rxe_compl #(
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int QUEUE = 512 / LANES;
-  localparam int RECORDS = 16;
-  localparam int RECORD_BITS = 22;
+  localparam int COUNT_BITS = $clog2(QUEUE + 1);
   localparam int PACKETS = 4;
   localparam int BEATS = 3;
   localparam int AHEAD_BITS = 13;
   localparam int SLOT_BITS = 78;
 
   typedef logic [LANE_BITS-1:0] lane_t;
+
+  // the record and the first entry's own length and continuation, as found in the first entry
+  typedef struct packed {
+    logic [5:0]  socket;
+    logic        master;
+    logic [7:0]  target;
+    logic [4:0]  frames;
+    logic        truncated;
+    logic        error;
+    logic        continued;
+    logic [12:0] length;
+  } record_t;
 
   function automatic logic [8:0] region_base(input int lane);
     return 9'(lane * QUEUE);
@@ -71,6 +74,14 @@ module rxe_compl #(
     if (entry == region_base(lane) + 9'(QUEUE - 1))
       return region_base(lane);
     return entry + 9'd1;
+  endfunction
+
+  function automatic logic [8:0] skip_entries(input logic [8:0] entry, input logic [4:0] count, input int lane);
+    logic [9:0] sum;
+    sum = {1'b0, entry} + 10'(count);
+    if (sum > 10'(region_base(lane)) + 10'(QUEUE - 1))
+      return 9'(sum - 10'(QUEUE));
+    return sum[8:0];
   endfunction
 
   function automatic logic [1:0] next_beat(input logic [1:0] beat);
@@ -87,32 +98,38 @@ module rxe_compl #(
     .gated_clk   (gated_clk)
   );
 
-  // descriptor writes go straight into the macros
+  logic [1:0][127:0] macro_rdata;
+
+  // descriptor writes and rewrites go straight into the macros
 
   logic [LANES-1:0]      dq_push;
+  logic [LANES-1:0]      descriptor_push;
+  logic [LANES-1:0]      rewrite_push;
   logic [LANES-1:0][8:0] write_entry;
-  logic [LANES-1:0][8:0] stored;
-  logic [LANES-1:0]      stored_any;
+  logic [LANES-1:0][8:0] packet_entry;
+  logic [LANES-1:0][8:0] lane_entry;
   logic [LANES-1:0]      lane_read;
-  logic [LANES-1:0]      write_pair_next;
   logic [1:0][LANES-1:0] slot_candidate;
   logic [1:0][LANES-1:0] slot_grant;
   lane_t [1:0]           slot_pointer;
-  logic [1:0]            pair_reserved;
-  logic [1:0]            pair_write;
+  logic [1:0]            low_reserved;
+  logic [1:0]            high_reserved;
 
   assign dq_push = dq_valid & dq_ready;
+  assign descriptor_push = dq_push & ~dq_rewrite;
+  assign rewrite_push = dq_push & dq_rewrite;
 
+  // a rewrite goes to the first entry of the lane's open packet, a descriptor to the next free entry
   always_comb
     for (int i = 0; i < LANES; i++)
-      write_pair_next[i] = write_entry[i][0] ^ dq_push[i];
+      lane_entry[i] = dq_rewrite[i] ? packet_entry[i] : write_entry[i];
 
-  // a lane waiting with a descriptor is offered its pair in the next cycle, and reads of that
-  // pair wait for the cycle, which keeps the handshake out of the read decision
+  // a lane waiting with a descriptor or rewrite is offered its pair in the next cycle, and reads of
+  // that pair wait for the cycle, which keeps the handshake out of the read decision
   always_comb
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < LANES; i++)
-        slot_candidate[p][i] = dq_valid[i] & !dq_push[i] & (write_pair_next[i] == 1'(p));
+        slot_candidate[p][i] = dq_valid[i] & !dq_push[i] & (lane_entry[i][0] == 1'(p));
 
   // lanes at or after the pointer first, then the rest, lowest index winning in each group
   always_comb begin
@@ -127,147 +144,135 @@ module rxe_compl #(
     end
   end
 
-  always_comb
-    for (int p = 0; p < 2; p++) begin
-      pair_write[p] = 1'b0;
-      for (int i = 0; i < LANES; i++)
-        pair_write[p] = pair_write[p] | (dq_push[i] & (write_entry[i][0] == 1'(p)));
-    end
-
+  // a rewrite only takes the upper macro of its pair
   always_ff @(posedge gated_clk)
     if (!rst_n) begin
       dq_ready <= '0;
-      pair_reserved <= '0;
+      low_reserved <= '0;
+      high_reserved <= '0;
       slot_pointer <= '0;
-      stored <= '0;
-      for (int i = 0; i < LANES; i++)
+      for (int i = 0; i < LANES; i++) begin
         write_entry[i] <= region_base(i);
+        packet_entry[i] <= region_base(i);
+      end
     end
     else begin
       dq_ready <= slot_grant[0] | slot_grant[1];
-      for (int p = 0; p < 2; p++)
-        pair_reserved[p] <= |slot_grant[p];
+      for (int p = 0; p < 2; p++) begin
+        low_reserved[p] <= |(slot_grant[p] & ~dq_rewrite);
+        high_reserved[p] <= |slot_grant[p];
+      end
       for (int p = 0; p < 2; p++)
         for (int i = 0; i < LANES; i++)
           if (slot_grant[p][i])
             slot_pointer[p] <= (i == LANES - 1) ? '0 : lane_t'(i + 1);
       for (int i = 0; i < LANES; i++) begin
-        stored[i] <= stored[i] + 9'(dq_push[i]) - 9'(lane_read[i]);
-        if (dq_push[i])
+        if (descriptor_push[i])
           write_entry[i] <= next_entry(write_entry[i], i);
+        if (rewrite_push[i])
+          packet_entry[i] <= write_entry[i];
       end
     end
 
+  // complete packets, fetched in the lane rotation from their first entries
+
+  logic [LANES-1:0][COUNT_BITS-1:0] complete;
+  logic [LANES-1:0]                 complete_any;
+  logic [LANES-1:0][8:0]            record_entry;
+  logic [LANES-1:0]                 fetch_take;
+  lane_t                            turn;
+  logic [8:0]                       fetch_entry;
+  logic                             fetch_free;
+  logic                             fetch_issue;
+  logic                             fetch_returned;
+  logic                             fetch_pair;
+  lane_t                            fetch_lane;
+  record_t                          fetched;
+  logic                             advance_valid;
+  lane_t                            advance_lane;
+  logic [4:0]                       advance_frames;
+  logic                             packet_room;
+
   always_comb
-    for (int i = 0; i < LANES; i++)
-      stored_any[i] = stored[i] != 9'd0;
-
-  // packet record queues, one clock gate an entry
-
-  logic [RECORD_BITS-1:0] rec_memory [LANES][RECORDS];
-  logic [LANES-1:0][3:0]  rec_write_ptr;
-  logic [LANES-1:0][3:0]  rec_read_ptr;
-  logic [LANES-1:0][4:0]  rec_count;
-  logic [LANES-1:0]       rec_push;
-  logic [LANES-1:0]       rec_pop;
-
-  assign rec_push = rec_valid & rec_ready;
-
-  for (genvar i = 0; i < LANES; i++) begin : g_record_lane
-    for (genvar e = 0; e < RECORDS; e++) begin : g_record
-      logic                   record_clk;
-      logic [RECORD_BITS-1:0] record;
-
-      rxe_clock_gate u_record_gate (
-        .clk         (gated_clk),
-        .enable      (rec_push[i] & (rec_write_ptr[i] == 4'(e))),
-        .test_enable (scan_en),
-        .gated_clk   (record_clk)
-      );
-
-      always_ff @(posedge record_clk)
-        record <= {rec_socket[i], rec_master[i], rec_target[i], rec_frames[i], rec_truncated[i], rec_error[i]};
-
-      assign rec_memory[i][e] = record;
+    for (int i = 0; i < LANES; i++) begin
+      complete_any[i] = complete[i] != '0;
+      fetch_take[i] = fetch_issue & (turn == lane_t'(i));
     end
+
+  // with two lanes the turn comes back to a lane in the cycle its record entry advances
+  assign fetch_entry = record_entry[turn];
+  assign fetch_issue = complete_any[turn] & packet_room & fetch_free & !(advance_valid & (advance_lane == turn));
+
+  // record fields lie in the reserved bits 101:86, above the socket in 85:80
+  always_comb begin
+    fetched.socket = macro_rdata[fetch_pair][85:80];
+    fetched.master = macro_rdata[fetch_pair][101];
+    fetched.target = macro_rdata[fetch_pair][100:93];
+    fetched.frames = macro_rdata[fetch_pair][92:88];
+    fetched.truncated = macro_rdata[fetch_pair][87];
+    fetched.error = macro_rdata[fetch_pair][86];
+    fetched.continued = macro_rdata[fetch_pair][77];
+    fetched.length = macro_rdata[fetch_pair][76:64];
   end
 
   always_ff @(posedge gated_clk)
     if (!rst_n) begin
-      rec_write_ptr <= '0;
-      rec_read_ptr <= '0;
-      rec_count <= '0;
-      rec_ready <= '0;
+      turn <= '0;
+      fetch_returned <= 1'b0;
+      advance_valid <= 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        complete[i] <= '0;
+        record_entry[i] <= region_base(i);
+      end
     end
     else begin
+      if (fetch_issue)
+        turn <= (turn == lane_t'(LANES - 1)) ? '0 : turn + lane_t'(1);
+      fetch_returned <= fetch_issue;
+      advance_valid <= fetch_returned;
       for (int i = 0; i < LANES; i++) begin
-        rec_write_ptr[i] <= rec_write_ptr[i] + 4'(rec_push[i]);
-        rec_read_ptr[i] <= rec_read_ptr[i] + 4'(rec_pop[i]);
-        rec_count[i] <= rec_count[i] + 5'(rec_push[i]) - 5'(rec_pop[i]);
-        rec_ready[i] <= (rec_count[i] + 5'(rec_push[i]) - 5'(rec_pop[i])) != 5'(RECORDS);
+        complete[i] <= complete[i] + COUNT_BITS'(rewrite_push[i]) - COUNT_BITS'(fetch_take[i]);
+        if (advance_valid & (advance_lane == lane_t'(i)))
+          record_entry[i] <= skip_entries(record_entry[i], advance_frames, i);
       end
     end
 
-  // rotation and ring state request
-
-  lane_t                  turn;
-  logic                   front_take;
-  logic [RECORD_BITS-1:0] front_record;
-  logic                   request_valid;
-  lane_t                  request_lane;
-  logic [RECORD_BITS-1:0] request_record;
-  logic                   request_done;
-  logic                   packet_room;
-
-  assign front_record = rec_memory[turn][rec_read_ptr[turn]];
-  assign request_done = rs_cmp_req & rs_cmp_gnt;
-  assign front_take = (rec_count[turn] != 5'd0) & (!request_valid | request_done);
-  assign rs_cmp_req = request_valid & packet_room;
-  assign rs_cmp_socket = request_record[21:16];
-
-  always_comb
-    for (int i = 0; i < LANES; i++)
-      rec_pop[i] = front_take & (turn == lane_t'(i));
-
-  always_ff @(posedge gated_clk)
-    if (front_take) begin
-      request_lane <= turn;
-      request_record <= front_record;
+  always_ff @(posedge gated_clk) begin
+    if (fetch_issue) begin
+      fetch_lane <= turn;
+      fetch_pair <= fetch_entry[0];
     end
-
-  always_ff @(posedge gated_clk)
-    if (!rst_n) begin
-      turn <= '0;
-      request_valid <= 1'b0;
+    if (fetch_returned) begin
+      advance_lane <= fetch_lane;
+      advance_frames <= fetched.frames;
     end
-    else begin
-      if (front_take)
-        turn <= (turn == lane_t'(LANES - 1)) ? '0 : turn + lane_t'(1);
-      if (front_take)
-        request_valid <= 1'b1;
-      else if (request_done)
-        request_valid <= 1'b0;
-    end
+  end
 
-  // packets waiting for their ring configuration
+  // packets waiting for their ring configuration; a place is taken when the fetch is issued
 
-  lane_t                  packet_lane [PACKETS];
-  logic [RECORD_BITS-1:0] packet_record [PACKETS];
-  logic [57:0]            packet_base [PACKETS];
-  logic [3:0]             packet_size [PACKETS];
-  logic [1:0]             packet_write_ptr;
-  logic [1:0]             packet_config_ptr;
-  logic [1:0]             packet_read_ptr;
-  logic [2:0]             packet_count;
-  logic [2:0]             packet_ready_count;
-  logic                   packet_take;
+  lane_t       packet_lane [PACKETS];
+  record_t     packet_record [PACKETS];
+  logic [57:0] packet_base [PACKETS];
+  logic [3:0]  packet_size [PACKETS];
+  logic [1:0]  packet_write_ptr;
+  logic [1:0]  packet_request_ptr;
+  logic [1:0]  packet_config_ptr;
+  logic [1:0]  packet_read_ptr;
+  logic [2:0]  packet_count;
+  logic [2:0]  packet_request_count;
+  logic [2:0]  packet_ready_count;
+  logic        packet_take;
+  logic        request_done;
 
   assign packet_room = packet_count != 3'(PACKETS);
+  assign rs_cmp_req = packet_request_count != 3'd0;
+  assign rs_cmp_socket = packet_record[packet_request_ptr].socket;
+  assign request_done = rs_cmp_req & rs_cmp_gnt;
 
   always_ff @(posedge gated_clk) begin
-    if (request_done) begin
-      packet_lane[packet_write_ptr] <= request_lane;
-      packet_record[packet_write_ptr] <= request_record;
+    if (fetch_returned) begin
+      packet_lane[packet_write_ptr] <= fetch_lane;
+      packet_record[packet_write_ptr] <= fetched;
     end
     if (rs_cmp_rsp) begin
       packet_base[packet_config_ptr] <= rs_rdata[127:70];
@@ -278,16 +283,20 @@ module rxe_compl #(
   always_ff @(posedge gated_clk)
     if (!rst_n) begin
       packet_write_ptr <= '0;
+      packet_request_ptr <= '0;
       packet_config_ptr <= '0;
       packet_read_ptr <= '0;
       packet_count <= '0;
+      packet_request_count <= '0;
       packet_ready_count <= '0;
     end
     else begin
-      packet_write_ptr <= packet_write_ptr + 2'(request_done);
+      packet_write_ptr <= packet_write_ptr + 2'(fetch_returned);
+      packet_request_ptr <= packet_request_ptr + 2'(request_done);
       packet_config_ptr <= packet_config_ptr + 2'(rs_cmp_rsp);
       packet_read_ptr <= packet_read_ptr + 2'(packet_take);
-      packet_count <= packet_count + 3'(request_done) - 3'(packet_take);
+      packet_count <= packet_count + 3'(fetch_issue) - 3'(packet_take);
+      packet_request_count <= packet_request_count + 3'(fetch_returned) - 3'(request_done);
       packet_ready_count <= packet_ready_count + 3'(rs_cmp_rsp) - 3'(packet_take);
     end
 
@@ -302,7 +311,7 @@ module rxe_compl #(
 
   logic                   head_valid;
   lane_t                  head_lane;
-  logic [RECORD_BITS-1:0] head_record;
+  record_t                head_record;
   logic [57:0]            head_base;
   logic [3:0]             head_size;
   logic [7:0]             head_needed;
@@ -315,14 +324,14 @@ module rxe_compl #(
   logic                   head_error_match;
   logic                   head_leave;
   logic                   head_accept;
-  logic [RECORD_BITS-1:0] front_packet;
+  record_t                front_packet;
   lane_t                  front_lane;
   logic [1:0][LANES-1:0]  lane_ready;
   logic [1:0][LANES-1:0]  lane_error_match;
 
-  assign head_socket = head_record[21:16];
-  assign head_master = head_record[15];
-  assign head_target = head_record[14:7];
+  assign head_socket = head_record.socket;
+  assign head_master = head_record.master;
+  assign head_target = head_record.target;
   assign front_packet = packet_record[packet_read_ptr];
   assign front_lane = packet_lane[packet_read_ptr];
 
@@ -351,7 +360,7 @@ module rxe_compl #(
       head_record <= front_packet;
       head_base <= packet_base[packet_read_ptr];
       head_size <= packet_size[packet_read_ptr];
-      head_needed <= front_packet[14:7] - last_target[front_packet[15]][front_lane];
+      head_needed <= front_packet.target - last_target[front_packet.master][front_lane];
     end
 
   always_ff @(posedge gated_clk)
@@ -404,6 +413,7 @@ module rxe_compl #(
   logic [4:0]  index_frames;
   logic        index_truncated;
   logic        index_error;
+  logic [13:0] index_head;
   logic [57:0] index_base;
   logic [3:0]  index_size;
   logic [10:0] index_read;
@@ -440,9 +450,10 @@ module rxe_compl #(
     if (index_accept) begin
       index_lane <= head_lane;
       index_socket <= head_socket;
-      index_frames <= head_record[6:2];
-      index_truncated <= head_record[1];
-      index_error <= head_record[0] | head_error;
+      index_frames <= head_record.frames;
+      index_truncated <= head_record.truncated;
+      index_error <= head_record.error | head_error;
+      index_head <= {head_record.continued, head_record.length};
       index_base <= head_base;
       index_size <= head_size;
       if (producer_write & (engine_socket == head_socket))
@@ -510,6 +521,7 @@ module rxe_compl #(
   logic [57:0] engine_base;
   logic        engine_truncated;
   logic        engine_error;
+  logic [13:0] engine_head;
   logic        engine_beat_first;
   logic        engine_beat_last;
   logic        engine_read;
@@ -524,7 +536,8 @@ module rxe_compl #(
   assign engine_entry = read_entry[engine_lane];
   assign engine_beat_first = engine_first | (engine_index[1:0] == 2'd0);
   assign engine_beat_last = (engine_frames == 5'd1) | (engine_index[1:0] == 2'd3);
-  assign engine_wants = engine_valid & stored_any[engine_lane] & !pair_reserved[engine_entry[0]];
+  // the first entry's upper half came with the record, so its read leaves the upper macro to the fetch
+  assign engine_wants = engine_valid & !low_reserved[engine_entry[0]] & (engine_first | !high_reserved[engine_entry[0]]);
   assign engine_read = engine_wants & (!engine_beat_first | !beat_busy[fill_ptr]);
   assign engine_accept = !engine_valid | (engine_read & (engine_frames == 5'd1));
   assign engine_group = engine_index[9:2] & engine_mask;
@@ -544,6 +557,7 @@ module rxe_compl #(
       engine_base <= index_base;
       engine_truncated <= index_truncated;
       engine_error <= index_error;
+      engine_head <= index_head;
     end
 
   always_ff @(posedge gated_clk)
@@ -578,35 +592,64 @@ module rxe_compl #(
           read_entry[i] <= next_entry(read_entry[i], i);
     end
 
-  // descriptor macros, one pair per entry bit 0
+  // descriptor macros, one pair per entry bit 0, with the upper half of each entry in its own macro
 
-  logic [1:0]        macro_ce;
-  logic [1:0]        macro_we;
-  logic [1:0][7:0]   macro_addr;
-  logic [1:0][127:0] macro_wdata;
-  logic [1:0][127:0] macro_rdata;
+  logic [1:0]           engine_low_read;
+  logic [1:0]           engine_high_read;
+  logic [1:0]           fetch_read;
+  logic [1:0][7:0]      write_row;
+  logic [1:0][127:0]    write_data;
+  logic [1:0][1:0]      macro_ce;
+  logic [1:0][1:0]      macro_we;
+  logic [1:0][1:0][7:0] macro_addr;
 
   always_comb
     for (int p = 0; p < 2; p++) begin
-      macro_ce[p] = pair_write[p] | (engine_read & (engine_entry[0] == 1'(p)));
-      macro_we[p] = pair_write[p];
-      macro_addr[p] = engine_entry[8:1];
-      macro_wdata[p] = '0;
+      engine_low_read[p] = engine_read & (engine_entry[0] == 1'(p));
+      engine_high_read[p] = engine_low_read[p] & !engine_first;
+    end
+
+  assign fetch_free = !high_reserved[fetch_entry[0]] & !engine_high_read[fetch_entry[0]];
+
+  always_comb
+    for (int p = 0; p < 2; p++)
+      fetch_read[p] = fetch_issue & (fetch_entry[0] == 1'(p));
+
+  // at most one lane writes a pair in a cycle
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      write_row[p] = '0;
+      write_data[p] = '0;
       for (int i = 0; i < LANES; i++)
-        if (dq_push[i] & (write_entry[i][0] == 1'(p))) begin
-          macro_addr[p] = write_entry[i][8:1];
-          macro_wdata[p] = dq_data[i];
+        if (dq_push[i] & (lane_entry[i][0] == 1'(p))) begin
+          write_row[p] = write_row[p] | lane_entry[i][8:1];
+          write_data[p] = write_data[p] | dq_data[i];
         end
+    end
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      macro_ce[p][0] = low_reserved[p] | engine_low_read[p];
+      macro_we[p][0] = low_reserved[p];
+      macro_addr[p][0] = low_reserved[p] ? write_row[p] : engine_entry[8:1];
+      macro_ce[p][1] = high_reserved[p] | engine_high_read[p] | fetch_read[p];
+      macro_we[p][1] = high_reserved[p];
+      if (high_reserved[p])
+        macro_addr[p][1] = write_row[p];
+      else if (engine_high_read[p])
+        macro_addr[p][1] = engine_entry[8:1];
+      else
+        macro_addr[p][1] = fetch_entry[8:1];
     end
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     for (genvar h = 0; h < 2; h++) begin : g_half
       rxe_sram_256x64 u_sram (
         .clk   (clk),
-        .ce    (macro_ce[p]),
-        .we    (macro_we[p]),
-        .addr  (macro_addr[p]),
-        .wdata (macro_wdata[p][64*h +: 64]),
+        .ce    (macro_ce[p][h]),
+        .we    (macro_we[p][h]),
+        .addr  (macro_addr[p][h]),
+        .wdata (write_data[p][64*h +: 64]),
         .rdata (macro_rdata[p][64*h +: 64])
       );
     end
@@ -619,6 +662,8 @@ module rxe_compl #(
   logic [1:0]  tag_slot;
   logic [1:0]  tag_beat;
   logic        tag_first;
+  logic        tag_from_record;
+  logic [13:0] tag_head;
   logic        tag_last;
   logic        tag_packet_last;
   logic        tag_phase;
@@ -634,6 +679,8 @@ module rxe_compl #(
       tag_slot <= engine_index[1:0];
       tag_beat <= fill_ptr;
       tag_first <= engine_beat_first;
+      tag_from_record <= engine_first;
+      tag_head <= engine_head;
       tag_last <= engine_beat_last;
       tag_packet_last <= engine_frames == 5'd1;
       tag_phase <= !(|(engine_index & engine_phase_select));
@@ -649,7 +696,7 @@ module rxe_compl #(
     else
       tag_valid <= engine_read;
 
-  assign descriptor = macro_rdata[tag_pair][SLOT_BITS-1:0];
+  assign descriptor = {tag_from_record ? tag_head : macro_rdata[tag_pair][SLOT_BITS-1:64], macro_rdata[tag_pair][63:0]};
 
   // completion beats: address, length and continuation a slot; the flags, socket and
   // phase are one packet's and one ring pass's for the whole aligned group, so kept a beat
@@ -784,20 +831,17 @@ module rxe_compl #(
       cmp_w_strb[16*k +: 16] = {16{beat_slots[data_ptr][k]}};
     end
 
-  // busy status
+  // busy status in two epochs of packets
   //
-  // Packets are posted in the order they were granted, so busy is tracked in two epochs of
-  // packets rather than by per-socket counters. The older epoch retires once every packet
-  // granted before its end is posted and every completion write issued by then has its
-  // response. A socket then stays busy for at most about two pipeline passes after its last
-  // write is answered. The 8-bit packet counts need fewer than 256 packets between grant
-  // and post: with 16 records a lane, two packets a lane in the lanes and ten in the
-  // writer's own stages, five lanes reach about 100.
+  // packets post in the order they were granted, so the older epoch retires once every packet
+  // granted before its end is posted and every completion write issued by then is answered.
+  // the packet counts are 10 bits wide because up to 512 packets of one frame can wait in the
+  // macros, with two a lane in the lanes and a few in the writer's own stages.
 
   logic [1:0]       response_valid;
-  logic [7:0]       start_count;
-  logic [7:0]       post_count;
-  logic [7:0]       drain_boundary;
+  logic [9:0]       start_count;
+  logic [9:0]       post_count;
+  logic [9:0]       drain_boundary;
   logic             drain_posted;
   logic [1:0][7:0]  drain_issued;
   logic [1:0]       drain_reached;
@@ -847,8 +891,8 @@ module rxe_compl #(
         if (response_valid[m])
           write_answered[m] <= write_answered[m] + 8'd1;
       end
-      start_count <= start_count + 8'(pkt_start_valid);
-      post_count <= post_count + 8'(packet_post);
+      start_count <= start_count + 10'(pkt_start_valid);
+      post_count <= post_count + 10'(packet_post);
       if (packet_post & beat_truncated[address_ptr])
         truncated_count <= truncated_count + 32'd1;
       if (epoch_retire) begin
@@ -886,9 +930,9 @@ module rxe_compl #(
   assign clock_enable = !rst_n
                       | (|dq_valid)
                       | (|dq_ready)
-                      | (|rec_valid)
-                      | (|rec_count)
-                      | request_valid
+                      | (|complete_any)
+                      | fetch_returned
+                      | advance_valid
                       | (packet_count != 3'd0)
                       | head_valid
                       | index_valid
@@ -909,6 +953,6 @@ module rxe_compl #(
   logic unused;
 
   assign unused = ^{cmp_b_error, rs_rdata[255:140], rs_rdata[135:128], rs_rdata[69:0],
-                    macro_rdata[0][127:SLOT_BITS], macro_rdata[1][127:SLOT_BITS]};
+                    macro_rdata[0][127:102], macro_rdata[0][79:78], macro_rdata[1][127:102], macro_rdata[1][79:78]};
 
 endmodule

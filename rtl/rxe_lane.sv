@@ -56,15 +56,8 @@ module rxe_lane #(
   output logic               dq_valid,
   input  logic               dq_ready,
   output logic [127:0]       dq_data,
-  input  logic               dq_credit,
-  output logic               rec_valid,
-  input  logic               rec_ready,
-  output logic [5:0]         rec_socket,
-  output logic               rec_master,
-  output logic [7:0]         rec_target,
-  output logic [4:0]         rec_frames,
-  output logic               rec_truncated,
-  output logic               rec_error
+  output logic               dq_rewrite,
+  input  logic               dq_credit
 );
 
   localparam logic [8:0] QUEUE_CREDITS = 9'(512 / LANES);
@@ -451,7 +444,7 @@ module rxe_lane #(
   logic        dq_out_valid;
   logic        dq_empty;
   logic        record_hold;
-  logic        record_busy;
+  logic        rewrite_push;
   logic [13:0] bytes_done;
   logic [12:0] capacity;
   logic [12:0] desc_length;
@@ -460,13 +453,26 @@ module rxe_lane #(
   logic        dq_continued;
   logic [12:0] dq_length;
   logic [63:0] dq_address;
+  logic [12:0] head_length;
+  logic        head_continued;
+  logic [5:0]  record_socket;
+  logic        record_master;
+  logic [7:0]  record_target;
+  logic [4:0]  record_frames;
+  logic        record_truncated;
+  logic        record_error;
+  logic [15:0] record_fields;
+  logic [5:0]  skid_socket;
+  logic        skid_continued;
+  logic [12:0] skid_length;
+  logic [63:0] skid_address;
 
   assign more_beyond = current.last_known ? (current.out_beats > frame_end) : (in_ready >= frame_end);
   assign ends_here = current.last_known & (current.out_beats <= frame_end);
   assign ask = current_valid & ~fresh & (fate == FATE_OPEN) & ~cont_req & ~cont_answer & ~ends_here & more_beyond;
 
-  assign record_busy = record_hold | rec_valid;
-  assign produce = current_valid & ~fresh & (fate != FATE_OPEN) & ~desc_done & (dq_credits != 9'd0) & dq_room & ~record_busy;
+  assign produce = current_valid & ~fresh & (fate != FATE_OPEN) & ~desc_done & (dq_credits != 9'd0) & dq_room & ~record_hold;
+  assign rewrite_push = record_hold & dq_room;
 
   assign capacity = (frame_index == 5'd0) ? frame_bytes - {1'b0, current.headroom} : frame_bytes;
   assign desc_length = (fate == FATE_ENDED) ? 13'(current.length - bytes_done) : capacity;
@@ -521,22 +527,36 @@ module rxe_lane #(
     end
   end
 
+  // first entry, kept for the rewrite that closes the packet
+  always_ff @(posedge gated_clk)
+    if (produce & (frame_index == 5'd0)) begin
+      head_length <= desc_length;
+      head_continued <= fate == FATE_CONTINUED;
+    end
+
+  // a rewrite carries the record in the address bits, which the completion writer does not store for it
+  assign record_fields = {record_master, record_target, record_frames, record_truncated, record_error};
+  assign skid_socket = record_hold ? record_socket : current.socket;
+  assign skid_continued = record_hold ? head_continued : fate == FATE_CONTINUED;
+  assign skid_length = record_hold ? head_length : desc_length;
+  assign skid_address = {desc_address[63:16], record_hold ? record_fields : desc_address[15:0]};
+
   rxe_skid #(
-    .WIDTH (84)
+    .WIDTH (85)
   ) u_dq_skid (
     .clk       (gated_clk),
     .rst_n     (rst_n),
-    .in_valid  (produce),
+    .in_valid  (produce | rewrite_push),
     .in_ready  (dq_room),
-    .in_data   ({current.socket, fate == FATE_CONTINUED, desc_length, desc_address}),
+    .in_data   ({record_hold, skid_socket, skid_continued, skid_length, skid_address}),
     .out_valid (dq_out_valid),
     .out_ready (dq_ready),
-    .out_data  ({dq_socket, dq_continued, dq_length, dq_address})
+    .out_data  ({dq_rewrite, dq_socket, dq_continued, dq_length, dq_address})
   );
 
   // phase, truncated and error stay 0 for the completion writer to stamp
   assign dq_valid = dq_out_valid;
-  assign dq_data = {42'd0, dq_socket, 2'b00, dq_continued, dq_length, dq_address};
+  assign dq_data = {26'd0, dq_address[15:0] & {16{dq_rewrite}}, dq_socket, 2'b00, dq_continued, dq_length, dq_address};
   assign dq_empty = ~dq_out_valid & dq_room;
 
   // staging reads, discards and the closing beat
@@ -782,7 +802,7 @@ module rxe_lane #(
   assign w_master = fifo_master[0];
   assign w_last = fifo_last[0];
 
-  // packet record
+  // packet record, written back into the first entry
 
   logic aw_done;
   logic finished;
@@ -796,37 +816,32 @@ module rxe_lane #(
     if (!rst_n) begin
       finished <= 1'b0;
       record_hold <= 1'b0;
-      rec_valid <= 1'b0;
     end
     else begin
       finished <= current_valid & ~fresh & ~retire & reads_done & aw_done & desc_done
-                & ((fate == FATE_ENDED) | (fate == FATE_REFUSED)) & current.end_seen & ~record_busy;
+                & ((fate == FATE_ENDED) | (fate == FATE_REFUSED)) & current.end_seen & ~record_hold;
       if (retire)
         record_hold <= 1'b1;
-      else if (record_hold & dq_empty)
+      else if (rewrite_push)
         record_hold <= 1'b0;
-      if (record_hold & dq_empty)
-        rec_valid <= 1'b1;
-      else if (rec_ready)
-        rec_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (retire) begin
-      rec_socket <= current.socket;
-      rec_master <= master;
-      rec_target <= bursts[master];
-      rec_frames <= frame_index + 5'd1;
-      rec_truncated <= current.truncated | refused;
-      rec_error <= current.error;
+      record_socket <= current.socket;
+      record_master <= master;
+      record_target <= bursts[master];
+      record_frames <= frame_index + 5'd1;
+      record_truncated <= current.truncated | refused;
+      record_error <= current.error;
     end
   end
 
   assign gate_enable = ~rst_n | start_valid | end_lane_valid | cont_done | dq_credit
                      | current_valid | waiting_valid | end_held | credit_back | cont_answer
                      | (gap != 3'd0) | (credits != TOKEN_CREDITS) | flush_token | aw_req | cont_req
-                     | discard_valid | record_hold | rec_valid | ~dq_empty;
+                     | discard_valid | record_hold | ~dq_empty;
 
   always_ff @(posedge gated_clk) begin
     if (rst_n) begin
