@@ -48,7 +48,8 @@
       "+test=lifecycle",
       "+test=errors",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
