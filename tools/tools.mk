@@ -11,9 +11,16 @@ PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 SIM_THREADS := 8
 SIM_RUN = poppy sim --threads $(SIM_THREADS)
 
-# equivalence: runs the job file that follows, whose threads key takes EQUIV_THREADS
+# equivalence: a reference written from the RTL, the job filled in from tools/equiv.yaml, and the check
+# run from the job's folder by its real path, since the checker refuses links and inputs beside the job
 EQUIV_THREADS := 8
-EQUIV_RUN = eqcheck --config
+EQUIV_BUDGET_S := 1800
+EQUIV_JOB := tools/equiv.yaml
+EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	$(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+EQUIV_JOB_FILE = sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')|" -e "s|@TOP@|$(TOP)|g" \
+	-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+EQUIV_RUN = eqcheck --config job.yaml
 
 # own checks: thread count, then the simulator's options that name the top and turn cell timing off
 CHECK_THREADS := 4
