@@ -8,11 +8,13 @@ include tools/tools.mk
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/rxe
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+TOP = $(shell jq -r .top $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place picture check-floorplan early FORCE
+.PHONY: all synth floorplan place cts route gds picture check-floorplan check-flow early equiv ci-flow FORCE
 
-all: place
+all: gds
 
 # a stage reruns when the hash of its inputs changes, not when a file is merely touched
 define inputs_hash
@@ -48,10 +50,48 @@ $(BUILD_DIR)/3_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flo
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/3_place.log
-	for mode in func shift; do \
-	  BUILD_DIR=$(BUILD_DIR) STAGE=3_place MODE=$$mode $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/3_place_$$mode.log; \
-	done
+	BUILD_DIR=$(BUILD_DIR) STAGE=3_place $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/3_place_timing.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=3_place $(PNR_RUN) flow/congestion.tcl 2>&1 | tee $(BUILD_DIR)/3_place_congestion.log
+
+# clock trees, scan chains in clock order, repair over both modes and corners
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl \
+		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/3_place.odb FORCE
+	$(inputs_hash)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
+	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/4_cts.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=4_cts $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/4_cts_timing.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=4_cts $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/4_cts_clocks.log
+
+# global route, repair, detailed route, fill and the routed netlist
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.inputs: flow/route.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
+		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/4_cts.odb FORCE
+	$(inputs_hash)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
+	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/5_route_timing.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/5_route_clocks.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/5_route_layout.log
+
+# gds: the routed DEF merged with the kit's cells in KLayout, through the platform's layer map
+gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
+
+GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
+GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/5_route.odb
+	cp $(BUILD_DIR)/5_route.def $@
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/5_route.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd cell_gds_files="$(GDS_CELLS)" -rd def_file=$(BUILD_DIR)/5_route.def -rd gds_file=$@ -rd top_name=rxe \
+	  2>&1 | tee $(BUILD_DIR)/gds.log
 
 picture: $(BUILD_DIR)/3_place.png
 
@@ -64,5 +104,38 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/rxe.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/rxe.early
+
+check-flow: $(BUILD_DIR)/5_route.odb
+	tclsh scripts/check_flow.tcl $(BUILD_DIR) rxe
+
+# equivalence of the routed netlist, less its scan outputs, with the RTL
+EQUIV_DIR = $(BUILD_DIR)/equiv
+SCAN_OUTPUTS := scan_out
+EQUIV_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x64.lib fakeram7_64x256.lib)
+
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/passed: $(BUILD_DIR)/5_route.odb scripts/remove_ports.tcl $(EQUIV_JOB)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp -rl $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+	tclsh scripts/remove_ports.tcl $(BUILD_DIR)/5_route.v $(EQUIV_DIR)/in/netlist.v $(SCAN_OUTPUTS)
+	$(EQUIV_REFERENCE) 2>&1 | tee $(EQUIV_DIR)/reference.log
+	$(EQUIV_JOB_FILE)
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) 2>&1 | tee run.log
+	touch $@
+
+# continuous integration of the flow: every step runs, and any failure fails the whole
+ci-flow:
+	failed=""; \
+	$(MAKE) route || failed="$$failed route"; \
+	$(MAKE) check-flow || failed="$$failed check-flow"; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	PLACED_DEF=$(BUILD_DIR)/5_route.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
+	$(MAKE) early || failed="$$failed early"; \
+	$(MAKE) equiv || failed="$$failed equiv"; \
+	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; \
+	echo "ci-flow passed"
 
 FORCE:

@@ -8,7 +8,16 @@ foreach vt {LVT SLVT} {
   lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]]
+}
+# the fakeram views are typical only and serve both corners
+lappend fast_libs $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
 set site asap7sc7p5t
+
+# constraints
+set mode_sdc {func constraints/rxe.sdc shift constraints/rxe_shift.sdc}
 
 # floorplan
 # cell area in um2 of the scan netlist as placement starts, fixed at rtl freeze from the measured area
@@ -29,10 +38,6 @@ set pin_layers_vertical {M5 M7}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance_um 25
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # power grid
 set rail_width_um 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -51,3 +56,25 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set dont_use_cells {DFF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 # of 0.55 to 0.85, 0.70 left the most setup slack and the least congestion after placement
 set place_density 0.70
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pin clk
+# repair leaves 10 ps of hold beyond the SDC's uncertainty, once on placement estimates and again on global routes,
+# below the 14 ps that a shift link between two flops on one clock net keeps without a buffer
+set hold_margin 10
+# from the tree on, repair may use the HB delay cells that the placement list bars with the other xp cells:
+# they took the hold buffers from 14,200 to 6,900 and routed clean
+set hold_delay_cells {HB*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+# hold uncertainty at the fakeram clock pins while the flow repairs on global routes: the SDC's 8 ps and 17 ps more,
+# since hold at the staging write data inputs fell by up to 16 ps from global routes to extraction
+set macro_hold_uncertainty 25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/load.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+set modes {func shift}
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/rc.tcl
+set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
+
+# clock trees for core_clk and pclk
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+
+# scan chains in clock order, so that most shift links share a clock net and need no hold buffer
+source [file dirname [info script]]/scan_reorder.tcl
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_sdc -mode $mode [dict get $mode_sdc $mode]
+}
+estimate_parasitics -placement
+report_clock_latency
+
+# setup and hold repair over both modes and corners
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
