@@ -33,6 +33,12 @@ set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
 puts "clock gates kept: [llength $clock_gates]"
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
+# the reset synchronizers' test bypass is built from kit cells and stays as written
+set bypass_cells [get_cells -hierarchical {*reset_sync*u_test_invert *reset_sync*u_release_or_test *reset_sync*u_bypass}]
+puts "reset bypass cells kept: [llength $bypass_cells]"
+if {[llength $bypass_cells] != 6} { error "expected the reset bypass cells of two synchronizers" }
+set_dont_touch $bypass_cells
+
 synthesize -stages $out_dir/synth_stages
 
 report_results
