@@ -319,6 +319,55 @@ read data is held in a ``pclk`` register that the core reset does not clear.
 A synchronized core-ready flag tells the APB side whether the core can
 answer.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as tall as it is wide, sized for a
+starting utilization of 56%, counted as the cell area of the placed scan
+netlist plus the macro area, over the core area. With 20,410 um2 of cells
+(measured after the scan swap at LANES = 4) and 18,410 um2 of macros (24
+macros of 16.72 x 42.0 um and one of 33.25 x 46.8 um), the core is
+(20,410 + 18,410) / 0.56 = 69,320 um2. A margin of 1.08 um all round and
+snapping to whole sites and rows give a die of 209.9 x 335.9 um and a core of
+207.7 x 333.7 um. The cell area is the one setting that changes with the RTL,
+and it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+     - reason
+   * - staging buffer
+     - west side, three columns of six, five and five macros, pins facing east
+     - the stream enters on the west and the lanes read from the east; the
+       columns are 252 and 210 um tall, with 10 um channels for pin escape and
+       the hold buffers that the macros' 50 ps hold needs
+   * - fill cache
+     - two back-to-back pairs in the north band, above the two shorter staging
+       columns
+     - the allocator and refill fetcher lie between them and the lane heads,
+       and the read master's pins are on the north edge
+   * - ring state
+     - east side just below the north-east keep-out, pins west
+     - read by the refill fetcher and the completion writer; the north band
+       has no room for it beside the keep-out
+   * - completion writer
+     - four macros in the south-east
+     - close to the write masters' registers on the east edge, which carry its writes
+   * - lanes
+     - the centre, between the staging wall and the write masters
+     - the rotators sit between the staging read data and the W registers
+   * - keep-out
+     - 40 x 40 um in the north-east corner, no cells and no M1 to M4 wiring
+     - reserved for the die's process and voltage monitor and its sense lines
+
+Macros stand only in R0 or MY (pins on a vertical edge), on the manufacturing
+grid and at least 10 um from the die edge. Signals route on M2 to M7, the
+power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh of
+1.6 um straps on a 21.6 um pitch that carries the supply pins. The parent
+feeds each rail at bumps 50 um apart in both directions.
+
 Unit interfaces
 ---------------
 
