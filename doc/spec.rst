@@ -247,8 +247,13 @@ stalls a new burst while 127 of them lack a write response.
 Write masters
 ~~~~~~~~~~~~~
 
-Each write master arbitrates per burst, round robin, among the lanes and
-the completion writer, and sends W beats in the order of its AW transfers.
+Each write master arbitrates per burst. A pending completion write goes
+first unless it was granted in the previous cycle while a lane waits, and
+lanes are served round robin. A lane's request is ignored in the cycle after
+its grant, because grants are registered; the completion writer's is not,
+because it already shows its next write in that cycle. W beats go out in the
+order of the master's AW transfers, and completion data comes from the
+master's own queue in the completion writer.
 The AW, W and B registers stand at the east edge. Each master counts B
 responses per lane ID, modulo 256, and queues up to four error responses per
 lane as the count value at which each arrived. B responses with ID 7 go to the
@@ -280,8 +285,10 @@ came with the record), stamps the phase bit from the socket's completion
 producer index and the truncated and error flags, and writes them to
 consecutive ring entries, one beat per aligned group of four, through the
 master with fewer W beats queued. It then returns the entries to the lane as
-credits. A buffer of three completion beats covers the five cycles from
-descriptor read to write data.
+credits. A beat's header loads with its first descriptor read, and its write
+address is requested in the cycle after its last read. Each master keeps a
+queue of its granted beats. Four completion beats cover the four cycles from
+descriptor read to write data, plus W waiting behind lane bursts.
 
 Busy status does not need a counter per socket, because packets post in the
 order in which they were granted. Each socket has an open bit and a one-bit
@@ -545,10 +552,10 @@ Lanes, write masters and completion writer:
      - an error response found its queue full
    * - ``cmp_aw_req``, ``cmp_aw_master``, ``cmp_aw_addr``, ``cmp_aw_gnt``
      - 1, 1, 64, [2]
-     - completion write address (``awlen`` 0, ``awid`` 7)
-   * - ``cmp_w_valid``, ``cmp_w_master``, ``cmp_w_data``, ``cmp_w_strb``, ``cmp_w_ready``
-     - 1, 1, 512, 64, [2]
-     - completion write data
+     - completion write address (``awlen`` 0, ``awid`` 7); ``cmp_aw_gnt[j]`` says that master j took the request shown in the previous cycle, and the request then already shows the next write
+   * - ``cmp_w_valid``, ``cmp_w_data``, ``cmp_w_strb``, ``cmp_w_ready``
+     - [2], [2][512], [2][64], [2]
+     - completion write data for master j, in the order of its completion AW transfers
    * - ``cmp_b_valid``, ``cmp_b_error``
      - [2], [2]
      - a B response with ID 7

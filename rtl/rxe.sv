@@ -199,10 +199,9 @@ module rxe #(
   logic                         cmp_aw_master;
   logic [63:0]                  cmp_aw_addr;
   logic [1:0]                   cmp_aw_gnt;
-  logic                         cmp_w_valid;
-  logic                         cmp_w_master;
-  logic [511:0]                 cmp_w_data;
-  logic [63:0]                  cmp_w_strb;
+  logic [1:0]                   cmp_w_valid;
+  logic [1:0][511:0]            cmp_w_data;
+  logic [1:0][63:0]             cmp_w_strb;
   logic [1:0]                   cmp_w_ready;
   logic [1:0]                   cmp_b_valid;
   logic [1:0]                   cmp_b_error;
@@ -571,10 +570,9 @@ module rxe #(
       .cmp_aw_master   (cmp_aw_master),
       .cmp_aw_addr     (cmp_aw_addr),
       .cmp_aw_gnt      (cmp_aw_gnt[j]),
-      .cmp_w_valid     (cmp_w_valid),
-      .cmp_w_master    (cmp_w_master),
-      .cmp_w_data      (cmp_w_data),
-      .cmp_w_strb      (cmp_w_strb),
+      .cmp_w_valid     (cmp_w_valid[j]),
+      .cmp_w_data      (cmp_w_data[j]),
+      .cmp_w_strb      (cmp_w_strb[j]),
       .cmp_w_ready     (cmp_w_ready[j]),
       .cmp_b_valid     (cmp_b_valid[j]),
       .cmp_b_error     (cmp_b_error[j])
@@ -603,7 +601,6 @@ module rxe #(
     .cmp_aw_addr      (cmp_aw_addr),
     .cmp_aw_gnt       (cmp_aw_gnt),
     .cmp_w_valid      (cmp_w_valid),
-    .cmp_w_master     (cmp_w_master),
     .cmp_w_data       (cmp_w_data),
     .cmp_w_strb       (cmp_w_strb),
     .cmp_w_ready      (cmp_w_ready),

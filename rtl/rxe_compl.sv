@@ -22,10 +22,9 @@ module rxe_compl #(
   output logic                       cmp_aw_master,
   output logic [63:0]                cmp_aw_addr,
   input  logic [1:0]                 cmp_aw_gnt,
-  output logic                       cmp_w_valid,
-  output logic                       cmp_w_master,
-  output logic [511:0]               cmp_w_data,
-  output logic [63:0]                cmp_w_strb,
+  output logic [1:0]                 cmp_w_valid,
+  output logic [1:0][511:0]          cmp_w_data,
+  output logic [1:0][63:0]           cmp_w_strb,
   input  logic [1:0]                 cmp_w_ready,
   input  logic [1:0]                 cmp_b_valid,
   input  logic [1:0]                 cmp_b_error,
@@ -48,11 +47,13 @@ module rxe_compl #(
   localparam int QUEUE = 512 / LANES;
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
   localparam int PACKETS = 4;
-  localparam int BEATS = 3;
+  localparam int BEATS = 4;
+  localparam int BEAT_BITS = $clog2(BEATS);
   localparam int AHEAD_BITS = 13;
   localparam int SLOT_BITS = 78;
 
   typedef logic [LANE_BITS-1:0] lane_t;
+  typedef logic [BEAT_BITS-1:0] beat_t;
 
   // the record and the first entry's own length and continuation, as found in the first entry
   typedef struct packed {
@@ -84,8 +85,8 @@ module rxe_compl #(
     return sum[8:0];
   endfunction
 
-  function automatic logic [1:0] next_beat(input logic [1:0] beat);
-    return (beat == 2'(BEATS - 1)) ? 2'd0 : beat + 2'd1;
+  function automatic beat_t next_beat(input beat_t beat);
+    return (beat == beat_t'(BEATS - 1)) ? '0 : beat + beat_t'(1);
   endfunction
 
   logic gated_clk;
@@ -528,10 +529,13 @@ module rxe_compl #(
   logic        engine_wants;
   logic [8:0]  engine_entry;
   logic [7:0]  engine_group;
+  logic [8:0]  group_sum;
+  logic [57:8] group_high;
+  logic [57:8] base_high_next;
   logic [LANES-1:0][8:0] read_entry;
 
   logic [BEATS-1:0] beat_busy;
-  logic [1:0]       fill_ptr;
+  beat_t            fill_ptr;
 
   assign engine_entry = read_entry[engine_lane];
   assign engine_beat_first = engine_first | (engine_index[1:0] == 2'd0);
@@ -559,6 +563,15 @@ module rxe_compl #(
       engine_error <= index_error;
       engine_head <= index_head;
     end
+
+  // the group address is the base plus at most 255 groups, so only the low byte is added here
+  // and the upper bits take the base or its increment, made ahead from the index stage
+  always_ff @(posedge gated_clk)
+    if (index_leave)
+      base_high_next <= index_base[57:8] + 50'd1;
+
+  assign group_sum = {1'b0, engine_base[7:0]} + {1'b0, engine_group};
+  assign group_high = group_sum[8] ? base_high_next : engine_base[57:8];
 
   always_ff @(posedge gated_clk)
     if (!rst_n) begin
@@ -660,17 +673,10 @@ module rxe_compl #(
   logic        tag_valid;
   logic        tag_pair;
   logic [1:0]  tag_slot;
-  logic [1:0]  tag_beat;
+  beat_t       tag_beat;
   logic        tag_first;
   logic        tag_from_record;
   logic [13:0] tag_head;
-  logic        tag_last;
-  logic        tag_packet_last;
-  logic        tag_phase;
-  logic        tag_truncated;
-  logic        tag_error;
-  logic [5:0]  tag_socket;
-  logic [57:0] tag_address;
   logic [SLOT_BITS-1:0] descriptor;
 
   always_ff @(posedge gated_clk)
@@ -681,13 +687,6 @@ module rxe_compl #(
       tag_first <= engine_beat_first;
       tag_from_record <= engine_first;
       tag_head <= engine_head;
-      tag_last <= engine_beat_last;
-      tag_packet_last <= engine_frames == 5'd1;
-      tag_phase <= !(|(engine_index & engine_phase_select));
-      tag_truncated <= engine_truncated;
-      tag_error <= engine_error;
-      tag_socket <= engine_socket;
-      tag_address <= engine_base + 58'(engine_group);
     end
 
   always_ff @(posedge gated_clk)
@@ -699,7 +698,9 @@ module rxe_compl #(
   assign descriptor = {tag_from_record ? tag_head : macro_rdata[tag_pair][SLOT_BITS-1:64], macro_rdata[tag_pair][63:0]};
 
   // completion beats: address, length and continuation a slot; the flags, socket and
-  // phase are one packet's and one ring pass's for the whole aligned group, so kept a beat
+  // phase are one packet's and one ring pass's for the whole aligned group, so kept a beat.
+  // the header loads with the beat's first read, so the write address is requested the cycle
+  // after the last read, while its descriptors are still on their way from the macros.
 
   logic [SLOT_BITS-1:0]         beat_slot [BEATS][4];
   logic [BEATS-1:0][57:0]       beat_address;
@@ -712,10 +713,16 @@ module rxe_compl #(
   logic [BEATS-1:0]             beat_master;
   logic [BEATS-1:0]             beat_full;
   logic [BEATS-1:0]             beat_sent;
-  logic [1:0]                   address_ptr;
-  logic [1:0]                   data_ptr;
+  beat_t                        address_ptr;
+  beat_t                        address_after;
+  beat_t                        offer_ptr;
   logic                         address_take;
-  logic                         data_take;
+  logic [1:0]                   data_take;
+  logic [1:0][BEATS-1:0]        data_valid;
+  logic [1:0][BEATS-1:0]        data_kept;
+  logic [1:0][BEATS-1:0]        data_slot;
+  logic [1:0][BEATS-1:0][BEATS-1:0] data_beat;
+  logic [BEATS-1:0]             data_free;
   logic                         master_choice;
   logic [1:0][7:0]              write_issued;
   logic [1:0][7:0]              write_answered;
@@ -723,9 +730,14 @@ module rxe_compl #(
 
   assign master_choice = w_queued[1] < w_queued[0];
 
-  always_comb
-    for (int m = 0; m < 2; m++)
-      write_room[m] = 8'(write_issued[m] - write_answered[m]) != 8'd255;
+  // the room flag and the issue count each lag a grant by a cycle, so the limit leaves room for
+  // two more writes
+  always_ff @(posedge gated_clk)
+    if (!rst_n)
+      write_room <= '1;
+    else
+      for (int m = 0; m < 2; m++)
+        write_room[m] <= 8'(write_issued[m] - write_answered[m]) < 8'd253;
 
   for (genvar b = 0; b < BEATS; b++) begin : g_beat
     logic        header_clk;
@@ -737,17 +749,17 @@ module rxe_compl #(
 
     rxe_clock_gate u_header_gate (
       .clk         (gated_clk),
-      .enable      (tag_valid & tag_first & (tag_beat == 2'(b))),
+      .enable      (engine_read & engine_beat_first & (fill_ptr == beat_t'(b))),
       .test_enable (scan_en),
       .gated_clk   (header_clk)
     );
 
     always_ff @(posedge header_clk) begin
-      address <= tag_address;
-      socket <= tag_socket;
-      phase <= tag_phase;
-      truncated <= tag_truncated;
-      error <= tag_error;
+      address <= {group_high, group_sum[7:0]};
+      socket <= engine_socket;
+      phase <= !(|(engine_index & engine_phase_select));
+      truncated <= engine_truncated;
+      error <= engine_error;
     end
 
     assign beat_address[b] = address;
@@ -762,7 +774,7 @@ module rxe_compl #(
 
       rxe_clock_gate u_slot_gate (
         .clk         (gated_clk),
-        .enable      (tag_valid & (tag_beat == 2'(b)) & (tag_slot == 2'(k))),
+        .enable      (tag_valid & (tag_beat == beat_t'(b)) & (tag_slot == 2'(k))),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -775,8 +787,8 @@ module rxe_compl #(
   end
 
   always_ff @(posedge gated_clk)
-    if (tag_valid & tag_last)
-      beat_packet_last[tag_beat] <= tag_packet_last;
+    if (engine_read & engine_beat_last)
+      beat_packet_last[fill_ptr] <= engine_frames == 5'd1;
 
   always_ff @(posedge gated_clk)
     if (!rst_n) begin
@@ -786,50 +798,95 @@ module rxe_compl #(
       beat_sent <= '0;
       beat_slots <= '0;
       address_ptr <= '0;
-      data_ptr <= '0;
     end
     else begin
       if (engine_read & engine_beat_first)
         beat_busy[fill_ptr] <= 1'b1;
+      if (engine_read & engine_beat_last) begin
+        beat_full[fill_ptr] <= 1'b1;
+        beat_master[fill_ptr] <= master_choice;
+      end
       if (tag_valid) begin
         if (tag_first)
           beat_slots[tag_beat] <= 4'b0001 << tag_slot;
         else
           beat_slots[tag_beat][tag_slot] <= 1'b1;
-        if (tag_last) begin
-          beat_full[tag_beat] <= 1'b1;
-          beat_master[tag_beat] <= master_choice;
-        end
       end
-      if (address_take) begin
+      if (address_take)
         beat_sent[address_ptr] <= 1'b1;
-        address_ptr <= next_beat(address_ptr);
-      end
-      if (data_take) begin
-        beat_busy[data_ptr] <= 1'b0;
-        beat_full[data_ptr] <= 1'b0;
-        beat_sent[data_ptr] <= 1'b0;
-        data_ptr <= next_beat(data_ptr);
-      end
+      address_ptr <= offer_ptr;
+      for (int b = 0; b < BEATS; b++)
+        if (data_free[b]) begin
+          beat_busy[b] <= 1'b0;
+          beat_full[b] <= 1'b0;
+          beat_sent[b] <= 1'b0;
+        end
     end
 
-  // completion write address and data
+  // completion write address
+  //
+  // a grant arrives the cycle after the request it answers, and the request moves on to the next
+  // beat in that same cycle, so a master can take completion writes back to back
 
-  assign cmp_aw_req = beat_full[address_ptr] & !beat_sent[address_ptr] & write_room[beat_master[address_ptr]];
-  assign cmp_aw_master = beat_master[address_ptr];
-  assign cmp_aw_addr = {beat_address[address_ptr], 6'd0};
-  assign address_take = cmp_aw_req & cmp_aw_gnt[cmp_aw_master];
+  logic       offer_now;
+  logic       offer_next;
+  logic       master_now;
+  logic       master_next;
 
-  assign cmp_w_valid = beat_sent[data_ptr];
-  assign cmp_w_master = beat_master[data_ptr];
-  assign data_take = cmp_w_valid & cmp_w_ready[cmp_w_master];
+  assign address_take = |cmp_aw_gnt;
+  assign address_after = next_beat(address_ptr);
+  assign offer_now = beat_full[address_ptr] & !beat_sent[address_ptr] & write_room[beat_master[address_ptr]];
+  assign offer_next = beat_full[address_after] & !beat_sent[address_after] & write_room[beat_master[address_after]];
+  assign master_now = beat_master[address_ptr];
+  assign master_next = beat_master[address_after];
+
+  assign offer_ptr = address_take ? address_after : address_ptr;
+  assign cmp_aw_req = address_take ? offer_next : offer_now;
+  assign cmp_aw_master = address_take ? master_next : master_now;
+  assign cmp_aw_addr = {address_take ? beat_address[address_after] : beat_address[address_ptr], 6'd0};
+
+  // completion write data, a queue of granted beats for each master, so neither waits on the other
 
   always_comb
-    for (int k = 0; k < 4; k++) begin
-      cmp_w_data[128*k +: 128] = {beat_phase[data_ptr], 41'd0, beat_socket[data_ptr], beat_error[data_ptr],
-                                  beat_truncated[data_ptr], beat_slot[data_ptr][k]};
-      cmp_w_strb[16*k +: 16] = {16{beat_slots[data_ptr][k]}};
+    for (int m = 0; m < 2; m++) begin
+      cmp_w_valid[m] = data_valid[m][0];
+      data_take[m] = data_valid[m][0] & cmp_w_ready[m];
+      data_kept[m] = data_take[m] ? {1'b0, data_valid[m][BEATS-1:1]} : data_valid[m];
+      data_slot[m] = ~data_kept[m] & {data_kept[m][BEATS-2:0], 1'b1};
     end
+
+  always_comb
+    for (int b = 0; b < BEATS; b++)
+      data_free[b] = (data_take[0] & data_beat[0][0][b]) | (data_take[1] & data_beat[1][0][b]);
+
+  always_ff @(posedge gated_clk)
+    if (!rst_n) begin
+      data_valid <= '0;
+      data_beat <= '0;
+    end
+    else begin
+      for (int m = 0; m < 2; m++) begin
+        data_valid[m] <= data_kept[m] | (data_slot[m] & {BEATS{cmp_aw_gnt[m]}});
+        for (int e = 0; e < BEATS; e++)
+          if (cmp_aw_gnt[m] & data_slot[m][e])
+            data_beat[m][e] <= BEATS'(1) << address_ptr;
+          else if (data_take[m] & (e < BEATS - 1))
+            data_beat[m][e] <= data_beat[m][(e + 1) % BEATS];
+      end
+    end
+
+  always_comb
+    for (int m = 0; m < 2; m++)
+      for (int k = 0; k < 4; k++) begin
+        cmp_w_data[m][128*k +: 128] = '0;
+        cmp_w_strb[m][16*k +: 16] = '0;
+        for (int b = 0; b < BEATS; b++)
+          if (data_beat[m][0][b]) begin
+            cmp_w_data[m][128*k +: 128] |= {beat_phase[b], 41'd0, beat_socket[b], beat_error[b],
+                                            beat_truncated[b], beat_slot[b][k]};
+            cmp_w_strb[m][16*k +: 16] |= {16{beat_slots[b][k]}};
+          end
+      end
 
   // busy status in two epochs of packets
   //
@@ -886,7 +943,7 @@ module rxe_compl #(
       response_valid <= cmp_b_valid;
       bresp_lost <= |b_error_lost;
       for (int m = 0; m < 2; m++) begin
-        if (address_take & (cmp_aw_master == 1'(m)))
+        if (cmp_aw_gnt[m])
           write_issued[m] <= write_issued[m] + 8'd1;
         if (response_valid[m])
           write_answered[m] <= write_answered[m] + 8'd1;

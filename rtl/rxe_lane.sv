@@ -807,7 +807,8 @@ module rxe_lane #(
   logic aw_done;
   logic finished;
 
-  assign aw_done = ~aw_req & (aw_next == (refused ? frame_end : current.out_beats));
+  // the last burst counts as done in the cycle its grant is seen, a cycle before the request drops
+  assign aw_done = (~aw_req | aw_taken) & (aw_next == (refused ? frame_end : current.out_beats));
 
   // every term holds once true, so the packet retires from a register and the slot load stays short
   assign retire = finished;

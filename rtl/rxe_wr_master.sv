@@ -29,7 +29,6 @@ module rxe_wr_master #(
   input  logic [63:0]              cmp_aw_addr,
   output logic                     cmp_aw_gnt,
   input  logic                     cmp_w_valid,
-  input  logic                     cmp_w_master,
   input  logic [511:0]             cmp_w_data,
   input  logic [63:0]              cmp_w_strb,
   output logic                     cmp_w_ready,
@@ -73,7 +72,7 @@ module rxe_wr_master #(
 
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] granted;
-  logic [SOURCES-1:0] above_last;
+  logic [LANES-1:0]   above_last;
   logic [SOURCES-1:0] pick;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] candidate;
@@ -89,15 +88,23 @@ module rxe_wr_master #(
   logic [2:0]         granted_source;
   logic [2:0]         granted_len;
 
-  // the requester drops its request at the edge after it sees the grant, so it is ignored for that cycle
+  // a lane drops its request at the edge after it sees the grant, so it is ignored for that cycle.
+  // the completion writer already shows its next write in that cycle, so its request is not masked.
   always_comb begin
     for (int i = 0; i < LANES; i++)
       request[i] = aw_req[i] & (aw_master[i] == 1'(MASTER)) & ~granted[i];
-    request[LANES] = cmp_aw_req & (cmp_aw_master == 1'(MASTER)) & ~granted[LANES];
+    request[LANES] = cmp_aw_req & (cmp_aw_master == 1'(MASTER));
   end
 
+  // a completion write goes first, because its data is already waiting while a lane's data follows
+  // its address by a few cycles, but not twice in a row while a lane waits
   always_comb begin
-    candidate = (|(request & above_last)) ? request & above_last : request;
+    if (request[LANES] & ~(granted[LANES] & (|request[LANES-1:0])))
+      candidate = {1'b1, {LANES{1'b0}}};
+    else if (|(request[LANES-1:0] & above_last))
+      candidate = {1'b0, request[LANES-1:0] & above_last};
+    else
+      candidate = request;
     lower = '0;
     pick_source = '0;
     for (int k = 0; k < SOURCES; k++) begin
@@ -130,9 +137,10 @@ module rxe_wr_master #(
       if (|grant) begin
         granted_source <= pick_source;
         granted_len <= pick_len;
-        for (int k = 0; k < SOURCES; k++)
-          above_last[k] <= k > int'(pick_source);
       end
+      if (|grant[LANES-1:0])
+        for (int i = 0; i < LANES; i++)
+          above_last[i] <= i > int'(pick_source);
     end
   end
 
@@ -227,7 +235,7 @@ module rxe_wr_master #(
   always_comb begin
     for (int i = 0; i < LANES; i++)
       source_valid[i] = w_valid[i] & (w_master[i] == 1'(MASTER));
-    source_valid[LANES] = cmp_w_valid & (cmp_w_master == 1'(MASTER));
+    source_valid[LANES] = cmp_w_valid;
   end
 
   assign transfer = |(select & source_valid);
