@@ -8,6 +8,22 @@ read_sdc constraints/rxe.sdc
 source [file dirname [info script]]/rc.tcl
 set_dont_use $dont_use_cells
 
+# the reset synchronizers' kit-cell bypass stays as written, so no repair can fold it back into a multiplexer
+foreach inst [$block getInsts] {
+  if {[regexp {reset_sync\.u_(test_invert|release_or_test|bypass)$} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
+# a buffer between every data port and its register, kept through repair
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+
 # first placement, for the scan stitch
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl

@@ -30,7 +30,8 @@ foreach mode $modes {
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# margins cover the gap between global-route estimates and extraction, where the first sign-off found slew misses
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
