@@ -20,7 +20,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} { $inst setDoNotTouch 1 }
   }
 }
 
