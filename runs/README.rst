@@ -49,3 +49,13 @@ area reported by the stage, in um2.
      - 0
      - not routed
      - 36,114
+   * - `r04 <r04_first_signoff.rst>`_
+     - b7f8f69
+     - GDS and a whole sign-off run, stopped at its time limit
+     - 116,005 synthesized
+     - +26.4 / +2,341 (sign-off, SS)
+     - 0
+     - +17.5 SS, +8.7 FF
+     - 0
+     - 0
+     - 
