@@ -4,8 +4,8 @@ r04: first whole sign-off run
 Commit b7f8f69 was built from synthesis to GDS (synthesis, floorplan,
 placement, clock tree, routing, fill, GDS merge) in about five minutes on 8
 threads, and the sign-off command ran on it with 4 cores. The run was
-stopped by its own 90-minute limit during the DRC windows and the
-constraint audits, so drc, clocks, sdc, constrained, exceptions, routing,
+stopped by the 90-minute limit set on the command, during the DRC windows and
+the constraint audits, so drc, clocks, sdc, constrained, exceptions, routing,
 goals and record have no verdict from it.
 
 .. list-table::
