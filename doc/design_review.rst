@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed before design work from the requirements
 and the plan alone, by working concrete cases through it. A second review of
-the plan and the requirements added five cases (S1 to S5). Each row gives the
+the plan and the requirements added five cases (S1 to S5). Two changes to the
+architecture made during implementation (A1, A2) are listed with the case
+that forced them; they have not had an independent review. Each row gives the
 failing case, its severity, the fix now in the specification and the bench
 run or flow step that covers it. Bench runs are named by their plusargs.
 
@@ -50,7 +52,7 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - Eight refill reads in flight against a host read latency of 700 cycles supply 0.09 frames a cycle.
      - high
      - 64 one-beat reads in flight, two per socket; the per-socket limit of 16 frames per round trip stated in the interface chapter.
-     - bench run with a read latency of 1,000 cycles over 64 sockets and zero drops, and a single-socket run that prints the per-socket rate
+     - run test=refill: a read latency of 1,000 cycles over 64 sockets with zero drops, and one socket alone, which prints 15.25 frames per read latency. The zero-drop case fails (161 of 3,000 dropped) and is listed as open: a socket holds at most 16 frames in its cache and in flight, so at the full rate its second read starts only when its cache is empty, and 1,000 cycles of host latency plus the fetcher's own latency exceed the 1,024 cycles that 8 frames last
    * - R8
      - Refill and completion bursts can cross 4 KB or the ring end.
      - medium
@@ -101,3 +103,13 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - medium
      - Software leaves at least one fill-ring entry unused (interface chapter, Fill ring).
      - the bench's software model keeps the rule, and the protocol model checks it
+   * - A1
+     - Packet records in a flop queue of 16 a lane cap the packets waiting for write responses at 64, so 64-byte packets ran at 2.75 cycles a packet at 60 to 160 cycles of response latency, and a 2,000-cycle latency stalled the block with 83 descriptors pending.
+     - high
+     - Each packet's record is written into the upper half of its first descriptor entry, and the completion writer keeps only a count of complete packets a lane, so all 512 entries can be pending.
+     - run test=backlog (519 pending descriptors) and the workload run
+   * - A2
+     - The write master ignored the completion writer in the cycle after each grant and both masters shared one completion W stream, so completion writes ran at one every two cycles at best and 64-byte packets took 2.54 cycles each.
+     - high
+     - A completion write goes first unless it won in the previous cycle while a lane waits; the writer shows its next write in the cycle its grant is seen; each master has its own queue of completion beats.
+     - workload run, FIGURE cycles_per_packet (1.999)
