@@ -139,3 +139,8 @@ ci-flow:
 	echo "ci-flow passed"
 
 FORCE:
+
+# bench, own checks, protocol models, continuous integration and sign-off
+include checks.mk
+include protocol/model.mk
+include verify.mk
