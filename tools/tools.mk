@@ -6,6 +6,9 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT) $(SYNTH_THREADS)
 # place and route: runs one Tcl script and exits, with status 1 at the first error
 PNR_THREADS := 8
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
+# clock tree options of laypnr's own, which flow/cts.tcl takes from CTS_OPTIONS: a bound on skew, since the
+# builder otherwise spends up to a tenth of the period on timing, and no copies of gates in the clock network
+PNR_CTS_OPTIONS := -max_skew 30 -no_gate_clones
 
 # simulation: compiles and runs the files and options that follow
 SIM_THREADS := 8
