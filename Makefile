@@ -61,7 +61,7 @@ $(BUILD_DIR)/4_cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl fl
 	$(inputs_hash)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
-	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/4_cts.log
+	BUILD_DIR=$(BUILD_DIR) CTS_OPTIONS="$(PNR_CTS_OPTIONS)" $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/4_cts.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=4_cts $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/4_cts_timing.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=4_cts $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/4_cts_clocks.log
 

@@ -10,7 +10,10 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_delay_cells
 
 # clock trees for core_clk and pclk
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+# the fakeram clock pins stay on core_clk, since the tree builder balances them with the registers; every register
+# sits behind a unit clock gate, so a macro moved to a leaf after the tree could only join one ahead of the gates
+set tool_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels {*}$tool_options
 
 # scan chains in clock order, so that most shift links share a clock net and need no hold buffer
 source [file dirname [info script]]/scan_reorder.tcl
@@ -20,10 +23,9 @@ set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode [dict get $mode_sdc $mode]
 }
-estimate_parasitics -placement
-report_clock_latency
 
 # setup and hold repair over both modes and corners
+estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement

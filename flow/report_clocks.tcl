@@ -7,8 +7,9 @@ set modes func
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/rc.tcl
+# the routed stage reads the parasitics that the timing report extracted
 if {$stage eq "5_route"} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  read_spef $build_dir/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -13,7 +13,10 @@ puts "constraints read"
 source [file dirname [info script]]/rc.tcl
 
 if {$stage eq "5_route"} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  define_process_corner -ext_model_index 0 $extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/$stage.spef
+  read_spef $build_dir/$stage.spef
 } else {
   estimate_parasitics -placement
 }

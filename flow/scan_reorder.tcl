@@ -24,9 +24,12 @@ proc chain_step {net chain} {
 
 proc chain_members {net chain} {
   set members {}
+  set seen {}
   while 1 {
     lassign [chain_step $net $chain] kind inst
     if {$kind eq "end"} { return $members }
+    if {[dict exists $seen $inst]} { error "scan chain $chain passes [$inst getName] twice" }
+    dict set seen $inst 1
     lappend members $inst
     set net [[$inst findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
   }
@@ -143,7 +146,8 @@ while {[llength $dropped_nets]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} continue
+    if {$loads || $driver eq "NULL" || [$driver isDoNotTouch]} continue
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} continue
     lappend next [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net

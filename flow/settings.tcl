@@ -61,7 +61,6 @@ set place_density 0.70
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_max_skew 30
 set macro_clock_pin clk
 # repair leaves 10 ps of hold beyond the SDC's uncertainty, once on placement estimates and again on global routes,
 # below the 14 ps that a shift link between two flops on one clock net keeps without a buffer
