@@ -59,3 +59,13 @@ area reported by the stage, in um2.
      - 0
      - 0
      - 
+   * - `r05 <r05_second_signoff.rst>`_
+     - 93afd19
+     - GDS and a whole sign-off run
+     - 115,447 synthesized, 133,730 routed
+     - +18.8 / +2,357 (sign-off, SS)
+     - 0
+     - +25.9 SS, +9.4 FF
+     - 0
+     - 0
+     - 
