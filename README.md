@@ -17,19 +17,18 @@ completion macros in the south-east, lanes in the centre.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the constraints and the flow
-through placement are in place at full size; the clock tree, routing and a
-whole sign-off run are not done yet. Open items stand in `signoff/pending`
-and `tb/pending`.
+The block is **not signed off**. It is built at full size from RTL to GDS
+and has had two whole sign-off runs (r04, r05). Open items stand in
+`signoff/pending`, each with its figure and cause.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, design review | written (`doc/`) |
 | protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`) |
-| RTL at full size, LANES = 4 | complete; about 118,000 synthesized cells against the planned 85,000 (run r02) |
-| testbench | 12 runs; 11 pass on RTL and both netlists; the zero-drop refill run at 1,000-cycle read latency fails (161 of 3,000 dropped) |
-| flow | synthesis to GDS in about five minutes on 8 threads; timing met in the flow at both corners and modes |
-| sign-off | first whole run r04 (commit b7f8f69) found the faults fixed since; run r05 is the check of those fixes |
+| RTL at full size, LANES = 4 | complete; about 115,000 synthesized cells against the planned 85,000 (runs r02, r05) |
+| testbench | 12 runs; 11 pass on the RTL and on both netlists from random starts; the zero-drop refill run at a 1,000-cycle read latency fails (161 of 3,000 dropped) |
+| flow | synthesis to GDS in about ten minutes on 8 threads; `make ci` passed on a fresh clone with an empty HOME in 24 minutes (commit 71d7f25) |
+| sign-off | run r05 (commit 93afd19): slack, equivalence, RTL match, LVS, crossings, structure and power pass; IR drop, four port buffers, the refill run, coverage and mutants are open |
 | RTL freeze | not declared |
 | ECOs | not started |
 
@@ -40,22 +39,22 @@ uncertainty, in ps. Each figure names its run (`runs/`) and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 1.35 GHz, 740.7 ps | setup met: +26.4 ps at SS (func), +2,341 ps (shift) | r04, b7f8f69 |
-| hold at SS and FF | 0 | +17.5 ps at SS, +8.7 ps at FF (func), +8.0 ps at FF (shift) | r04, b7f8f69 |
+| clock | 1.35 GHz, 740.7 ps | setup met: +18.8 ps at SS (func), +2,357 ps (shift) | r05, 93afd19 |
+| hold at SS and FF | 0 | +25.9 ps at SS, +9.4 ps at FF | r05, 93afd19 |
 | packet rate, 64-byte packets | at most 2.0 cycles a packet | 1.999 | workload run, 3623f29 |
 | beat rate, 1,500-byte and 1,500/64 mix | at most 1.0 cycle a beat | 1.000 and 1.000 | workload run, 3623f29 |
-| first beat to first write address | at most 7 cycles | 6 cycles | frames run, 3623f29 |
+| first beat to first write address | at most 7 cycles | 6 cycles | frames run in r04, b7f8f69 |
 | refill at 1,000-cycle read latency, 64 sockets | no drop | 161 of 3,000 dropped (**missed**) | refill run, 3623f29 |
-| size | about 85,000 cells (estimate) | 118,534 cells at LANES = 4 (planned size corrected) | r02, 3b843ea |
-| SLVT share | at most 25% of instances | 7.4% after placement | r03, 34bba55 |
+| size | about 85,000 cells (estimate) | 115,447 cells at LANES = 4 (planned size corrected) | r05, 93afd19 |
+| SLVT share | at most 25% of instances | 12.7% of routed logic cells | r05, 93afd19 |
+| static IR drop per rail | at most 3% | 6.11% VDD, 6.69% VSS (**missed**) | r05, 93afd19 |
 | starting utilization | 56% | 56.0% | r03, 34bba55 |
-| outline, keep-out, pin sides, macro orientation | as specified | floorplan check 17 of 17 | r03, 34bba55 |
+| outline, keep-out, pin sides, macro orientation | as specified | floorplan check passes on the placed and routed layout | CI rehearsal, 71d7f25 |
 | scan | 16 chains within 1% | 16 chains of 1,986 to 1,987 flops, flushed in both polarities | r03, 34bba55 |
-| static IR drop per rail | at most 3% | not measured yet | |
-| DRC | clean | router DRC 0; the kit deck's run did not finish in r04 | r04, b7f8f69 |
-| LVS | clean | pass | r04, b7f8f69 |
-| equivalence | proved | routed netlist equal to the synthesized one and to the RTL | r04, b7f8f69 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | not run yet (the workload run failed in r04) | |
+| DRC | clean | router DRC 0; the kit deck had no verdict yet in r05 | r05, 93afd19 |
+| LVS | clean | pass | r05, 93afd19 |
+| equivalence | proved | routed netlist equal to the synthesized one and to the RTL (sign-off), and to the RTL by the flow's own check | r05, 93afd19 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | not measured: the sign-off command needs every bench run to pass | r05, 93afd19 |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
