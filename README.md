@@ -50,7 +50,8 @@ uncertainty, in ps. Each figure names its run (`runs/`) and commit.
 | static IR drop per rail | at most 3% | 6.11% VDD, 6.69% VSS (**missed**) | r05, 93afd19 |
 | starting utilization | 56% | 56.0% | r03, 34bba55 |
 | outline, keep-out, pin sides, macro orientation | as specified | floorplan check passes on the placed and routed layout | CI rehearsal, 71d7f25 |
-| scan | 16 chains within 1% | 16 chains of 1,986 to 1,987 flops, flushed in both polarities | r03, 34bba55 |
+| scan | 16 chains within 1% | 16 chains of 1,935 to 1,936 flops in the routed netlist, a pattern and its complement shifted through each | r05, 93afd19 |
+| no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets | r05, 93afd19 |
 | DRC | clean | router DRC 0; the kit deck had no verdict yet in r05 | r05, 93afd19 |
 | LVS | clean | pass | r05, 93afd19 |
 | equivalence | proved | routed netlist equal to the synthesized one and to the RTL (sign-off), and to the RTL by the flow's own check | r05, 93afd19 |
