@@ -61,5 +61,12 @@ whole run. The four unbuffered ports are those that the flow connects after
 its port buffering (the reset input of the synchronizers and the scan chain
 ends); they need their buffers after the chains are stitched.
 
+The project's own checks on the same layout pass: the scan shift check
+shifted a 256-bit pattern and its complement through all 16 chains of the
+routed netlist (1,935 to 1,936 flops, 30,970 in all) with their inversion
+parity, the four-state reset check found all 29 control outputs known after
+both resets of minimum length, and SLVT cells are 12.7% of the routed logic
+cells.
+
 The remaining checks of this run (routing, drc, clocks, sdc, constrained,
 exceptions, goals, record) had no verdict when this record was written.
