@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/rxe.toml
 
 # every bench run in Verilator, each judged by its last line before the simulator's own report
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
+	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
