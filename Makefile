@@ -12,7 +12,7 @@ TOP = $(shell jq -r .top $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place cts route gds picture check-floorplan check-flow early equiv ci-flow FORCE
+.PHONY: all synth floorplan place cts route gds picture check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
 
 all: gds
 
@@ -105,6 +105,18 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/rxe.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/rxe.early
 
+# the bump feed points for the IR-drop check, written from the floorplan and compared with the committed copy
+BUMP_SOURCES := signoff/rxe.bumps.toml
+
+bumps: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/2_floorplan.def $(BUMP_SOURCES)
+
+check-bumps: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/2_floorplan.def $(BUILD_DIR)/bumps.toml
+	@cmp -s $(BUILD_DIR)/bumps.toml $(BUMP_SOURCES) \
+	  && echo "check-bumps: $(BUMP_SOURCES) matches the floorplan" \
+	  || { echo "check-bumps: FAIL, $(BUMP_SOURCES) differs from the floorplan's straps, run make bumps"; exit 1; }
+
 check-flow: $(BUILD_DIR)/5_route.odb
 	tclsh scripts/check_flow.tcl $(BUILD_DIR) rxe
 
@@ -131,6 +143,7 @@ ci-flow:
 	failed=""; \
 	$(MAKE) route || failed="$$failed route"; \
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
+	$(MAKE) check-bumps || failed="$$failed check-bumps"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	PLACED_DEF=$(BUILD_DIR)/5_route.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
 	$(MAKE) early || failed="$$failed early"; \

@@ -371,9 +371,19 @@ and it is fixed at RTL freeze.
 
 Macros stand only in R0 or MY (pins on a vertical edge), on the manufacturing
 grid and at least 10 um from the die edge. Signals route on M2 to M7, the
-power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh of
-1.6 um straps on a 21.6 um pitch that carries the supply pins. The parent
-feeds each rail at bumps 50 um apart in both directions.
+power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh that
+carries the supply pins. M8 and M9 have the sheet resistance of M7 in this kit,
+so the mesh straps are 1.9 um wide, just under the layers' 2 um limit, on a
+pitch of 10.8 um a net on M8 and 7.2 um a net on M9. Each M8 strap lies
+between the M6 straps of the other net, so the stacked vias from M5 land
+clear of them.
+
+The parent feeds each rail at bumps 50 um apart in both directions, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (25 + 50i, 50 + 50j) um from the die's
+lower-left corner, wherever the whole pad lies on the die. A pad is taken as
+16 um square, joined to every M9 strap of its net that it covers, which is two
+or three straps. The sign-off configuration holds these feed points, written
+from the floorplan by a script and compared with it in the flow's checks.
 
 Unit interfaces
 ---------------

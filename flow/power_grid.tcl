@@ -15,8 +15,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# stacked cuts from M5 up to the mesh at 114 nm pitch, since the default V6 and V8 arrays break cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# stacked cuts from M5 up to the mesh at 114 nm pitch, since the default V6 and V8 arrays break cut spacing,
+# in four rows at most, since the stack's M6 pad may be no taller than 0.64 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids: the M5 straps cross the macros and join their M4 supply pins

@@ -42,9 +42,11 @@ set tap_distance_um 25
 set rail_width_um 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M8 and M9 have the sheet resistance of M7, so the mesh takes straps just under the 2 um width limit,
+# M9 at 7.2 um and M8 at 10.8 um a net, which a 16 um bump pad crosses two or three times
 # the M8 offset keeps each M8 strap clear of the other net's M6 straps, so the stacked vias from M5 fit
-set mesh_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.52}
-set mesh_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 3.0}
+set mesh_m8 {width 1.9 spacing 3.5 pitch 10.8 offset 2.45}
+set mesh_m9 {width 1.9 spacing 1.7 pitch 7.2 offset 3.0}
 
 # scan
 set scan_chains 16

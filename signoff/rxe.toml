@@ -1,4 +1,4 @@
-include = "signoff/rxe.limits.toml"
+include = ["signoff/rxe.limits.toml", "signoff/rxe.bumps.toml"]
 name = "rxe-$variant"
 design = "design.json"
 patience = 3
@@ -137,63 +137,6 @@ reason = "the lockup latch that hands chain 0 from the pclk flops to the core_cl
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-# the parent's bumps, 50 um apart on each rail in both directions, each on the nearest M9 strap of its net
-sources.VDD = [
-  ["M9", 28.88, 25.0],
-  ["M9", 28.88, 75.0],
-  ["M9", 28.88, 125.0],
-  ["M9", 28.88, 175.0],
-  ["M9", 28.88, 225.0],
-  ["M9", 28.88, 275.0],
-  ["M9", 28.88, 325.0],
-  ["M9", 72.08, 25.0],
-  ["M9", 72.08, 75.0],
-  ["M9", 72.08, 125.0],
-  ["M9", 72.08, 175.0],
-  ["M9", 72.08, 225.0],
-  ["M9", 72.08, 275.0],
-  ["M9", 72.08, 325.0],
-  ["M9", 115.28, 25.0],
-  ["M9", 115.28, 75.0],
-  ["M9", 115.28, 125.0],
-  ["M9", 115.28, 175.0],
-  ["M9", 115.28, 225.0],
-  ["M9", 115.28, 275.0],
-  ["M9", 115.28, 325.0],
-  ["M9", 180.08, 25.0],
-  ["M9", 180.08, 75.0],
-  ["M9", 180.08, 125.0],
-  ["M9", 180.08, 175.0],
-  ["M9", 180.08, 225.0],
-  ["M9", 180.08, 275.0],
-  ["M9", 180.08, 325.0]
-]
-sources.VSS = [
-  ["M9", 25.68, 50.0],
-  ["M9", 25.68, 100.0],
-  ["M9", 25.68, 150.0],
-  ["M9", 25.68, 200.0],
-  ["M9", 25.68, 250.0],
-  ["M9", 25.68, 300.0],
-  ["M9", 68.88, 50.0],
-  ["M9", 68.88, 100.0],
-  ["M9", 68.88, 150.0],
-  ["M9", 68.88, 200.0],
-  ["M9", 68.88, 250.0],
-  ["M9", 68.88, 300.0],
-  ["M9", 133.68, 50.0],
-  ["M9", 133.68, 100.0],
-  ["M9", 133.68, 150.0],
-  ["M9", 133.68, 200.0],
-  ["M9", 133.68, 250.0],
-  ["M9", 133.68, 300.0],
-  ["M9", 176.88, 50.0],
-  ["M9", 176.88, 100.0],
-  ["M9", 176.88, 150.0],
-  ["M9", 176.88, 200.0],
-  ["M9", 176.88, 250.0],
-  ["M9", 176.88, 300.0]
-]
 
 [[allow]]
 what = "constant_output"
