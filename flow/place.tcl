@@ -28,6 +28,34 @@ foreach bterm [$block getBTerms] {
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 
+# ports that the stitch or a kept reset bypass joins to logic directly get a buffer of their own,
+# which buffer_ports leaves out
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffer_cell BUFx4_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set buffer_name "port_[string map {[ _ ] {}} $name]"
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $buffer_name
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins [get_ports $name] -buffer_name $buffer_name
+  }
+  puts "port buffer on $name"
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^port_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # timing- and routability-driven placement with the chains in
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
