@@ -246,6 +246,8 @@ Cases for the testbench
 -----------------------
 
 Each counterexample found by the models is a directed case for the testbench.
+Both run at the start of the bench's rings run (``+test=rings``), each on
+sockets that it commits fresh and leaves disabled and drained.
 
 Doorbell in flight across a recommit
   Socket S is enabled with empty rings. Software places one frame at fill index 0 and rings the
@@ -260,4 +262,7 @@ Grant read and refill write in the same bank
   entry goes to its bank 0 slot. The beat is accepted in the same cycle as a continuation grant for
   socket 1. The grant reads bank 0 and gets socket 1's entry. The write of socket 0's bank 0 entry
   waits one cycle, socket 0's count rises only when that entry is written, and every entry of the
-  beat is later granted once, in fill order.
+  beat is later granted once, in fill order. The bench releases the beat at
+  16 delays after the grant's packet and counts, from the read port alone,
+  the beats that hold ``rready`` low a cycle longer; the run fails if none
+  did.

@@ -91,6 +91,7 @@ package rxe_agents_pkg;
     bit [15:0] data;
     bit [15:0] forced[$];
     int gap_permille;
+    bit hold;
 
     function new(rxe_model source);
       model = source;
@@ -99,6 +100,7 @@ package rxe_agents_pkg;
 
     function void reset();
       valid = 0;
+      hold = 0;
       forced.delete();
     endfunction
 
@@ -116,7 +118,7 @@ package rxe_agents_pkg;
         model.doorbell_accepted(data);
         valid = 0;
       end
-      if (!valid && !rng.chance(gap_permille)) begin
+      if (!valid && !hold && !rng.chance(gap_permille)) begin
         if (forced.size() != 0) begin
           data = forced.pop_front();
           valid = 1;
@@ -366,6 +368,7 @@ package rxe_agents_pkg;
     int latency_min;
     int latency_max;
     int error_socket;
+    bit hold;
 
     rxe_read reads[$];
     bit arready;
@@ -392,6 +395,7 @@ package rxe_agents_pkg;
       rvalid = 0;
       ar_waiting = 0;
       error_socket = -1;
+      hold = 0;
     endfunction
 
     function bit idle();
@@ -435,7 +439,7 @@ package rxe_agents_pkg;
       ar_waiting = arvalid === 1'b1 && !arready;
       ar_addr_held = araddr;
 
-      if (!rvalid && reads.size() != 0 && reads[0].ready_cycle <= when && rng.chance(r_valid_permille)) begin
+      if (!rvalid && !hold && reads.size() != 0 && reads[0].ready_cycle <= when && rng.chance(r_valid_permille)) begin
         rvalid = 1;
         rdata = reads[0].data;
         rresp = reads[0].error ? (rng.chance(500) ? 2'b10 : 2'b11) : 2'b00;

@@ -182,6 +182,7 @@ package rxe_model_pkg;
     packet_state_t state;
     bit must_place;
     int frames_used;
+    int fill_seqs[$];
     bit keep_error_late;
 
     function int placed_length();
@@ -260,6 +261,8 @@ package rxe_model_pkg;
     int errors;
     int error_limit;
     string first_error;
+    bit capture;
+    string captured[$];
 
     bit [511:0] memory[bit [63:0]];
     bit [63:0] written[bit [63:0]];
@@ -313,7 +316,12 @@ package rxe_model_pkg;
       end
     endfunction
 
+    // while capture is set, a fault that a test provokes on purpose is kept for the test to judge
     function void fail(string message);
+      if (capture) begin
+        captured.push_back(message);
+        return;
+      end
       errors++;
       if (errors == 1)
         first_error = message;
@@ -1134,6 +1142,8 @@ package rxe_model_pkg;
 
       packet.state = PACKET_POSTED;
       packet.frames_used = count;
+      foreach (sock.current_frames[i])
+        packet.fill_seqs.push_back(sock.current_frames[i].fill_seq);
       packets_posted++;
       frames_posted += count;
       sock.frames_posted += count;

@@ -178,6 +178,15 @@ module rxe_tb;
   int latency_checked;
   int latency_worst;
 
+  longint doorbell_cycle[SOCKETS];
+  longint commit_cycle[SOCKETS];
+  int read_requests;
+  bit [63:0] last_read_address;
+  bit beat_open;
+  longint beat_cycle;
+  int beat_socket;
+  int refill_cycles[SOCKETS];
+
   bit traffic_on;
   int traffic_sockets[$];
   int traffic_max_length;
@@ -336,6 +345,26 @@ module rxe_tb;
     quiet_edges = active ? 0 : quiet_edges + 1;
   endfunction
 
+  // handshakes seen at the ports, and the cycles for which each refill beat holds rready low
+  function automatic void port_records();
+    if (db_valid === 1'b1 && db_ready === 1'b1)
+      doorbell_cycle[db_data[15:10]] = cycle;
+    if (arvalid === 1'b1 && arready) begin
+      read_requests++;
+      last_read_address = araddr;
+    end
+    if (beat_open && rready === 1'b1) begin
+      if (beat_socket >= 0)
+        refill_cycles[beat_socket] = int'(cycle - beat_cycle);
+      beat_open = 1'b0;
+    end
+    if (rvalid && rready === 1'b1) begin
+      beat_open = 1'b1;
+      beat_cycle = cycle;
+      beat_socket = reads.reads[0].rings != null ? reads.reads[0].rings.socket : -1;
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     cycle++;
     if (model != null) begin
@@ -346,6 +375,7 @@ module rxe_tb;
         bit ready1;
         ready0 = writes[0].awready;
         ready1 = writes[1].awready;
+        port_records();
         stream.clock(cycle, s_axis_tready);
         doorbell.clock(cycle, db_ready);
         for (int m = 0; m < 2; m++)
@@ -377,6 +407,11 @@ module rxe_tb;
         model.fail($sformatf("apb_pready %b on pclk edge %0d after APB reset", apb_pready, apb_release_edges));
     end
   end
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1 && apb_pslverr === 1'b0 &&
+        apb_paddr[11:2] == REG_COMMAND[11:2] && apb_pwdata[8])
+      commit_cycle[apb_pwdata[5:0]] = cycle;
 
   always @(negedge pclk)
     if (!apb_active) begin
@@ -1330,6 +1365,228 @@ module rxe_tb;
     finish_test(32'h0);
   endtask
 
+  // doorbell in flight across a recommit
+
+  task automatic hold_doorbell_across_disable(int socket, output longint idle_at);
+    int queued[$];
+    configure(socket, model.random_config(0, 0, 6, 6, 16));
+    model.sockets[socket].give_budget = 0;
+    enable_socket(socket);
+    wait_cycles(200);
+
+    doorbell.hold = 1'b1;
+    model.sockets[socket].give_budget = 1;
+    model.give_frames(socket);
+    if (model.sockets[socket].produced != 1)
+      model.fail($sformatf("socket %0d holds %0d frames on its fill ring, 1 expected", socket,
+                           model.sockets[socket].produced));
+
+    // the held doorbell keeps producer index 1, where a queued one would carry the index current when it is sent
+    queued = model.doorbell_queue.find_first_index(entry) with (entry == socket);
+    if (queued.size() != 0)
+      model.doorbell_queue.delete(queued[0]);
+    doorbell.forced.push_back(model.doorbell_value(socket));
+    wait_cycles(100);
+    disable_socket(socket);
+    wait_not_busy(64'h1 << socket, 200);
+    idle_at = cycle;
+    drain_socket(socket, 20000);
+  endtask
+
+  task automatic case_late_doorbell();
+    int socket = 2;
+    int victim = 3;
+    rxe_config fresh;
+    rxe_rings rings;
+    rxe_packet packets[$];
+    longint idle_at;
+    longint start;
+    int requests;
+    int flagged = 0;
+    bit error;
+    string expected;
+
+    set_slaves(1000, 10, 40, 20, 40);
+    hold_doorbell_across_disable(socket, idle_at);
+
+    // software waits for the doorbell before it commits and enables, and the block discards the doorbell. It is
+    // held for longer than the commit and the enable take, so a commit that did not wait would be enabled first.
+    requests = read_requests;
+    fork
+      begin
+        configure(socket, model.random_config(1, 64, 6, 5, 16));
+        model.sockets[socket].give_budget = 0;
+        enable_socket(socket);
+      end
+      begin
+        wait_cycles(1500);
+        doorbell.hold = 1'b0;
+      end
+    join
+
+    // no read of the new ring before software rings for it
+    wait_cycles(600);
+    if (read_requests != requests)
+      model.fail($sformatf("%0d refill reads after the commit of socket %0d with no doorbell for its new ring",
+                           read_requests - requests, socket));
+
+    // the commit is recorded at the APB port, so it is judged once the access has surely ended
+    $display("FIGURE late_doorbell_after_idle_cycles %0d", doorbell_cycle[socket] - idle_at);
+    $display("FIGURE late_doorbell_before_commit_cycles %0d", commit_cycle[socket] - doorbell_cycle[socket]);
+    if (doorbell_cycle[socket] <= idle_at)
+      model.fail($sformatf("doorbell of socket %0d accepted at cycle %0d, not after BUSY read 0 at cycle %0d", socket,
+                           doorbell_cycle[socket], idle_at));
+    if (commit_cycle[socket] <= doorbell_cycle[socket])
+      model.fail($sformatf("socket %0d committed at cycle %0d, not after its doorbell at cycle %0d", socket,
+                           commit_cycle[socket], doorbell_cycle[socket]));
+
+    // the new ring from entry 0
+    rings = model.sockets[socket].rings;
+    model.sockets[socket].give_budget = -1;
+    model.give_frames(socket);
+    start = cycle;
+    while (read_requests == requests && cycle - start < 2000)
+      @(posedge core_clk);
+    if (read_requests == requests)
+      model.fail($sformatf("no refill read of socket %0d after its doorbell", socket));
+    else if (last_read_address != rings.fill_base)
+      model.fail($sformatf("first refill read of socket %0d at %h, expected entry 0 of its new ring at %h", socket,
+                           last_read_address, rings.fill_base));
+    wait_cycles(300);
+    model.sockets[socket].strict = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      packets.push_back(make(socket, model.rng.range(1, 2500)));
+      send(packets[i]);
+    end
+    checkpoint("new configuration");
+    model.sockets[socket].strict = 1'b0;
+    foreach (packets[i])
+      if (packets[i].state != PACKET_POSTED)
+        model.fail($sformatf("%s was not posted on the new configuration", model.describe(packets[i])));
+    if (model.sockets[socket].frames_posted <= rings.comp_entries)
+      model.fail($sformatf("socket %0d posted %0d frames, too few to wrap its completion ring", socket,
+                           model.sockets[socket].frames_posted));
+
+    // the rule broken on purpose, with the commit and the enable ahead of the doorbell, which the bench must see
+    // turn into a read of an entry that software never wrote
+    hold_doorbell_across_disable(victim, idle_at);
+    fresh = model.random_config(0, 0, 6, 6, 16);
+    rings = model.prepare_rings(victim, fresh);
+    write_window(fresh.pack());
+    command(victim, 1'b1, error);
+    if (error)
+      model.fail($sformatf("commit of socket %0d refused", victim));
+    model.activate_rings(victim, rings);
+    model.sockets[victim].give_budget = 0;
+    enable_socket(victim);
+    requests = read_requests;
+    model.capture = 1'b1;
+    doorbell.hold = 1'b0;
+    wait_cycles(400);
+    model.capture = 1'b0;
+    $display("FIGURE broken_rule_reads_of_new_ring %0d", read_requests - requests);
+    if (read_requests == requests || last_read_address != rings.fill_base)
+      model.fail($sformatf("no read of entry 0 of socket %0d's new ring after a doorbell accepted past its commit",
+                           victim));
+    expected = $sformatf("socket %0d refill read with no unread entry", victim);
+    foreach (model.captured[i])
+      if (model.captured[i].substr(0, expected.len() - 1) == expected)
+        flagged++;
+      else
+        model.fail(model.captured[i]);
+    model.captured.delete();
+    if (flagged == 0)
+      model.fail($sformatf("the model did not flag the read of socket %0d's unwritten fill entry", victim));
+    retire_socket(victim);
+    retire_socket(socket);
+  endtask
+
+  // grant read and refill write in the same fill cache bank
+
+  // socket 1 holds one entry in bank 0 when its packet needs a second frame, and socket 0's beat of eight entries
+  // from position 0 is released at the read port a given delay after that packet's first beat
+  task automatic bank_trial(int delay, inout int collisions);
+    rxe_packet spanning;
+    rxe_packet singles[$];
+    rxe_packet extra;
+    longint start;
+    int plain;
+
+    configure(0, model.random_config(0, 0, 6, 6, 16));
+    configure(1, model.random_config(0, 0, 6, 6, 16));
+    model.sockets[0].give_budget = 0;
+    model.sockets[1].give_budget = 5;
+    refill_cycles[0] = 0;
+    refill_cycles[1] = 0;
+    set_enables(model.enable_bits | 64'h3);
+    wait_cycles(200);
+    plain = refill_cycles[1];
+    if (plain == 0)
+      model.fail($sformatf("delay %0d: refill beat of socket 1 not seen at the read port", delay));
+    for (int i = 0; i < 3; i++)
+      send(make(1, model.rng.range(1, 512)));
+    wait_stream(20000);
+    wait_quiet(20000);
+
+    reads.hold = 1'b1;
+    model.sockets[0].give_budget = 8;
+    model.give_frames(0);
+    start = cycle;
+    while (model.sockets[0].reads_open == 0 && cycle - start < 1000)
+      @(posedge core_clk);
+    if (model.sockets[0].reads_open == 0)
+      model.fail("no refill read of socket 0 after its doorbell");
+    wait_cycles(60);
+
+    spanning = make(1, 1000);
+    send(spanning);
+    start = cycle;
+    while (spanning.arrival < 0 && cycle - start < 1000)
+      @(posedge core_clk);
+    while (cycle < spanning.arrival_cycle + longint'(delay))
+      @(posedge core_clk);
+    reads.hold = 1'b0;
+    wait_stream(20000);
+    wait_quiet(20000);
+
+    // a grant read in a bank that the beat still has to write delays the beat's last write, so rready stays low
+    // for longer than after socket 1's uncontested beat, which also writes two entries into one bank
+    if (refill_cycles[0] == 0)
+      model.fail($sformatf("delay %0d: refill beat of socket 0 not seen at the read port", delay));
+    else if (refill_cycles[0] > plain)
+      collisions++;
+    $display("delay %0d: beat of socket 0 held rready low %0d cycles, plain beat %0d", delay, refill_cycles[0], plain);
+
+    // every entry of the beat granted once, in fill order, and nothing after them
+    for (int i = 0; i < 8; i++) begin
+      singles.push_back(make(0, model.rng.range(1, 512)));
+      send(singles[i]);
+    end
+    extra = make(0, 64);
+    send(extra);
+    checkpoint($sformatf("bank trial %0d", delay));
+    if (spanning.state != PACKET_POSTED || spanning.fill_seqs.size() != 2 || spanning.fill_seqs[0] != 3 ||
+        spanning.fill_seqs[1] != 4)
+      model.fail($sformatf("delay %0d: %s not posted in fill entries 3 and 4", delay, model.describe(spanning)));
+    foreach (singles[i])
+      if (singles[i].state != PACKET_POSTED || singles[i].fill_seqs.size() != 1 || singles[i].fill_seqs[0] != i)
+        model.fail($sformatf("delay %0d: %s not posted in fill entry %0d", delay, model.describe(singles[i]), i));
+    if (extra.state != PACKET_DROPPED)
+      model.fail($sformatf("delay %0d: %s not dropped after the beat's eight entries", delay, model.describe(extra)));
+    retire_socket(0);
+    retire_socket(1);
+  endtask
+
+  task automatic case_bank_conflict();
+    int collisions = 0;
+    set_slaves(1000, 10, 30, 20, 20);
+    for (int delay = 0; delay < 16; delay++)
+      bank_trial(delay, collisions);
+    $display("FIGURE bank_collisions %0d", collisions);
+    if (collisions == 0)
+      model.fail("no refill beat took an extra cycle for a grant read in its bank");
+  endtask
+
   // reset tests
 
   task automatic pulse_core_reset(real length);
@@ -1600,6 +1857,13 @@ module rxe_tb;
     traffic_on = 1'b0;
     traffic_max_length = 1500;
     traffic_keep_permille = 0;
+    for (int s = 0; s < SOCKETS; s++) begin
+      doorbell_cycle[s] = -1;
+      commit_cycle[s] = -1;
+      refill_cycles[s] = 0;
+    end
+    read_requests = 0;
+    beat_open = 1'b0;
 
     core_period = 0.7407;
     seed = 1;
@@ -1634,7 +1898,12 @@ module rxe_tb;
       "workload": test_workload();
       "refill": test_refill();
       "backlog": test_backlog();
-      "rings": test_rings();
+      // the two protocol-model cases leave their sockets disabled and drained, ahead of the ring cases
+      "rings": begin
+        case_late_doorbell();
+        case_bank_conflict();
+        test_rings();
+      end
       "frames": test_frames();
       "lifecycle": test_lifecycle();
       "errors": test_errors();
