@@ -7,7 +7,6 @@ set modes {func shift}
 source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/rc.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
 
 # clock trees for core_clk and pclk
 # the fakeram clock pins stay on core_clk, since the tree builder balances them with the registers; every register
@@ -28,8 +27,11 @@ foreach mode $modes {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+# the delay cells serve hold repair alone: as setup rebuffers they drove long nets with slow edges
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

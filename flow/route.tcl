@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/rc.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
 
 # global route
 # no -allow_congestion: a route that ends with overflow stops the run here, with its congestion report
@@ -32,7 +31,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # margins cover the gap between global-route estimates and extraction, where the first sign-off found slew misses
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 check_placement

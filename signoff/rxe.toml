@@ -5,11 +5,12 @@ patience = 3
 
 [vars]
 variant = "a0"
+layout = "build/rxe"
 
 [files]
-synth = "build/rxe/synth.v"
-def = "build/rxe/final.def"
-gds = "build/rxe/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
