@@ -69,3 +69,13 @@ area reported by the stage, in um2.
      - 0
      - 0
      - 
+   * - `r06 <r06_grid_and_ports.rst>`_
+     - 8d7b57e
+     - GDS, and the ir, electrical and slack checks alone
+     - 115,447 synthesized, 135,128 routed
+     - +6.3 / +289.4 (sign-off, SS)
+     - 0
+     - +25.1 SS, +9.4 FF
+     - 0
+     - 0
+     - 
