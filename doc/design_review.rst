@@ -3,8 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work from the requirements
 and the plan alone, by working concrete cases through it. A second review of
-the plan and the requirements added five cases (S1 to S5). Two changes to the
-architecture made during implementation (A1, A2) are listed with the case
+the plan and the requirements added five cases (S1 to S5). Three changes to the
+architecture made during implementation (A1 to A3) are listed with the case
 that forced them; they have not had an independent review. Each row gives the
 failing case, its severity, the fix now in the specification and the bench
 run or flow step that covers it. Bench runs are named by their plusargs.
@@ -52,7 +52,7 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - Eight refill reads in flight against a host read latency of 700 cycles supply 0.09 frames a cycle.
      - high
      - 64 one-beat reads in flight, two per socket; the per-socket limit of 16 frames per round trip stated in the interface chapter.
-     - run test=refill: a read latency of 1,000 cycles over 64 sockets with zero drops, and one socket alone, which prints 15.25 frames per read latency. The zero-drop case fails (161 of 3,000 dropped) and is listed as open: a socket holds at most 16 frames in its cache and in flight, so at the full rate its second read starts only when its cache is empty, and 1,000 cycles of host latency plus the fetcher's own latency exceed the 1,024 cycles that 8 frames last
+     - run test=refill: a read latency of 1,000 cycles over 64 sockets with zero drops (0 of 3,000 since A3), and one socket alone, which prints 15.25 frames per read latency
    * - R8
      - Refill and completion bursts can cross 4 KB or the ring end.
      - medium
@@ -113,3 +113,9 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - high
      - A completion write goes first unless it won in the previous cycle while a lane waits; the writer shows its next write in the cycle its grant is seen; each master has its own queue of completion beats.
      - workload run, FIGURE cycles_per_packet (1.999)
+   * - A3
+     - With the R7 sizes, a socket owns at most eight frames when its read is issued, and they last until about 1,152 cycles at the full rate over 64 sockets. The sockets reach their threshold together, 64 reads in 128 cycles, but the fetcher picked once in four cycles and the allocator took a beat every eight (an idle start cycle, a separate done cycle, and grant bursts that read one bank), so the last sockets of a round waited over 1,152 cycles and 161 of 3,000 packets dropped at 1,000 cycles of host latency.
+     - high
+     - Fetcher: a pick every cycle with picked and committing sockets masked, the ring state read from the pick stage, separate commit and release ports, two R beat and two AR address registers. Allocator: writes from the cycle the beat is taken, grants held only in a beat's last write cycle with the count raised then, and a per-socket tail index. About 1,138 cycles for the last socket of a round, so the margin is small.
+     - run test=refill (0 of 3,000 dropped), workload run (1.999 cycles a packet, unchanged)
+

@@ -263,6 +263,6 @@ Grant read and refill write in the same bank
   socket 1. The grant reads bank 0 and gets socket 1's entry. The write of socket 0's bank 0 entry
   waits one cycle, socket 0's count rises only when that entry is written, and every entry of the
   beat is later granted once, in fill order. The bench releases the beat at
-  16 delays after the grant's packet and counts, from the read port alone,
-  the beats that hold ``rready`` low a cycle longer; the run fails if none
-  did.
+  16 delays after the grant's packet. Since the fetcher has two R beat
+  registers, ``rready`` no longer shows how long a beat is written, so the
+  bench cannot see from the ports in which trials the collision occurred.

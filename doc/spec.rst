@@ -173,11 +173,20 @@ and writes back head + 1 and count - 1 in the same cycle, so a second packet
 of the same socket in the next cycle sees the first one's update.
 
 Refill writes arrive from the refill fetcher one R beat at a time, up to
-eight entries. The allocator writes them at head + count, which grants do
-not move, into all four fill cache banks in two cycles, taking each bank only
-in a cycle when no grant reads it, and raises the count by the number of
-entries when the writes are done. The loop count + refilled - granted is
-the one-cycle path that has to close at the slow corner.
+eight entries. The allocator writes them at the socket's tail, a 4-bit
+index kept equal to head + count, which only refills and clears change, so
+no adder stands behind the 64-way socket select. The first writes go out in
+the cycle the beat is taken. Each bank takes at most two entries and is
+written only in a cycle when no grant reads it. When every bank has one
+write left, grants hold for that cycle, the last writes go out and the count
+rises by the number of entries in the same cycle; a beat that has waited
+four cycles also holds the grants. The hold and the done pulse both come
+from registers. The loop count + refilled - granted is the one-cycle path
+that has to close at the slow corner.
+
+With 64 sockets consuming in turn, grants arrive in bursts that read one
+bank, so a beat is taken every 2 or 6 cycles, 4 on average. That rate sets
+how quickly a round of refills for all 64 sockets returns.
 
 Packets are assigned to lanes in strict rotation over the packets that are
 not dropped. The allocator routes each end record, in packet order, to the
@@ -196,14 +205,31 @@ Refill fetcher
 The fetcher keeps each socket's fill consumer index, reads in flight (0 to 2)
 and entries in flight in flops. A socket is eligible under the conditions of
 the interface chapter's Refill reads section. A round-robin pick among the 64
-sockets chooses one, the ring state supplies its fill ring base and size,
-and the read goes out with the consumer index advanced. An outstanding read
-queue of 64 entries holds each read's socket and entry count, so that R
-beats, which return in order, are handed to the allocator. The first entry's
-offset is recomputed when the beat returns, as the consumer index less the
-entries still in flight, because older reads of the socket have been
-released by then. Reads in flight are kept per socket as entries in flight
-and a flag for a second read.
+sockets can choose one every cycle. A socket is left out of the pick while
+it is picked or committing, since its counts in flight change only at the
+commit, and the limit of 64 reads counts picks not yet committed. The ring
+state read for the picked socket is requested from the pick stage; the
+commit in the next cycle reads the enable and the indices again, and a read
+that is not committed discards the ring state's answer. The read goes out
+with the consumer index advanced, four cycles after the pick, through two
+AR address registers used in turn.
+
+An outstanding read queue of 64 entries holds each read's socket and entry
+count, so that R beats, which return in order, are handed to the allocator.
+Two R beat registers, one at the allocator and one waiting, keep ``rready``
+high while a beat is being written. The first entry's offset is computed
+when a beat reaches the allocator, as the consumer index less the entries
+still in flight, allowing for a release of the same socket in that cycle.
+Commits and releases update the entries in flight on separate ports; a
+release of the committing socket in the same cycle is folded into the
+commit.
+
+A socket owns at most eight entries when its read is issued, which last
+1,024 cycles at one frame every 128 cycles, and its next packet after those
+comes 128 cycles later. At the full rate over 64 sockets in turn, the last
+sockets of a round see about 1,138 cycles from becoming eligible to their
+count rising, against that limit of about 1,152, so the refill path has
+little margin at a host read latency of 1,000 cycles.
 
 Doorbell
 ~~~~~~~~

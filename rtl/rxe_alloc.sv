@@ -80,6 +80,7 @@ module rxe_alloc #(
 
   logic [63:0][3:0]          head;
   logic [63:0][4:0]          count;
+  logic [63:0][3:0]          tail;
   logic [63:0]               count_nonzero;
   logic [63:0]               header_usable;
   logic [63:0]               head_nonzero;
@@ -132,6 +133,13 @@ module rxe_alloc #(
   logic [3:0][1:0]           bank_fill;
   logic [3:0][2:0]           bank_entry;
   logic [3:0][1:0]           bank_row;
+  logic [3:0][2:0]           start_entry;
+  logic [3:0][1:0]           start_row;
+  logic [3:0][63:9]          leading_words;
+  logic [3:0][63:9]          start_words;
+  logic [3:0][1:0]           write_left;
+  logic [3:0][2:0]           write_entry;
+  logic [3:0][1:0]           write_row;
   logic [3:0]                bank_pending;
   logic [3:0]                read_bank;
   logic [3:0]                write_bank;
@@ -139,8 +147,12 @@ module rxe_alloc #(
   logic                      any_pending;
   logic [2:0]                refill_age;
   logic                      refill_urgent;
+  logic [3:0][1:0]           bank_after;
+  logic [2:0]                age_after;
+  logic                      last_after;
   logic                      fill_start;
   logic [3:0]                fill_position;
+  logic [3:0]                tail_after;
   logic [4:0]                refill_sum;
   logic [4:0]                refill_sum_less;
   logic [3:0]                head_after;
@@ -208,7 +220,8 @@ module rxe_alloc #(
   end
 
   // grant decision
-  // all grants hold for a cycle while a refill that has waited four cycles takes every bank
+  // all grants hold for a cycle while a refill takes every bank, either for its last writes
+  // or once it has waited four cycles
   assign cont_service = pick_valid & ~refill_urgent;
   assign header_turn = hdr_valid & ~pick_valid & ~refill_urgent & decision_room;
   assign lane_ready = lane_free[next_lane] & ~start_valid[next_lane];
@@ -234,6 +247,7 @@ module rxe_alloc #(
 
   assign refill_sum = count[fill_done_socket] + {1'b0, fill_done_count};
   assign refill_sum_less = refill_sum - 5'd1;
+  assign tail_after = fill_position + fill_done_count;
   assign head_after = selected_head + 4'd1;
   assign count_after = count[selected_socket] - 5'd1;
 
@@ -241,14 +255,18 @@ module rxe_alloc #(
     if (!rst_n) begin
       head <= '0;
       count <= '0;
+      tail <= '0;
     end
     else begin
       for (int s = 0; s < 64; s++) begin
         if (sock_clear[s]) begin
           head[s] <= '0;
           count[s] <= '0;
+          tail[s] <= '0;
         end
         else begin
+          if (refill_hit[s])
+            tail[s] <= tail_after;
           if (grant_hit[s])
             head[s] <= head_after;
           if (grant_hit[s] & refill_hit[s])
@@ -366,14 +384,15 @@ module rxe_alloc #(
   assign end_ready = route_valid & (~route_drop | drop_ready);
 
   // refill writes
-  // the fetcher holds the beat until fill_ready, which comes with the done pulse once
-  // every entry is written, so the next beat always sees this one's count
-  // entries go at head + count, which grants leave unchanged
+  // the fetcher holds the beat until fill_ready, which comes with the done pulse in the
+  // cycle of the last writes, so the next beat always sees this one's count
+  // entries go at head + count, which grants leave unchanged and which is kept per socket
+  // as the tail, letting a beat write its first entries in the cycle it is taken
   assign fill_start = fill_valid & ~any_pending & ~fill_done_valid;
   assign fill_ready = fill_done_valid;
   assign fill_done_socket = fill_socket;
   assign fill_done_count = fill_count;
-  assign fill_position = head[fill_socket] + count[fill_socket][3:0];
+  assign fill_position = tail[fill_socket];
 
   // bank k takes the entries whose position is k modulo 4, at most two of them
   always_comb begin
@@ -385,52 +404,60 @@ module rxe_alloc #(
         bank_fill[k] = 2'd1;
       else
         bank_fill[k] = 2'd0;
+      start_entry[k] = fill_first + {1'b0, bank_offset[k]};
+      start_row[k] = fill_position[3:2] + 2'(2'(k) < fill_position[1:0]);
     end
+  end
+
+  // first write data, the four words from fill_first on turned by the position, which
+  // keeps the position to one 4:1 select
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      leading_words[j] = fill_data[3'(fill_first + 3'(j))][63:9];
+    for (int k = 0; k < 4; k++)
+      start_words[k] = leading_words[bank_offset[k]];
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_pending[k] = bank_left[k] != 2'd0;
+      write_left[k] = fill_start ? bank_fill[k] : bank_left[k];
+      write_entry[k] = fill_start ? start_entry[k] : bank_entry[k];
+      write_row[k] = fill_start ? start_row[k] : bank_row[k];
+      bank_pending[k] = write_left[k] != 2'd0;
       read_bank[k] = any_grant & (selected_head[1:0] == 2'(k));
       write_bank[k] = bank_pending[k] & ~read_bank[k];
-      bank_remaining[k] = (bank_left[k] == 2'd2) | (bank_pending[k] & ~write_bank[k]);
+      bank_remaining[k] = (write_left[k] == 2'd2) | (bank_pending[k] & ~write_bank[k]);
+      bank_after[k] = write_left[k] - 2'(write_bank[k]);
     end
   end
 
-  assign any_pending = |bank_pending;
-  assign refill_urgent = refill_age[2] & any_pending;
+  assign any_pending = |bank_left;
+  assign age_after = fill_start ? 3'd0 : refill_age + {2'd0, any_pending & ~refill_age[2]};
+
+  // a beat whose banks have one write left each finishes in the next cycle with the grants
+  // held, and both the hold and the done pulse are registered from the bank counts
+  assign last_after = (|bank_after) & ~(bank_after[0][1] | bank_after[1][1] | bank_after[2][1] | bank_after[3][1]);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       bank_left <= '0;
       refill_age <= '0;
+      refill_urgent <= 1'b0;
       fill_done_valid <= 1'b0;
     end
     else begin
-      fill_done_valid <= any_pending & ~(|bank_remaining);
-      if (fill_start)
-        refill_age <= '0;
-      else if (any_pending & ~refill_age[2])
-        refill_age <= refill_age + 3'd1;
-      for (int k = 0; k < 4; k++) begin
-        if (fill_start)
-          bank_left[k] <= bank_fill[k];
-        else if (write_bank[k])
-          bank_left[k] <= bank_left[k] - 2'd1;
-      end
+      bank_left <= bank_after;
+      refill_age <= age_after;
+      refill_urgent <= last_after | (age_after[2] & (|bank_after));
+      fill_done_valid <= last_after | (fill_start & ~(|bank_remaining));
     end
   end
 
+  // a bank with two entries starts below word 4 and takes the first plus 4 next
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (fill_start) begin
-        bank_entry[k] <= fill_first + {1'b0, bank_offset[k]};
-        bank_row[k] <= fill_position[3:2] + 2'(2'(k) < fill_position[1:0]);
-      end
-      else if (write_bank[k]) begin
-        bank_entry[k][2] <= 1'b1;
-        bank_row[k] <= bank_row[k] + 2'd1;
-      end
+      bank_entry[k] <= {write_entry[k][2] | write_bank[k], write_entry[k][1:0]};
+      bank_row[k] <= write_row[k] + 2'(write_bank[k]);
     end
   end
 
@@ -439,8 +466,8 @@ module rxe_alloc #(
     for (int k = 0; k < 4; k++) begin
       fc_ce[k] = read_bank[k] | write_bank[k];
       fc_we[k] = write_bank[k];
-      fc_addr[k] = read_bank[k] ? {selected_socket, selected_head[3:2]} : {fill_done_socket, bank_row[k]};
-      fc_wdata[k] = {fill_data[bank_entry[k]][63:9], 9'd0};
+      fc_addr[k] = read_bank[k] ? {selected_socket, selected_head[3:2]} : {fill_done_socket, write_row[k]};
+      fc_wdata[k] = {fill_start ? start_words[k] : fill_data[bank_entry[k]][63:9], 9'd0};
     end
   end
 
