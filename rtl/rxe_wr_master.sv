@@ -346,7 +346,9 @@ module rxe_wr_master #(
   logic [LANES-1:0][3:0][7:0] error_value;
   logic [LANES-1:0][7:0] count_next;
 
-  always_ff @(posedge gated_clk) begin
+  // b is taken on the free clock, so that bvalid, which arrives late from the port, feeds no clock gate
+  // enable; the gate opens on the registered response instead
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bready <= 1'b0;
       response_valid <= 1'b0;
@@ -357,7 +359,7 @@ module rxe_wr_master #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (bvalid & bready) begin
       response_id <= bid;
       response_error <= bresp[1];
@@ -415,7 +417,7 @@ module rxe_wr_master #(
     end
   end
 
-  assign gate_enable = ~rst_n | ~bready | (|aw_req) | cmp_aw_req | bvalid | response_valid
+  assign gate_enable = ~rst_n | ~bready | (|aw_req) | cmp_aw_req | response_valid
                      | (|granted) | awvalid | (order_count != 5'd0) | wvalid | hold_valid
                      | (|error_pop) | b_error_lost | cmp_b_valid;
 
