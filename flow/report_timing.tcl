@@ -12,7 +12,7 @@ source [file dirname [info script]]/scenes.tcl
 puts "constraints read"
 source [file dirname [info script]]/rc.tcl
 
-if {$stage eq "5_route"} {
+if {$stage in {5_route 6_eco}} {
   define_process_corner -ext_model_index 0 $extraction_rules
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $build_dir/$stage.spef

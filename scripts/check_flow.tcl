@@ -1,5 +1,5 @@
-# tclsh scripts/check_flow.tcl BUILD_DIR NAME
-lassign $argv build_dir name
+# tclsh scripts/check_flow.tcl BUILD_DIR NAME STAGE
+lassign $argv build_dir name stage
 set modes {func shift}
 set corners {SS FF}
 
@@ -72,7 +72,7 @@ proc report_lines {file} {
 }
 
 # timing: constraints that match nothing, unconstrained endpoints, slack by mode and corner
-set timing [report_lines $build_dir/5_route_timing.log]
+set timing [report_lines $build_dir/${stage}_timing.log]
 set mode ""
 set unmatched {}
 foreach line $timing {
@@ -98,7 +98,7 @@ foreach mode_name $modes {
     missing constrained unconstrained/$mode_name "no count of unconstrained endpoints in the timing report"
   } else {
     set count [dict get $unconstrained $mode_name]
-    verdict constrained unconstrained/$mode_name [expr {$count == 0}] "$count unconstrained endpoints, listed in reports/5_route_${mode_name}_unconstrained.txt"
+    verdict constrained unconstrained/$mode_name [expr {$count == 0}] "$count unconstrained endpoints, listed in reports/${stage}_${mode_name}_unconstrained.txt"
   }
   foreach corner $corners {
     foreach check {setup hold} {
@@ -114,7 +114,7 @@ foreach mode_name $modes {
 }
 
 # layout: macros, supplies and routes
-set layout [report_lines $build_dir/5_route_layout.log]
+set layout [report_lines $build_dir/${stage}_layout.log]
 foreach {check item pattern} {
   macros illegal {^macros (\d+) illegal (\d+)$}
   grid unconnected {^supply pins (\d+) unconnected (\d+)$}
@@ -132,7 +132,7 @@ foreach {check item pattern} {
 
 # router violations at the end of detailed routing
 set violations ""
-foreach line [report_lines $build_dir/5_route.log] {
+foreach line [report_lines $build_dir/${stage}.log] {
   regexp {Number of violations = (\d+)} $line -> violations
 }
 if {$violations eq ""} {
