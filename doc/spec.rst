@@ -357,13 +357,15 @@ Floorplan
 
 The outline is a rectangle 1.6 times as tall as it is wide, sized for a
 starting utilization of 56%, counted as the cell area of the placed scan
-netlist plus the macro area, over the core area. With 20,410 um2 of cells
-(measured after the scan swap at LANES = 4) and 18,410 um2 of macros (24
-macros of 16.72 x 42.0 um and one of 33.25 x 46.8 um), the core is
-(20,410 + 18,410) / 0.56 = 69,320 um2. A margin of 1.08 um all round and
-snapping to whole sites and rows give a die of 209.9 x 335.9 um and a core of
-207.7 x 333.7 um. The cell area is the one setting that changes with the RTL,
-and it is fixed at RTL freeze.
+netlist plus the macro area, over the core area. With 20,980 um2 of cells
+(the placer's area after the scan swap at LANES = 4, taps and end caps
+included, at RTL freeze) and 18,410 um2 of
+macros (24 macros of 16.72 x 42.0 um and one of 33.25 x 46.8 um), the core is
+(20,980 + 18,410) / 0.56 = 70,340 um2. A margin of 1.08 um all round and
+snapping to whole sites and rows give a die of 211.4 x 338.3 um and a core of
+209.3 x 336.2 um. The floorplan check counts the logic cells alone (20,764
+um2), which gives 55.7%. The cell area is the one setting that changes with
+the RTL, and it is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

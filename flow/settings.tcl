@@ -21,7 +21,7 @@ set mode_sdc {func constraints/rxe.sdc shift constraints/rxe_shift.sdc}
 
 # floorplan
 # cell area in um2 of the scan netlist as placement starts, fixed at rtl freeze from the measured area
-set cell_area_um2 20410
+set cell_area_um2 20980
 set target_utilization 0.56
 set aspect_ratio 1.6
 set core_margin_um 1.08
