@@ -106,10 +106,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_eco.odb flow/gds.py
 	  -rd cell_gds_files="$(GDS_CELLS)" -rd def_file=$(BUILD_DIR)/6_eco.def -rd gds_file=$@ -rd top_name=rxe \
 	  2>&1 | tee $(BUILD_DIR)/gds.log
 
-picture: $(BUILD_DIR)/3_place.png
+picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_eco.png
 
 $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb
 	DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+$(BUILD_DIR)/6_eco.png: $(BUILD_DIR)/6_eco.odb
+	DEF=$(BUILD_DIR)/6_eco.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # checks
 check-floorplan: $(BUILD_DIR)/3_place.odb

@@ -25,9 +25,9 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the sign-off command's lock, design and bench checks, then the flow with its checks
+# the sign-off command's lock, design, bench and coverage checks, then the flow with its checks
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(BENCH_THREADS) --out build/signoff/rxe.ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(BENCH_THREADS) --out build/signoff/rxe.ci
 
 ci: ci-bench ci-flow
 
