@@ -154,6 +154,7 @@ package rxe_agents_pkg;
     bit early_last[$];
     int outstanding[8];
     int burst_count;
+    int lane_beats;
     rxe_burst b_burst;
 
     bit awready;
@@ -294,6 +295,8 @@ package rxe_agents_pkg;
         burst.first_valid_cycle = aw_first_valid;
         burst.completion = awid == 3'd7;
         burst_count++;
+        if (!burst.completion)
+          lane_beats += burst.len + 1;
         if (awsize !== 3'd6 || awburst !== 2'd1)
           model.fail($sformatf("master %0d burst at %h with awsize %0d awburst %0d", index, awaddr, awsize, awburst));
         if (burst.completion)

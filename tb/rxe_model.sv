@@ -300,6 +300,8 @@ package rxe_model_pkg;
 
     bit [255:0] window;
     bit [63:0] enable_bits;
+    // kept across core resets, so that it only ever widens
+    bit [63:0] ever_enabled;
     bit [63:0] read_error_bits;
 
     function new(bit [63:0] seed);
@@ -1212,6 +1214,7 @@ package rxe_model_pkg;
         sock.disable_cycle = when;
       sock.enabled = value;
       enable_bits[socket] = value;
+      ever_enabled[socket] |= value;
     endfunction
 
     function bit socket_idle(int socket);

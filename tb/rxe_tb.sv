@@ -590,6 +590,8 @@ module rxe_tb;
       for (int i = 0; i < 32; i++)
         if (!value[i] && model.socket_delivered[32 * half + i] - delivered[i] < open[i])
           model.fail($sformatf("BUSY bit of socket %0d is 0 while a transfer is outstanding", 32 * half + i));
+        else if (value[i] && !model.ever_enabled[32 * half + i])
+          model.fail($sformatf("BUSY bit of socket %0d is 1 although the socket was never enabled", 32 * half + i));
       busy[32 * half +: 32] = value;
     end
   endtask
@@ -800,6 +802,7 @@ module rxe_tb;
     real per_packet;
     real per_beat_long;
     real per_beat_mixed;
+    real share;
 
     set_slaves(1000, 60, 160, 150, 250);
     for (int s = 0; s < SOCKETS; s++)
@@ -838,6 +841,21 @@ module rxe_tb;
     checkpoint("workload");
     if (model.dropped != 0 || model.truncated != 0)
       model.fail($sformatf("workload dropped %0d and truncated %0d packets", model.dropped, model.truncated));
+
+    // both slaves answer alike, so a lane taking the master with fewer W beats queued keeps the two near even
+    share = real'(writes[0].lane_beats) / real'(writes[0].lane_beats + writes[1].lane_beats);
+    $display("FIGURE master0_beat_share %0.3f", share);
+    if (share < 0.4 || share > 0.6)
+      model.fail($sformatf("master 0 took %0d and master 1 %0d packet data beats", writes[0].lane_beats,
+                           writes[1].lane_beats));
+
+    // each socket in turn takes the last packet, then must read idle once disabled
+    for (int s = 0; s < SOCKETS; s++) begin
+      send(make(s, 64));
+      wait_stream(20000);
+      wait_quiet(20000);
+      retire_socket(s);
+    end
     finish_test(32'h0);
   endtask
 
@@ -887,6 +905,8 @@ module rxe_tb;
   // slow write responses
 
   task automatic test_backlog();
+    bit [63:0] busy;
+
     set_slaves(1000, 2000, 2000, 100, 100);
     for (int s = 0; s < 16; s++)
       configure(s, model.random_config(0, 2, 8, 8, 16));
@@ -896,6 +916,14 @@ module rxe_tb;
       model.sockets[s].strict = 1'b1;
     for (int i = 0; i < 1400; i++)
       send(make(i % 16, 64));
+
+    // busy status under load, which must stay clear for the sockets never enabled
+    wait_cycles(2000);
+    repeat (3) begin
+      read_busy(busy);
+      if (busy[15:0] == 16'h0)
+        model.fail("no BUSY bit set while 16 sockets wait for write responses");
+    end
     checkpoint("backlog");
     $display("FIGURE peak_pending_descriptors %0d", model.peak_pending);
     if (model.peak_pending < 384)
