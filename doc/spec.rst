@@ -22,6 +22,10 @@ accepted 2 to 5) each take a new packet at most once in 8 cycles, so the
 packet rate is one per 8/LANES cycles. At four lanes that is one packet
 every two cycles, 675 Mpps at 1.35 GHz, above the 595 Mpps of minimum-size
 frames at 400 Gb/s. LANES is the parameter of ``rxe`` that sets the size.
+The plan's estimate of about 85,000 placed cells is corrected by
+measurement: at LANES = 4, the setting for the 400 GbE rate, the block
+synthesizes to 118,866 cells (31,713 registers), which is the planned size
+from RTL freeze on.
 
 Each packet of 64 bytes at a headroom that is not a multiple of 64 takes
 two data beats and one descriptor beat, 1.5 write beats a cycle at four

@@ -97,3 +97,8 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_beat"
 max = 1.0
+
+# outline at the starting utilization of 56%, fixed at RTL freeze (211.4 x 338.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 71530

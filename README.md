@@ -59,7 +59,7 @@ uncertainty, in ps. Each figure names its run (`runs/`) and commit.
 | beat rate, 1,500-byte and 1,500/64 mix | at most 1.0 cycle a beat | 1.000 and 1.000 | workload run in r07, f099f7a |
 | first beat to first write address | at most 7 cycles | 6 cycles | frames run in r07, f099f7a |
 | refill at 1,000-cycle read latency, 64 sockets | no drop | 0 of 3,000 dropped | refill run in r07, f099f7a |
-| size | about 85,000 cells (estimate) | 118,866 cells at LANES = 4 (planned size corrected) | r07, f099f7a |
+| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 118,866 cells | r07, f099f7a |
 | SLVT share | at most 25% of instances | 12.4% of routed logic cells | r07, f099f7a |
 | static IR drop per rail | at most 3% | 1.94% VDD, 2.33% VSS | r07, f099f7a |
 | starting utilization | 56% | 56% by the placer's area (55.7% of logic cells alone) | RTL freeze, f099f7a |
