@@ -12,7 +12,7 @@ TOP = $(shell jq -r .top $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place cts route eco gds picture check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds picture check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
 
 all: gds
 
@@ -78,18 +78,18 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/5_route_clocks.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/5_route_layout.log
 
-# the last setup, hold and electrical misses repaired on the routed database, and the touched nets routed again
-eco: $(BUILD_DIR)/6_eco.odb
+# final repair: the last setup, hold and electrical misses repaired on the routed database, and the touched nets routed again
+final: $(BUILD_DIR)/6_final.odb
 
-$(BUILD_DIR)/6_eco.inputs: flow/eco.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
+$(BUILD_DIR)/6_final.inputs: flow/final.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/5_route.odb FORCE
 	$(inputs_hash)
 
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.inputs
-	BUILD_DIR=$(BUILD_DIR) ECO_OPTIONS="$(PNR_ECO_OPTIONS)" $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_eco.log
-	BUILD_DIR=$(BUILD_DIR) STAGE=6_eco $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/6_eco_timing.log
-	BUILD_DIR=$(BUILD_DIR) STAGE=6_eco $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/6_eco_clocks.log
-	BUILD_DIR=$(BUILD_DIR) STAGE=6_eco $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/6_eco_layout.log
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
+	BUILD_DIR=$(BUILD_DIR) REPAIR_OPTIONS="$(PNR_FINAL_OPTIONS)" $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/6_final_timing.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/6_final_clocks.log
+	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/6_final_layout.log
 
 # gds: the routed DEF merged with the kit's cells in KLayout, through the platform's layer map
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
@@ -98,21 +98,21 @@ GDS_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x256.lef)
 GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/6_eco.odb
-	cp $(BUILD_DIR)/6_eco.def $@
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/6_final.odb
+	cp $(BUILD_DIR)/6_final.def $@
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_eco.odb flow/gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
-	  -rd cell_gds_files="$(GDS_CELLS)" -rd def_file=$(BUILD_DIR)/6_eco.def -rd gds_file=$@ -rd top_name=rxe \
+	  -rd cell_gds_files="$(GDS_CELLS)" -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ -rd top_name=rxe \
 	  2>&1 | tee $(BUILD_DIR)/gds.log
 
-picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_eco.png
+picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
 $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb
 	DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-$(BUILD_DIR)/6_eco.png: $(BUILD_DIR)/6_eco.odb
-	DEF=$(BUILD_DIR)/6_eco.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb
+	DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # checks
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -133,8 +133,8 @@ check-bumps: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sources.py
 	  && echo "check-bumps: $(BUMP_SOURCES) matches the floorplan" \
 	  || { echo "check-bumps: FAIL, $(BUMP_SOURCES) differs from the floorplan's straps, run make bumps"; exit 1; }
 
-check-flow: $(BUILD_DIR)/6_eco.odb
-	tclsh scripts/check_flow.tcl $(BUILD_DIR) rxe 6_eco
+check-flow: $(BUILD_DIR)/6_final.odb
+	tclsh scripts/check_flow.tcl $(BUILD_DIR) rxe 6_final
 
 # equivalence of the routed netlist, less its scan outputs, with the RTL
 EQUIV_DIR = $(BUILD_DIR)/equiv
@@ -144,11 +144,11 @@ EQUIV_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7s
 
 equiv: $(EQUIV_DIR)/passed
 
-$(EQUIV_DIR)/passed: $(BUILD_DIR)/6_eco.odb scripts/remove_ports.tcl $(EQUIV_JOB)
+$(EQUIV_DIR)/passed: $(BUILD_DIR)/6_final.odb scripts/remove_ports.tcl $(EQUIV_JOB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -rl $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
-	tclsh scripts/remove_ports.tcl $(BUILD_DIR)/6_eco.v $(EQUIV_DIR)/in/netlist.v $(SCAN_OUTPUTS)
+	tclsh scripts/remove_ports.tcl $(BUILD_DIR)/6_final.v $(EQUIV_DIR)/in/netlist.v $(SCAN_OUTPUTS)
 	$(EQUIV_REFERENCE) 2>&1 | tee $(EQUIV_DIR)/reference.log
 	$(EQUIV_JOB_FILE)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) 2>&1 | tee run.log
@@ -157,11 +157,11 @@ $(EQUIV_DIR)/passed: $(BUILD_DIR)/6_eco.odb scripts/remove_ports.tcl $(EQUIV_JOB
 # continuous integration of the flow: every step runs, and any failure fails the whole
 ci-flow:
 	failed=""; \
-	$(MAKE) eco || failed="$$failed eco"; \
+	$(MAKE) final || failed="$$failed final"; \
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
 	$(MAKE) check-bumps || failed="$$failed check-bumps"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	PLACED_DEF=$(BUILD_DIR)/6_eco.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
+	PLACED_DEF=$(BUILD_DIR)/6_final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
 	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) equiv || failed="$$failed equiv"; \
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; \

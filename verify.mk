@@ -35,5 +35,5 @@ ci: ci-bench ci-flow
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(BUILD_DIR)/6_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(BUILD_DIR)/6_final || status=1; \
 	exit $$status

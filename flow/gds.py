@@ -36,4 +36,8 @@ for index in layout.layer_indexes():
 
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
 print(f"gds: {layout.cells()} cells, {copied} pin shapes copied to drawn metal, empty cells: {', '.join(empty) or 'none'}")
-layout.write(gds_file)
+
+# no time stamps, so that two builds of one DEF give the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/rc.tcl
 # the routed stage reads the parasitics that the timing report extracted
-if {$stage in {5_route 6_eco}} {
+if {$stage in {5_route 6_final}} {
   read_spef $build_dir/$stage.spef
 } else {
   estimate_parasitics -placement

@@ -12,7 +12,7 @@ source [file dirname [info script]]/scenes.tcl
 puts "constraints read"
 source [file dirname [info script]]/rc.tcl
 
-if {$stage in {5_route 6_eco}} {
+if {$stage in {5_route 6_final}} {
   define_process_corner -ext_model_index 0 $extraction_rules
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $build_dir/$stage.spef

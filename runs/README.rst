@@ -81,7 +81,7 @@ area reported by the stage, in um2.
      - 
    * - `r07 <r07_freeze_signoff.rst>`_
      - f099f7a
-     - RTL freeze: GDS, ECO stage and a whole sign-off run (27 pass, mutants fail)
+     - RTL freeze: GDS, final repair stage and a whole sign-off run (27 pass, mutants fail)
      - 118,866 synthesized, 142,828 routed
      - +16.6 / +288.9 (sign-off, SS)
      - 0

@@ -2,7 +2,7 @@ r07: whole sign-off run at RTL freeze
 =====================================
 
 Commit f099f7a (the frozen RTL of d11df22, the outline from the measured
-cell area, the ECO stage) was built from synthesis to GDS and signed off
+cell area, the final repair stage) was built from synthesis to GDS and signed off
 whole with 4 cores and ``--record``, in both modes at every corner. The
 run took 2 hours 28 minutes, most of it in the constraint audits of the
 two modes (about 1.6 hours, side by side) and the DRC windows. Synthesis
@@ -21,7 +21,7 @@ Three changes led to this layout:
   ``m_axi_wr0_bvalid`` to the unit's clock gate enable, whose clock pin sits
   about 250 ps ahead of the registers in the tree. The route stage then met
   setup with +9.0 ps in the flow's timing.
-- The ECO stage (commit f2a3f7a) inserted 547 hold buffers on the routed
+- The final repair stage (commit f2a3f7a, then named the ECO stage) inserted 547 hold buffers on the routed
   database, routed 1,093 nets again and left the router with no violation.
 
 .. list-table::
@@ -91,7 +91,7 @@ order of service that the specification does not bound.
 The routing check ran the router's checker afresh over the die in tiles with the technology LEF's rules and passed, after setting aside the markers at its tiles' edges as its help describes. Its verdict, and those of clocks, sdc, constrained and exceptions, are the first for this block: r05 was stopped before them.
 
 The project's own checks on the final layout (``make own-checks
-CHECK_LAYOUT=build/rxe/6_eco``) pass: 16 scan chains of 1,981 to 1,982 flops
+CHECK_LAYOUT=build/rxe/6_eco``, now ``6_final``) pass: 16 scan chains of 1,981 to 1,982 flops
 each shift a 256-bit pattern and its complement with their inversion parity,
 all 29 control outputs are known after both resets of minimum length, SLVT
 cells are 12.4% of the logic cells, and the SDC sets no clock-path slew

@@ -13,8 +13,8 @@ set_dont_use $dont_use_cells
 # timing on the routed wires
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/5_route_eco.spef
-read_spef $build_dir/5_route_eco.spef
+write_spef $build_dir/5_route_final.spef
+read_spef $build_dir/5_route_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -28,12 +28,12 @@ foreach inst [$block getInsts] {
 # repair of the last misses
 # setup first, without the delay cells, then hold with them, each with the margins of the route stage
 # the router's own options keep the repair to the cells of failing paths
-set eco_options [expr {[info exists ::env(ECO_OPTIONS)] ? $::env(ECO_OPTIONS) : ""}]
+set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$eco_options
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin {*}$eco_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 repair_design -slew_margin 20 -cap_margin 20
 
 # only new and changed cells move in legalization
@@ -62,23 +62,23 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [dict keys $routed] {
-  if {[$block findInst $name] eq "NULL"} { puts "eco: removed $name" }
+  if {[$block findInst $name] eq "NULL"} { puts "final repair: removed $name" }
 }
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $routed]}] instances more, [dict size $touched] nets routed again"
+puts "final repair: [expr {[llength [$block getInsts]] - [dict size $routed]}] instances more, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  -output_drc $report_dir/6_final_drc.rpt -verbose 1
 
 filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
-write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/6_eco.v
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/6_final.v

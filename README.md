@@ -30,7 +30,7 @@ both modes and at every corner; 27 checks passed and one failed: the mutants che
 | RTL at full size, LANES = 4 | frozen; 118,866 synthesized cells against the planned 85,000 (runs r02, r07) |
 | testbench | 12 runs, all pass on the RTL and on both netlists from random starts (r07); coverage 99.88% of lines, 99.45% of branches |
 | mutants | 29 of 30 over all modules and 15 of 20 in control logic caught at commit 1213707 (`--only bench,mutants`); the whole run r07, on the bench before those checks, caught 12 of 20 in control logic and failed |
-| flow | synthesis to GDS with the ECO stage in about 10 minutes on 8 threads; the last whole sign-off run took 2 hours 28 minutes on 4 cores |
+| flow | synthesis to GDS with the final repair in about 10 minutes on 8 threads; the last whole sign-off run took 2 hours 28 minutes on 4 cores |
 | sign-off | run r07 (commit f099f7a): every check ran in both modes at every corner; all pass but mutants (see above); frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
 | ECOs | not started |
 
@@ -120,7 +120,7 @@ Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
 | command | does |
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench and coverage checks, then the flow at full size with its checks |
-| `make` | every stage to GDS, the ECO stage included |
+| `make` | every stage to GDS, the final repair included |
 | `make bench` | every bench run in Verilator |
 | `make own-checks` | scan shift, four-state reset, SLVT share and clock-path slew checks |
 | `make picture` | pictures of the placed and the final layout |
