@@ -118,4 +118,8 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - high
      - Fetcher: a pick every cycle with picked and committing sockets masked, the ring state read from the pick stage, separate commit and release ports, two R beat and two AR address registers. Allocator: writes from the cycle the beat is taken, grants held only in a beat's last write cycle with the count raised then, and a per-socket tail index. About 1,138 cycles for the last socket of a round, so the margin is small.
      - run test=refill (0 of 3,000 dropped), workload run (1.999 cycles a packet, unchanged)
-
+   * - F3
+     - The requirements describe the base write arbitration as a round robin of lanes and completions, and ECO 2 is defined against it, but the specification gives completions every other grant under load. As five equal requesters, 64-byte packets ran at 2.421 cycles a packet and the 1,500/64 mix at 1.044 cycles a beat.
+     - medium
+     - The present rule stays the base rule, with the measured reason stated in the specification (Write masters); ECO 2 is defined against it.
+     - run record r08; the backlog run checks the base grant order at the master ports

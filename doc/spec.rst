@@ -284,6 +284,13 @@ its grant, because grants are registered; the completion writer's is not,
 because it already shows its next write in that cycle. W beats go out in the
 order of the master's AW transfers, and completion data comes from the
 master's own queue in the completion writer.
+
+This is the base rule of revision A0. Completions need every other grant
+under full load: with the lanes and the completion writer as five equal
+requesters, 64-byte packets run at 2.42 cycles a packet and the 1,500/64
+mix at 1.04 cycles a beat, because completion beats back up until the lanes
+run out of descriptor credits.
+
 The AW, W and B registers stand at the east edge. Each master counts B
 responses per lane ID, modulo 256, and queues up to four error responses per
 lane as the count value at which each arrived. B responses with ID 7 go to the

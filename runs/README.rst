@@ -89,4 +89,13 @@ area reported by the stage, in um2.
      - 0
      - 0
      - 23,091
-
+   * - `r08 <r08_equal_round_robin.rst>`_
+     - 876e94a with a trial change
+     - bench runs on the RTL, equal round robin at the write masters
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
