@@ -417,7 +417,8 @@ module rxe_wr_master #(
     end
   end
 
-  assign gate_enable = ~rst_n | ~bready | (|aw_req) | cmp_aw_req | response_valid
+  // requests count only when they are for this master, so the clock stops while the other master works
+  assign gate_enable = ~rst_n | ~bready | (|request) | response_valid
                      | (|granted) | awvalid | (order_count != 5'd0) | wvalid | hold_valid
                      | (|error_pop) | b_error_lost | cmp_b_valid;
 
