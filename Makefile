@@ -44,7 +44,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 # placement, scan stitch and repair
 place: $(BUILD_DIR)/3_place.odb
 
-$(BUILD_DIR)/3_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/report_timing.tcl flow/congestion.tcl \
+$(BUILD_DIR)/3_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/congestion.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(inputs_hash)
 
@@ -56,7 +56,7 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 # clock trees, scan chains in clock order, repair over both modes and corners
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl \
+$(BUILD_DIR)/4_cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/3_place.odb FORCE
 	$(inputs_hash)
 
@@ -68,7 +68,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
 # global route, repair, detailed route, fill and the routed netlist
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_route.inputs: flow/route.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
+$(BUILD_DIR)/5_route.inputs: flow/route.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/4_cts.odb FORCE
 	$(inputs_hash)
 
@@ -81,7 +81,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 # final repair: the last setup, hold and electrical misses repaired on the routed database, and the touched nets routed again
 final: $(BUILD_DIR)/6_final.odb
 
-$(BUILD_DIR)/6_final.inputs: flow/final.tcl flow/scenes.tcl flow/rc.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
+$(BUILD_DIR)/6_final.inputs: flow/final.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/5_route.odb FORCE
 	$(inputs_hash)
 
@@ -163,6 +163,7 @@ ci-flow:
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	PLACED_DEF=$(BUILD_DIR)/6_final.def $(MAKE) check-floorplan || failed="$$failed check-floorplan-routed"; \
 	$(MAKE) early || failed="$$failed early"; \
+	$(MAKE) check-eco-room CHECK_LAYOUT=$(BUILD_DIR)/6_final || failed="$$failed check-eco-room"; \
 	$(MAKE) equiv || failed="$$failed equiv"; \
 	if [ -n "$$failed" ]; then echo "ci-flow failed:$$failed"; exit 1; fi; \
 	echo "ci-flow passed"

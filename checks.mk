@@ -5,12 +5,12 @@ KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS ?= tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECK_DIR)/cells.v
 
-.PHONY: own-checks check-scan check-xprop check-vt check-clock-slew
+.PHONY: own-checks check-scan check-xprop check-vt check-clock-slew check-clock-gating check-eco-room
 
-# all four run, and any failure fails the target
+# all six run, and any failure fails the target
 own-checks:
 	@status=0; \
-	for check in check-scan check-xprop check-vt check-clock-slew; do \
+	for check in check-scan check-xprop check-vt check-clock-slew check-clock-gating check-eco-room; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -49,3 +49,19 @@ CLOCK_SDC ?= $(wildcard constraints/*.sdc)
 
 check-clock-slew:
 	@$(PYTHON) scripts/check_clock_slew.py $(CLOCK_SDC)
+
+# gated clocks stopped while the design, and each write master, lane and the refill fetcher, is idle
+CLOCK_GATING_RTL ?= $(RTL_FILES)
+
+check-clock-gating: $(CELL_MODELS)
+	@$(PYTHON) scripts/check_clock_gating.py --design $(DESIGN_JSON) --work $(CHECK_DIR)/clock_gating -- \
+	  $(CHECK_SIM_RUN) $(CELL_MODELS) $(MACRO_MODELS) $(CLOCK_GATING_RTL) $(BENCH_FILES) tests/clock_gate_idle_tb.sv \
+	  $(SIM_TOP) clock_gate_idle_tb
+
+# free sites for the two ECOs near the cones of the registers they change
+check-eco-room: private PNR_THREADS = $(CHECK_THREADS)
+check-eco-room: $(CHECK_LAYOUT).odb
+	@mkdir -p $(CHECK_DIR)
+	@ODB=$(CHECK_LAYOUT).odb $(PNR_RUN) scripts/check_eco_room.tcl > $(CHECK_DIR)/eco_room.log 2>&1 \
+	  || { grep "check-eco-room" $(CHECK_DIR)/eco_room.log; echo "check-eco-room: FAIL, see $(CHECK_DIR)/eco_room.log"; exit 1; }
+	@grep "check-eco-room" $(CHECK_DIR)/eco_room.log

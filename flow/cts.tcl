@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set modes {func shift}
 source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/rc.tcl
+source [file dirname [info script]]/eco_room.tcl
 set_dont_use $dont_use_cells
 
 # clock trees for core_clk and pclk

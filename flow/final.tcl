@@ -8,6 +8,7 @@ set modes {func shift}
 set ::clock_tree_built 1
 source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/rc.tcl
+source [file dirname [info script]]/eco_room.tcl
 set_dont_use $dont_use_cells
 
 # timing on the routed wires

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set_mode func
 read_sdc constraints/rxe.sdc
 source [file dirname [info script]]/rc.tcl
+source [file dirname [info script]]/eco_room.tcl
 set_dont_use $dont_use_cells
 
 # the reset synchronizers' kit-cell bypass stays as written, so no repair can fold it back into a multiplexer

@@ -59,6 +59,13 @@ set dont_use_cells {DFF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 # of 0.55 to 0.85, 0.70 left the most setup slack and the least congestion after placement
 set place_density 0.70
 
+# room for the two ECOs: the registers whose inputs they change, as the trial synthesis of run r09 found them,
+# and the gates that drive those inputs keep free sites beside them through every legalization
+set eco1_registers {u_alloc.head* u_alloc.count* u_alloc.pick_* u_alloc.cont_* u_alloc.grant_* u_alloc.bank_*
+  u_alloc.refill_urgent* u_alloc.fill_done_valid*}
+set eco2_registers {g_wr*.u_wr_master.aw* g_wr*.u_wr_master.granted* g_wr*.u_wr_master.above_last*}
+set eco_room_sites 2
+
 # clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -99,3 +99,13 @@ area reported by the stage, in um2.
      - 
      - 
      - 
+   * - `r09 <r09_eco_room.rst>`_
+     - 2e61306 with the ECO patches, then the room in the flow
+     - trial synthesis of both ECOs; GDS with the room
+     - 119,718 synthesized
+     - +11.0 / +297.0 (flow, SS)
+     - 0
+     - +29.4 SS, +11.6 FF (flow)
+     - 0
+     - 0
+     - 

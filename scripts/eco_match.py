@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+"""Cells that an RTL change adds to a netlist, by functional matching.
+
+Both netlists are simulated with the same random values on every register,
+macro output and input port, taken by name. A net of the new netlist whose
+values equal those of a net of the old one (or their complement) is taken
+from the old netlist. Working back from each register whose data input
+changed, and from each new register, the gates up to those matched nets are
+the ones that the change adds. The match is by simulation only, so the
+patched netlist must still be proved equal to the changed RTL.
+"""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
+ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s*;", re.M)
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+CLOCK_PINS = {"CLK", "SE", "SI"}
+WIDTH = 1024
+MASK = (1 << WIDTH) - 1
+
+
+class Liberty:
+    def __init__(self, paths):
+        self.outputs = defaultdict(dict)
+        self.sequential = set()
+        self.area = {}
+        for path in paths:
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as handle:
+                cell = pin = direction = None
+                for line in handle:
+                    line = line.strip()
+                    match = re.match(r"cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                    if match:
+                        cell, pin = match.group(1), None
+                        continue
+                    match = re.match(r"(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                    if match and cell:
+                        pin, direction = match.group(1), None
+                        continue
+                    if cell and pin is None and re.match(r"area\s*:", line):
+                        self.area[cell] = float(re.findall(r"[\d.]+", line)[0])
+                    if cell and (re.match(r"(ff|latch|ff_bank|memory|statetable)\s*\(", line)
+                                 or re.match(r"clock_gating_integrated_cell\s*:", line)):
+                        self.sequential.add(cell)
+                    if cell and pin and re.match(r"direction\s*:", line):
+                        direction = line.split(":")[1].strip(' ";')
+                        if direction == "output":
+                            self.outputs[cell].setdefault(pin, None)
+                    match = re.match(r"function\s*:\s*\"(.*)\"\s*;", line)
+                    if match and cell and pin and direction == "output":
+                        self.outputs[cell][pin] = match.group(1)
+        if not self.outputs:
+            raise SystemExit("eco_match: no cell read from the Liberty files")
+        self.compiled = {}
+
+    def is_output(self, master, pin):
+        base = pin.split("[")[0]
+        return pin in self.outputs[master] or base in self.outputs[master]
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            text = self.outputs[master].get(pin)
+            if not text or master in self.sequential or re.search(r"\bI?QN?\b|IQ", text):
+                self.compiled[key] = None
+            else:
+                names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+                expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                self.compiled[key] = (names, compile(expression, f"{master}.{pin}", "eval"))
+        return self.compiled[key]
+
+
+def clean(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def register_name(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+class Netlist:
+    def __init__(self, path, liberty):
+        self.liberty = liberty
+        text = open(path).read()
+        start = text.find("module ")
+        if start < 0:
+            raise SystemExit(f"eco_match: no module in {path}")
+        self.inputs = set()
+        for direction, high, low, name in PORT.findall(text):
+            name = clean(name)
+            if direction != "input":
+                continue
+            if high:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    self.inputs.add(f"{name}[{bit}]")
+            else:
+                self.inputs.add(name)
+        self.alias = {clean(t): clean(s) for t, s in ASSIGN.findall(text)}
+        self.cells = {}
+        for master, name, body in INSTANCE.findall(text[start:]):
+            if master in ("module", "assign", "input", "output", "wire", "reg"):
+                continue
+            if master not in liberty.outputs:
+                raise SystemExit(f"eco_match: cell {master} of {clean(name)} is not in the Liberty files")
+            pins = {}
+            for pin, net in PIN.findall(body):
+                net = net.strip()
+                if net.startswith("{"):
+                    bits = [clean(b) for b in net.strip("{} ").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+                else:
+                    pins[pin] = clean(net)
+            self.cells[clean(name)] = (master, pins)
+        if not self.cells:
+            raise SystemExit(f"eco_match: no instance read from {path}")
+        self.driver = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if liberty.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+        self.registers = {register_name(n): n for n, (m, p) in self.cells.items() if m in liberty.sequential}
+
+    def resolve(self, net):
+        for _ in range(100):
+            if net not in self.alias:
+                break
+            net = self.alias[net]
+        return net
+
+    def is_source(self, name):
+        master = self.cells[name][0]
+        return master in self.liberty.sequential or master.startswith("fakeram")
+
+    def prepare(self):
+        """Combinational gates in topological order, with their fan-out."""
+        liberty = self.liberty
+        self.fanout = defaultdict(list)
+        self.gates = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if not liberty.is_output(master, pin):
+                    self.fanout[self.resolve(net)].append((name, pin))
+            if self.is_source(name):
+                continue
+            outs = []
+            for pin, net in pins.items():
+                if liberty.is_output(master, pin):
+                    compiled = liberty.function(master, pin)
+                    if compiled is None:
+                        raise SystemExit(f"eco_match: no function for {master}.{pin} of {name}")
+                    outs.append((self.resolve(net), compiled))
+            self.gates[name] = (outs, {pin: self.resolve(net) for pin, net in pins.items()})
+        self.order = []
+        state = {}
+        for root in self.gates:
+            if root in state:
+                continue
+            stack = [(root, False)]
+            while stack:
+                name, done = stack.pop()
+                if done:
+                    state[name] = 2
+                    self.order.append(name)
+                    continue
+                if state.get(name):
+                    continue
+                state[name] = 1
+                stack.append((name, True))
+                outs, pins = self.gates[name]
+                for net in pins.values():
+                    driver = self.driver.get(net)
+                    if driver and driver[0] in self.gates and not state.get(driver[0]):
+                        stack.append((driver[0], False))
+        self.position = {name: index for index, name in enumerate(self.order)}
+
+    def source_value(self, net, seeds):
+        constant = re.fullmatch(r"1'b([01])", net)
+        if constant:
+            return MASK if constant.group(1) == "1" else 0
+        if net in self.inputs or net not in self.driver:
+            key = ("port", net)
+        else:
+            name, pin = self.driver[net]
+            master = self.cells[name][0]
+            key = ("register", register_name(name)) if master in self.liberty.sequential else ("cell", name, pin)
+        if key not in seeds:
+            seeds[key] = random.getrandbits(WIDTH)
+        value = seeds[key]
+        if key[0] == "register" and self.driver[net][1].endswith("N"):
+            value = ~value & MASK
+        return value
+
+    def evaluate(self, values, gates, seeds, fixed=()):
+        for name in gates:
+            outs, pins = self.gates[name]
+            for net, (names, code) in outs:
+                if net in fixed:
+                    continue
+                local = {}
+                for pin in names:
+                    input_net = pins[pin]
+                    if input_net not in values:
+                        values[input_net] = self.source_value(input_net, seeds)
+                    local[pin] = values[input_net]
+                values[net] = eval(code, {}, local) & MASK
+        return values
+
+    def fanout_gates(self, nets):
+        """Gates in the combinational fan-out of some nets, in topological order."""
+        found = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            for name, pin in self.fanout.get(net, ()):
+                if name in self.gates and name not in found:
+                    found.add(name)
+                    stack.extend(n for n, c in self.gates[name][0])
+        return sorted(found, key=self.position.get)
+
+    def fanin_nets(self, nets):
+        """Nets in the combinational fan-in of some nets, the nets included."""
+        found = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            driver = self.driver.get(net)
+            if driver and driver[0] in self.gates:
+                stack.extend(self.gates[driver[0]][1][p] for p in self.gates[driver[0]][1]
+                             if not self.liberty.is_output(self.cells[driver[0]][0], p))
+        return found
+
+
+def data_pins(netlist, name):
+    master, pins = netlist.cells[name]
+    return {p: netlist.resolve(n) for p, n in pins.items()
+            if not netlist.liberty.is_output(master, p) and p.upper() not in CLOCK_PINS}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--list", help="file for the patch: substitutions, added cells and the old cells they join")
+    args = parser.parse_args()
+
+    random.seed(args.seed)
+    liberty = Liberty(args.liberty)
+    old = Netlist(args.old, liberty)
+    new = Netlist(args.new, liberty)
+    old.prepare()
+    new.prepare()
+    seeds = {}
+    old_values = old.evaluate({}, old.order, seeds)
+    new_values = new.evaluate({}, new.order, seeds)
+
+    # register inputs of the new netlist that the old one must reproduce
+    targets = {}
+    added_registers = []
+    for base, name in sorted(new.registers.items()):
+        if base not in old.registers:
+            added_registers.append(name)
+            continue
+        old_pins = data_pins(old, old.registers[base])
+        for pin, net in data_pins(new, name).items():
+            if pin in old_pins:
+                targets[(old.registers[base], pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
+    for name, (master, pins) in new.cells.items():
+        if master.startswith("fakeram") and name in old.cells:
+            old_pins = data_pins(old, name)
+            for pin, net in data_pins(new, name).items():
+                targets[(name, pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
+    removed_registers = sorted(set(old.registers) - set(new.registers))
+
+    def wrong(values):
+        return {key for key, (net, want) in targets.items()
+                if values.get(net, old.source_value(net, seeds) if net not in values else None) != want}
+
+    values = dict(old_values)
+    missing = wrong(values)
+    changed_registers = sorted({key[0] for key in missing})
+    print(f"eco_match: register inputs to change {len(missing)} on {len(changed_registers)} registers and macros")
+
+    # new nets that the old netlist lacks, as candidate values for old nets
+    old_by_value = {}
+    for net, bits in old_values.items():
+        old_by_value.setdefault(bits, net)
+    candidates = {}
+    for net, bits in new_values.items():
+        if bits not in old_by_value and (~bits & MASK) not in old_by_value and bits not in candidates:
+            candidates[bits] = net
+    candidate_items = list(candidates.items())
+    print(f"eco_match: new nets without an old match {len(candidate_items)}")
+
+    # greedy substitution of old nets by new functions, each kept only if it breaks nothing
+    substitutions = []
+    patched = set()
+    while missing:
+        region = old.fanin_nets({targets[key][0] for key in missing})
+        region = [net for net in region if net in old.driver and old.driver[net][0] in old.gates and net not in patched]
+        ranked = []
+        for net in region:
+            bits = values[net]
+            best = None
+            for target_bits, new_net in candidate_items:
+                distance = (bits ^ target_bits).bit_count()
+                if distance and (best is None or distance < best[0]):
+                    best = (distance, target_bits, new_net)
+            if best:
+                ranked.append((best[0], net, best[1], best[2]))
+        ranked.sort()
+        choice = None
+        for distance, net, target_bits, new_net in ranked[:400]:
+            trial = dict(values)
+            trial[net] = target_bits
+            cone = old.fanout_gates([net])
+            old.evaluate(trial, cone, seeds, fixed={net} | patched)
+            now = wrong(trial)
+            if now < missing:
+                gain = len(missing) - len(now)
+                if choice is None or gain > choice[0]:
+                    choice = (gain, net, target_bits, new_net, trial, now)
+        if choice is None:
+            print(f"eco_match: no substitution mends the last {len(missing)} register inputs")
+            break
+        gain, net, target_bits, new_net, values, missing = choice
+        patched.add(net)
+        substitutions.append((net, new_net))
+        print(f"eco_match: old net {net} takes new net {new_net}, {gain} register inputs mended, {len(missing)} left")
+
+    # gates that build the substituted values and the new registers' inputs from old nets
+    forbidden = set()
+    for net in patched:
+        forbidden.add(net)
+        for name in old.fanout_gates([net]):
+            forbidden.update(n for n, c in old.gates[name][0])
+    usable = {}
+    for net, bits in values.items():
+        if net not in forbidden:
+            usable.setdefault(bits, net)
+    added = {}
+    inverters = set()
+    joined = set()
+    stack = [new_net for net, new_net in substitutions]
+    for name in added_registers:
+        stack.extend(data_pins(new, name).values())
+    seen = set()
+    while stack:
+        net = new.resolve(stack.pop())
+        if net in seen:
+            continue
+        seen.add(net)
+        bits = new_values.get(net)
+        if bits is None:
+            bits = new.source_value(net, seeds)
+        if bits in usable:
+            joined.add(usable[bits])
+            continue
+        if (~bits & MASK) in usable:
+            joined.add(usable[~bits & MASK])
+            inverters.add(net)
+            continue
+        driver = new.driver.get(net)
+        if driver is None or driver[0] not in new.gates:
+            continue
+        name = driver[0]
+        added[name] = new.cells[name][0]
+        stack.extend(new.gates[name][1][p] for p in new.gates[name][1]
+                     if not liberty.is_output(new.cells[name][0], p))
+
+    near = set()
+    for net in joined | patched:
+        if net in old.driver:
+            near.add(old.driver[net][0])
+        for name, pin in old.fanout.get(net, ()):
+            if net in patched:
+                near.add(name)
+    area = sum(liberty.area.get(m, 0.0) for m in added.values())
+    area += sum(liberty.area.get(new.cells[n][0], 0.0) for n in added_registers)
+    area += len(inverters) * liberty.area.get("INVx1_ASAP7_75t_L", 0.0)
+    count = len(added) + len(inverters) + len(added_registers)
+    print(f"eco_match: registers added {len(added_registers)}, removed {len(removed_registers)}, old nets substituted {len(substitutions)}")
+    print(f"eco_match: gates added {len(added)}, inverters {len(inverters)}, old nets joined {len(joined)}")
+    print(f"eco_match: instances added {count}, area {area:.1f} um2, register inputs left wrong {len(missing)}")
+    if args.list:
+        with open(args.list, "w") as handle:
+            for net, new_net in substitutions:
+                handle.write(f"substitute {net} {new_net}\n")
+            for name in added_registers:
+                handle.write(f"added_register {new.cells[name][0]} {name}\n")
+            for name, master in sorted(added.items()):
+                handle.write(f"added {master} {name}\n")
+            for name in sorted(near):
+                handle.write(f"near {name}\n")
+            for key in sorted(missing):
+                handle.write(f"wrong {key[0]} {key[1]}\n")
+    if missing:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
