@@ -25,15 +25,15 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the sign-off command's lock, design, bench and coverage checks, then the flow with its checks
+# the sign-off command's lock, design, bench, coverage and mutants checks, then the flow with its checks
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(BENCH_THREADS) --out build/signoff/rxe.ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) --out build/signoff/rxe.ci
 
 ci: ci-bench ci-flow
 
-# every stage to GDS, the whole sign-off run and the project's own checks
+# every stage to GDS, the whole sign-off run and the project's own checks; SIGNOFF_OPTIONS=--record records the run
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(BUILD_DIR)/6_final || status=1; \
 	exit $$status
