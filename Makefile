@@ -12,7 +12,7 @@ TOP = $(shell jq -r .top $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place cts route final gds picture check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds picture path-classes check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
 
 all: gds
 
@@ -135,6 +135,12 @@ check-bumps: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sources.py
 
 check-flow: $(BUILD_DIR)/6_final.odb
 	tclsh scripts/check_flow.tcl $(BUILD_DIR) rxe 6_final
+
+# the worst setup and hold paths of the final layout by class, for the run records
+path-classes: $(BUILD_DIR)/6_final.odb
+	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(BUILD_DIR)/path_classes.log | grep "^path_classes:" \
+	  > $(BUILD_DIR)/reports/path_classes.txt
+	cat $(BUILD_DIR)/reports/path_classes.txt
 
 # equivalence of the routed netlist, less its scan outputs, with the RTL
 EQUIV_DIR = $(BUILD_DIR)/equiv

@@ -5,7 +5,8 @@ The architecture plan was reviewed before design work from the requirements
 and the plan alone, by working concrete cases through it. A second review of
 the plan and the requirements added five cases (S1 to S5). Three changes to the
 architecture made during implementation (A1 to A3) are listed with the case
-that forced them; they have not had an independent review. Each row gives the
+that forced them; they have not had an independent review. Five findings
+from reading the frozen design and its layout (F1 to F5) follow. Each row gives the
 failing case, its severity, the fix now in the specification and the bench
 run or flow step that covers it. Bench runs are named by their plusargs.
 
@@ -118,8 +119,28 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - high
      - Fetcher: a pick every cycle with picked and committing sockets masked, the ring state read from the pick stage, separate commit and release ports, two R beat and two AR address registers. Allocator: writes from the cycle the beat is taken, grants held only in a beat's last write cycle with the count raised then, and a per-socket tail index. About 1,138 cycles for the last socket of a round, so the margin is small.
      - run test=refill (0 of 3,000 dropped), workload run (1.999 cycles a packet, unchanged)
+   * - F1
+     - The plan holds the allocator and write-arbiter regions to a lower placement density for the ECOs, but the flow placed every region at one density; on run r07's layout 1,030 of the 1,880 cells where the ECOs' gates join lacked two free sites on their right.
+     - medium
+     - Both ECOs synthesized as a trial (run r09); the changed registers and the gates driving them keep two free sites through every legalization, and each ECO's cones have at least 300 slots of eight free sites within 3 um (specification, Floorplan).
+     - run r09; make check-eco-room in the flow's checks
+   * - F2
+     - Five control mutants survived the bench, among them the write masters' round-robin pointer and a clock gate held open, and nothing checked that a unit's gated clock stops while the unit is idle. That check, once written, found both write masters' clocks running while only the other master had work.
+     - medium
+     - Bench checks of the write masters' grant order and the lane rotation at the ports; an own check of every gated clock against its unit's idleness; the write masters' clock enable takes only their own requests.
+     - make check-clock-gating; the backlog run's grant-order case; the mutants check in CI
    * - F3
      - The requirements describe the base write arbitration as a round robin of lanes and completions, and ECO 2 is defined against it, but the specification gives completions every other grant under load. As five equal requesters, 64-byte packets ran at 2.421 cycles a packet and the 1,500/64 mix at 1.044 cycles a beat.
      - medium
      - The present rule stays the base rule, with the measured reason stated in the specification (Write masters); ECO 2 is defined against it.
      - run record r08; the backlog run checks the base grant order at the master ports
+   * - F4
+     - The repair stage on the routed database was called the ECO stage (flow/eco.tcl, 6_eco), while ECO also names the two functional changes of revision B0.
+     - low
+     - The stage is the final repair (flow/final.tcl, make final, 6_final); ECO names only the functional changes.
+     - rebuilt from the same routed database, 6_final.def and 6_final.v equal the former 6_eco files byte for byte
+   * - F5
+     - The ECOs' timing cannot be judged without knowing which paths set A0's margins (setup +16.6 ps at SS, hold +11.7 ps at FF in run r07).
+     - low
+     - The final A0 run record lists the worst setup and hold paths by class, with their start, end, unit and limiting cause.
+     - the final A0 run record

@@ -417,6 +417,16 @@ pitch of 10.8 um a net on M8 and 7.2 um a net on M9. Each M8 strap lies
 between the M6 straps of the other net, so the stacked vias from M5 land
 clear of them.
 
+Room is kept for the two ECOs of revision B0 where their cells join the
+netlist. The registers whose inputs the ECOs change (the allocator's head,
+count, continuation pick and bank state, and each write master's grant and
+address registers), and the gates that drive their data inputs, keep two
+free sites on their right through every legalization, 1,880 cells in all. The
+allocator and write-arbiter regions otherwise have the placement density of
+the rest of the core, which leaves about 37% of their sites free. An ECO may
+add at most 300 instances, so each needs at least 300 runs of eight free
+sites within 3 um of its cones, and the flow's checks count them.
+
 The parent feeds each rail at bumps 50 um apart in both directions, VDD at
 (25 + 50i, 25 + 50j) um and VSS at (25 + 50i, 50 + 50j) um from the die's
 lower-left corner, wherever the whole pad lies on the die. A pad is taken as
