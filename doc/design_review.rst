@@ -127,13 +127,13 @@ run or flow step that covers it. Bench runs are named by their plusargs.
    * - F2
      - Five control mutants survived the bench, among them the write masters' round-robin pointer and a clock gate held open, and nothing checked that a unit's gated clock stops while the unit is idle. That check, once written, found both write masters' clocks running while only the other master had work.
      - medium
-     - Bench checks of the write masters' grant order and the lane rotation at the ports; an own check of every gated clock against its unit's idleness; the write masters' clock enable takes only their own requests.
-     - make check-clock-gating; the backlog run's grant-order case; the mutants check in CI
+     - Bench checks at the ports of the write masters' grant order, of the lane rotation from lane 0 after a core reset, and of the spacing of a lane's starts; an own check of every gated clock against its unit's idleness; the write masters' clock enable takes only their own requests. Four control mutants still survive, each for a reason given in the README.
+     - make check-clock-gating; the grant-order case of the backlog run; the rotation check at every checkpoint of every run; the mutants check in CI
    * - F3
      - The requirements describe the base write arbitration as a round robin of lanes and completions, and ECO 2 is defined against it, but the specification gives completions every other grant under load. As five equal requesters, 64-byte packets ran at 2.421 cycles a packet and the 1,500/64 mix at 1.044 cycles a beat.
      - medium
      - The present rule stays the base rule, with the measured reason stated in the specification (Write masters); ECO 2 is defined against it.
-     - run record r08; the backlog run checks the base grant order at the master ports
+     - run record r08; the grant-order case of the backlog run checks the base rule at master 0's port
    * - F4
      - The repair stage on the routed database was called the ECO stage (flow/eco.tcl, 6_eco), while ECO also names the two functional changes of revision B0.
      - low

@@ -193,9 +193,10 @@ bank, so a beat is taken every 2 or 6 cycles, 4 on average. That rate sets
 how quickly a round of refills for all 64 sockets returns.
 
 Packets are assigned to lanes in strict rotation over the packets that are
-not dropped. The allocator routes each end record, in packet order, to the
-lane that took the packet, or to the staging walker for a dropped packet,
-after the packet's start has reached its lane.
+not dropped, starting at lane 0 after a core reset. The allocator routes
+each end record, in packet order, to the lane that took the packet, or to
+the staging walker for a dropped packet, after the packet's start has
+reached its lane.
 
 Fill cache
 ~~~~~~~~~~

@@ -7,6 +7,9 @@ package rxe_model_pkg;
   localparam int MAX_READS = 64;
   localparam int MAX_RESPONSES_PER_ID = 127;
   localparam int ENABLE_GRACE = 32;
+  localparam int START_SPACING = 8;
+  localparam int HEADER_TO_START = 3;
+  localparam int START_TO_ADDRESS = 3;
   localparam bit [23:0] ID_TAG = 24'h525845;
 
   localparam bit [63:0] FILL_AREA = 64'h0000_0000;
@@ -164,6 +167,7 @@ package rxe_model_pkg;
     bit write_error;
     int master;
     int lane;
+    longint first_aw_cycle;
     bit pending_counted;
     rxe_error_token tokens[$];
   endclass
@@ -184,6 +188,8 @@ package rxe_model_pkg;
     int frames_used;
     int fill_seqs[$];
     bit keep_error_late;
+    int lane;
+    longint first_aw_cycle;
 
     function int placed_length();
       return length > MAX_LENGTH ? MAX_LENGTH : length;
@@ -298,6 +304,13 @@ package rxe_model_pkg;
     int pending_descriptors;
     int peak_pending;
 
+    // packets since the last core reset, in arrival order, until their lane is judged
+    rxe_packet rotation[$];
+    int rotation_count;
+    int rotation_checked;
+    longint lane_arrival[8];
+    longint spacing_margin;
+
     bit [255:0] window;
     bit [63:0] enable_bits;
     // kept across core resets, so that it only ever widens
@@ -311,6 +324,9 @@ package rxe_model_pkg;
       host_top = {rng.next()[63:40], 40'h0};
       placement = PLACE_RANDOM;
       take_permille = 1000;
+      spacing_margin = 64'h7FFF_FFFF;
+      foreach (lane_arrival[i])
+        lane_arrival[i] = -1;
       for (int s = 0; s < SOCKETS; s++) begin
         sockets[s] = new();
         sockets[s].index = s;
@@ -519,6 +535,7 @@ package rxe_model_pkg;
         frame.write_error = 0;
         frame.master = -1;
         frame.lane = -1;
+        frame.first_aw_cycle = -1;
         frame.pending_counted = 0;
         frame.tokens.delete();
         sock.fill_order.push_back(frame);
@@ -614,7 +631,10 @@ package rxe_model_pkg;
       packet.arrival_cycle = when;
       packet.state = PACKET_WAITING;
       packet.must_place = sock.strict && sock.enabled;
+      packet.lane = -1;
+      packet.first_aw_cycle = -1;
       sock.pending.push_back(packet);
+      rotation.push_back(packet);
     endfunction
 
     function int frame_room(rxe_rings rings);
@@ -711,6 +731,8 @@ package rxe_model_pkg;
                        frame.master, frame.lane, burst.master, burst.id));
       frame.master = burst.master;
       frame.lane = burst.id;
+      if (frame.first_aw_cycle < 0)
+        frame.first_aw_cycle = burst.first_valid_cycle;
       frame.open_bursts++;
       if (!frame.pending_counted) begin
         frame.pending_counted = 1;
@@ -1143,6 +1165,8 @@ package rxe_model_pkg;
       end
 
       packet.state = PACKET_POSTED;
+      packet.lane = lane;
+      packet.first_aw_cycle = sock.current_frames[0].first_aw_cycle;
       packet.frames_used = count;
       foreach (sock.current_frames[i])
         packet.fill_seqs.push_back(sock.current_frames[i].fill_seq);
@@ -1233,6 +1257,37 @@ package rxe_model_pkg;
       end
     endfunction
 
+    // the k-th packet after a core reset that is not dropped is written by lane k mod LANES; a lane starts a
+    // packet no sooner than START_SPACING cycles after its previous start, so its first write address comes
+    // no sooner than the previous packet's first beat plus the shortest pipeline from beat to address
+    function void check_rotation();
+      while (rotation.size() != 0 && (rotation[0].state == PACKET_POSTED || rotation[0].state == PACKET_DROPPED)) begin
+        rxe_packet packet = rotation.pop_front();
+        int expected = rotation_count % lanes;
+        if (packet.state == PACKET_DROPPED)
+          continue;
+        if (packet.lane != expected) begin
+          fail($sformatf("%s written by lane %0d, lane %0d expected for placed packet %0d since reset", describe(packet),
+                         packet.lane, expected, rotation_count));
+          rotation_count = packet.lane;
+        end
+        if (packet.lane >= 0 && packet.lane < 8) begin
+          if (lane_arrival[packet.lane] >= 0) begin
+            longint margin = packet.first_aw_cycle - lane_arrival[packet.lane] -
+                             longint'(HEADER_TO_START + START_SPACING + START_TO_ADDRESS);
+            if (margin < spacing_margin)
+              spacing_margin = margin;
+            if (margin < 0)
+              fail($sformatf("%s: first write address %0d cycles after the first beat of lane %0d's previous packet",
+                             describe(packet), packet.first_aw_cycle - lane_arrival[packet.lane], packet.lane));
+          end
+          lane_arrival[packet.lane] = packet.arrival_cycle;
+        end
+        rotation_count++;
+        rotation_checked++;
+      end
+    endfunction
+
     function void check_post_order();
       for (int m = 0; m < 2; m++) begin
         int previous = -1;
@@ -1248,6 +1303,11 @@ package rxe_model_pkg;
     endfunction
 
     function void core_reset();
+      check_rotation();
+      rotation.delete();
+      rotation_count = 0;
+      foreach (lane_arrival[i])
+        lane_arrival[i] = -1;
       for (int s = 0; s < SOCKETS; s++) begin
         rxe_socket sock = sockets[s];
         if (sock.rings != null)

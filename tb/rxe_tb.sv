@@ -187,6 +187,12 @@ module rxe_tb;
   int beat_socket;
   int refill_cycles[SOCKETS];
 
+  bit grant_watch;
+  longint grant_cycles[$];
+  int grant_ids[$];
+  bit [63:0] grant_addrs[$];
+  int grant_beats[$];
+
   bit traffic_on;
   int traffic_sockets[$];
   int traffic_max_length;
@@ -376,6 +382,12 @@ module rxe_tb;
         ready0 = writes[0].awready;
         ready1 = writes[1].awready;
         port_records();
+        if (grant_watch && awvalid[0] === 1'b1 && ready0) begin
+          grant_cycles.push_back(cycle);
+          grant_ids.push_back(int'(awid[0]));
+          grant_addrs.push_back(awaddr[0]);
+          grant_beats.push_back(int'(awlen[0]) + 1);
+        end
         stream.clock(cycle, s_axis_tready);
         doorbell.clock(cycle, db_ready);
         for (int m = 0; m < 2; m++)
@@ -705,6 +717,7 @@ module rxe_tb;
     wait_stream(20000);
     wait_quiet(50000);
     model.resolve_waiting();
+    model.check_rotation();
     check_counters(where);
   endtask
 
@@ -783,6 +796,10 @@ module rxe_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("packets posted %0d, frames %0d, dropped since reset %0d, latency checks %0d", model.packets_posted,
              model.frames_posted, model.dropped, latency_checked);
+    $display("lane rotation judged on %0d packets, least start spacing margin %0d cycles", model.rotation_checked,
+             model.spacing_margin);
+    if (model.rotation_checked == 0)
+      model.fail("no packet was judged for its lane");
     if (model.errors == 0)
       $display("BENCH PASS");
     else begin
@@ -928,7 +945,132 @@ module rxe_tb;
     $display("FIGURE peak_pending_descriptors %0d", model.peak_pending);
     if (model.peak_pending < 384)
       model.fail($sformatf("only %0d descriptors pending at the peak, 384 expected", model.peak_pending));
+    case_grant_order();
     finish_test(32'h0);
+  endtask
+
+  // write master 0 address order
+
+  // a packet of six frames waits for its write responses while AWREADY of master 0 is low and a long packet
+  // fills the port and keeps its lane waiting, then the completion writer and a packet for each other lane
+  // queue behind it. Both masters are idle when each packet starts, so all of them take master 0.
+  task automatic case_grant_order();
+    rxe_packet early;
+    rxe_packet lead;
+    rxe_packet held[$];
+    int lines[int];
+    int seen[int];
+    int first = -1;
+    int writes_expected;
+    int writes_seen = 0;
+    int previous = -1;
+    bit [7:0] lanes_held = '0;
+
+    set_slaves(1000, 200, 200, 20, 40);
+    for (int s = 40; s < 45; s++)
+      configure(s, model.random_config(s == 41 ? 1 : 0, 0, 6, 6, 16));
+    set_enables(model.enable_bits | 64'h1F << 40);
+    wait_cycles(400);
+
+    for (int m = 0; m < 2; m++)
+      writes[m].hold_b = 1'b1;
+    early = make(40, 5 * 512 + 100);
+    send(early);
+    wait_stream(2000);
+    wait_cycles(200);
+
+    writes[0].aw_ready_permille = 0;
+    wait_cycles(4);
+    lead = make(41, 1024);
+    send(lead);
+    wait_stream(2000);
+    wait_cycles(100);
+    for (int m = 0; m < 2; m++)
+      writes[m].hold_b = 1'b0;
+    wait_cycles(300);
+    for (int i = 0; i < model.lanes - 1; i++) begin
+      held.push_back(make(42 + i, 384));
+      send(held[i]);
+      wait_stream(2000);
+      wait_cycles(60);
+    end
+    wait_cycles(100);
+
+    grant_cycles.delete();
+    grant_ids.delete();
+    grant_addrs.delete();
+    grant_beats.delete();
+    grant_watch = 1'b1;
+    writes[0].aw_ready_permille = 1000;
+    wait_cycles(200);
+    grant_watch = 1'b0;
+
+    // the lane and beat count of every burst in the window
+    held.push_back(lead);
+    foreach (held[i]) begin
+      lines[held[i].socket] = (held[i].length + 63) / 64;
+      seen[held[i].socket] = 0;
+    end
+    writes_expected = (model.frames_needed(early, model.sockets[40].rings) + 3) / 4;
+    foreach (grant_ids[j])
+      if (grant_ids[j] == 7) begin
+        writes_seen++;
+        if (first < 0)
+          first = j;
+      end else begin
+        rxe_frame frame = model.find_frame(grant_addrs[j]);
+        int socket = frame == null ? -1 : frame.rings.socket;
+        if (lines.exists(socket)) begin
+          seen[socket] += grant_beats[j];
+          lanes_held[grant_ids[j]] = 1'b1;
+          if (first < 0 && socket != lead.socket)
+            model.fail($sformatf("grant order: lane %0d burst for socket %0d went ahead of the completion write",
+                                 grant_ids[j], socket));
+        end
+      end
+    if (writes_seen != writes_expected || first < 1)
+      model.fail($sformatf("grant order: %0d completion writes from position %0d, %0d expected after a lane burst",
+                           writes_seen, first, writes_expected));
+    foreach (lines[s])
+      if (seen[s] != lines[s])
+        model.fail($sformatf("grant order: socket %0d got %0d of its %0d beats addressed in the window", s, seen[s],
+                             lines[s]));
+    if (lanes_held != 8'((1 << model.lanes) - 1))
+      model.fail($sformatf("grant order: lanes %b had a burst waiting, every lane expected", lanes_held));
+
+    // the lane granted last ahead of the completion writer sets the round robin's start
+    for (int j = 0; j < first; j++)
+      if (grant_ids[j] != 7)
+        previous = grant_ids[j];
+    for (int j = first + 1; j < grant_ids.size(); j++) begin
+      bit [7:0] waiting = '0;
+      bit write_later = 1'b0;
+      int expected = -1;
+      for (int k = j; k < grant_ids.size(); k++)
+        if (grant_ids[k] == 7)
+          write_later = 1'b1;
+        else
+          waiting[grant_ids[k]] = 1'b1;
+      if (grant_ids[j] == 7) begin
+        if (grant_ids[j - 1] == 7 && grant_cycles[j] == grant_cycles[j - 1] + 1 && waiting != 0)
+          model.fail($sformatf("grant order: completion writes in cycles %0d and %0d while lanes %b waited",
+                               grant_cycles[j - 1], grant_cycles[j], waiting));
+        continue;
+      end
+      if (grant_ids[j - 1] != 7 && write_later)
+        model.fail($sformatf("grant order: lane %0d granted in cycle %0d after lane %0d while a completion write waited",
+                             grant_ids[j], grant_cycles[j], grant_ids[j - 1]));
+      for (int step = 1; step <= model.lanes && expected < 0; step++)
+        if (waiting[(previous + step) % model.lanes])
+          expected = (previous + step) % model.lanes;
+      if (grant_ids[j] != expected)
+        model.fail($sformatf("grant order: lane %0d granted in cycle %0d after lane %0d, lane %0d expected (%b waiting)",
+                             grant_ids[j], grant_cycles[j], previous, expected, waiting));
+      previous = grant_ids[j];
+    end
+    $display("grant order: %0d transfers on master 0 after AWREADY rose, completion writes at position %0d of them",
+             grant_ids.size(), first);
+    checkpoint("grant order");
   endtask
 
   // ring placement and wrap
@@ -1874,6 +2016,7 @@ module rxe_tb;
     latency_checked = 0;
     latency_worst = 0;
     traffic_on = 1'b0;
+    grant_watch = 1'b0;
     traffic_max_length = 1500;
     traffic_keep_permille = 0;
     for (int s = 0; s < SOCKETS; s++) begin
