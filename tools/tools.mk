@@ -9,6 +9,9 @@ PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 # clock tree options of laypnr's own, which flow/cts.tcl takes from CTS_OPTIONS: a bound on skew, since the
 # builder otherwise spends up to a tenth of the period on timing, and no copies of gates in the clock network
 PNR_CTS_OPTIONS := -max_skew 30 -no_gate_clones
+# electrical repair options of laypnr's own, which the place, route and final stages take from DESIGN_REPAIR_OPTIONS:
+# the nets of ports under case analysis (scan_mode, scan_en) are buffered too, which laypnr else leaves whole
+PNR_DESIGN_REPAIR_OPTIONS := -case_ports
 # repair options of laypnr's own for the final repair, which flow/final.tcl takes from REPAIR_OPTIONS: only the cells of
 # failing paths change, none moves for wire length, and no logic is rebuilt, since the database is routed
 PNR_FINAL_OPTIONS := -few_cells -skip_cell_moves -skip_remap
