@@ -35,7 +35,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 # floorplan, power grid and scan swap
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-$(BUILD_DIR)/2_floorplan.inputs: flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD_DIR)/synth.v FORCE
+$(BUILD_DIR)/2_floorplan.inputs: tools/tools.mk flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD_DIR)/synth.v FORCE
 	$(inputs_hash)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
@@ -44,19 +44,19 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 # placement, scan stitch and repair
 place: $(BUILD_DIR)/3_place.odb
 
-$(BUILD_DIR)/3_place.inputs: flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/congestion.tcl \
+$(BUILD_DIR)/3_place.inputs: tools/tools.mk flow/place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/congestion.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(inputs_hash)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
-	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/3_place.log
+	BUILD_DIR=$(BUILD_DIR) DESIGN_REPAIR_OPTIONS="$(PNR_DESIGN_REPAIR_OPTIONS)" $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/3_place.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=3_place $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/3_place_timing.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=3_place $(PNR_RUN) flow/congestion.tcl 2>&1 | tee $(BUILD_DIR)/3_place_congestion.log
 
 # clock trees, scan chains in clock order, repair over both modes and corners
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.inputs: flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl \
+$(BUILD_DIR)/4_cts.inputs: tools/tools.mk flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/3_place.odb FORCE
 	$(inputs_hash)
 
@@ -68,12 +68,12 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
 # global route, repair, detailed route, fill and the routed netlist
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_route.inputs: flow/route.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
+$(BUILD_DIR)/5_route.inputs: tools/tools.mk flow/route.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/4_cts.odb FORCE
 	$(inputs_hash)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
-	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
+	BUILD_DIR=$(BUILD_DIR) DESIGN_REPAIR_OPTIONS="$(PNR_DESIGN_REPAIR_OPTIONS)" $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/5_route.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/5_route_timing.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/5_route_clocks.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=5_route $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/5_route_layout.log
@@ -81,12 +81,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 # final repair: the last setup, hold and electrical misses repaired on the routed database, and the touched nets routed again
 final: $(BUILD_DIR)/6_final.odb
 
-$(BUILD_DIR)/6_final.inputs: flow/final.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
+$(BUILD_DIR)/6_final.inputs: tools/tools.mk flow/final.tcl flow/scenes.tcl flow/rc.tcl flow/eco_room.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl \
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/5_route.odb FORCE
 	$(inputs_hash)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
-	BUILD_DIR=$(BUILD_DIR) REPAIR_OPTIONS="$(PNR_FINAL_OPTIONS)" $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
+	BUILD_DIR=$(BUILD_DIR) REPAIR_OPTIONS="$(PNR_FINAL_OPTIONS)" DESIGN_REPAIR_OPTIONS="$(PNR_DESIGN_REPAIR_OPTIONS)" $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/6_final_timing.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/6_final_clocks.log
 	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/6_final_layout.log

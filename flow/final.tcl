@@ -35,7 +35,15 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
-repair_design -slew_margin 20 -cap_margin 20
+
+# under case analysis the scan mode and enable drivers show no transition, so their long nets read about 100 ps
+# under the slew that sign-off finds; they are repaired with the case analysis lifted
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
+repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 
 # only new and changed cells move in legalization
 set kept {}

@@ -62,7 +62,8 @@ global_placement -skip_initial_place -timing_driven -routability_driven -density
 estimate_parasitics -placement
 
 # electrical repair, scan_en tree included
-repair_design -case_ports
+set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
+repair_design {*}$design_repair_options
 detailed_placement
 
 # setup repair

@@ -31,11 +31,12 @@ foreach mode $modes {
 estimate_parasitics -global_routing
 global_route -start_incremental
 # margins cover the gap between global-route estimates and extraction, where the first sign-off found slew misses
-repair_design -slew_margin 20 -cap_margin 20
+set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
+repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 repair_timing -setup
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement
