@@ -180,3 +180,4 @@ FORCE:
 include checks.mk
 include protocol/model.mk
 include verify.mk
+include eco/eco.mk
