@@ -36,4 +36,6 @@ signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(BUILD_DIR)/6_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	PLACED_DEF=$(BUILD_DIR)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
