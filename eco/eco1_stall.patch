@@ -1,94 +1,125 @@
-diff --git a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
-index 2085cc5..efbb1bd 100644
+diff -u a/rtl/rxe.sv b/rtl/rxe.sv
+--- a/rtl/rxe.sv
++++ b/rtl/rxe.sv
+@@ -147,8 +147,8 @@
+   logic [63:0]           grant_frame;
+   logic [LANES-1:0]      cont_req;
+   logic [LANES-1:0][5:0] cont_socket;
+-  logic [LANES-1:0]      cont_done;
+-  logic                  cont_ok;
++  logic [LANES-1:0]      cont_reply;
++  logic [LANES-1:0]      cont_reply_ok;
+   logic [LANES-1:0]      end_lane_valid;
+   logic                  pkt_start_valid;
+   logic [5:0]            pkt_start_socket;
+@@ -328,8 +328,8 @@
+     .grant_frame      (grant_frame),
+     .cont_req         (cont_req),
+     .cont_socket      (cont_socket),
+-    .cont_done        (cont_done),
+-    .cont_ok          (cont_ok),
++    .cont_reply       (cont_reply),
++    .cont_reply_ok    (cont_reply_ok),
+     .end_lane_valid   (end_lane_valid),
+     .pkt_start_valid  (pkt_start_valid),
+     .pkt_start_socket (pkt_start_socket),
+@@ -450,8 +450,8 @@
+       .grant_frame      (grant_frame),
+       .cont_req         (cont_req[i]),
+       .cont_socket      (cont_socket[i]),
+-      .cont_done        (cont_done[i]),
+-      .cont_ok          (cont_ok),
++      .cont_done        (cont_reply[i]),
++      .cont_ok          (cont_reply_ok[i]),
+       .end_lane_valid   (end_lane_valid[i]),
+       .end_last         (end_last),
+       .end_length       (end_length),
+diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 --- a/rtl/rxe_alloc.sv
 +++ b/rtl/rxe_alloc.sv
-@@ -96,6 +96,13 @@ module rxe_alloc #(
+@@ -35,8 +35,8 @@
+ 
+   input  logic [LANES-1:0]      cont_req,
+   input  logic [LANES-1:0][5:0] cont_socket,
+-  output logic [LANES-1:0]      cont_done,
+-  output logic                  cont_ok,
++  output logic [LANES-1:0]      cont_reply,
++  output logic [LANES-1:0]      cont_reply_ok,
+ 
+   output logic [LANES-1:0]      end_lane_valid,
+ 
+@@ -96,6 +96,17 @@
    logic                      pick_load;
    logic                      pick_found;
    logic [LANE_BITS-1:0]      pick_winner;
-+  logic [LANES-1:0][6:0]     stall_count;
++  logic [LANES-1:0]          cont_done;
++  logic                      cont_ok;
++
++  logic [LANES-1:0]          refused;
++  logic [LANES-1:0]          refill_seen;
++  logic [LANES-1:0]          wake_open;
++  logic [LANES-1:0]          woken;
++  logic [LANES-1:0]          stall_more;
 +  logic [LANES-1:0]          parked;
-+  logic [LANES-1:0]          wake;
-+  logic                      pick_expired;
-+  logic                      pick_at_limit;
-+  logic                      refill_same;
-+  logic                      cont_park;
++  logic [LANES-1:0][6:0]     stall_count;
++  logic                      refill_late;
  
    logic [LANE_BITS-1:0]      next_lane;
    logic                      lane_ready;
-@@ -178,9 +185,13 @@ module rxe_alloc #(
+@@ -177,10 +188,45 @@
+   assign clear_needed = |(sock_clear & (count_nonzero | head_nonzero));
    assign sock_count = count;
  
-   // continuation pick, one cycle ahead of its grant
-+  // a parked request rejoins the pick on a refill of its socket or in its 64th stall cycle
-   always_comb begin
--    for (int i = 0; i < LANES; i++)
--      cont_candidate[i] = cont_req[i] & ~cont_done[i] & ~(pick_valid & (pick_lane == LANE_BITS'(i)));
++  // continuation stall
++  // a refusal is held back in the cycle it would reach the lane and the request parks until a refill of its
++  // socket or its 64th stall cycle, so the grant and the count update never see the stall
++  always_comb begin
 +    for (int i = 0; i < LANES; i++) begin
-+      wake[i] = parked[i] & fill_done_valid & (fill_done_socket == cont_socket[i]);
-+      cont_candidate[i] = cont_req[i] & ~cont_done[i] & ~(pick_valid & (pick_lane == LANE_BITS'(i)))
-+                        & (~parked[i] | wake[i] | stall_count[i][6]);
++      refused[i] = cont_done[i] & ~cont_ok;
++      refill_seen[i] = fill_done_valid & (fill_done_socket == cont_socket[i]);
++      wake_open[i] = ~stall_count[i][6] & ~(&stall_count[i][5:0]);
++      woken[i] = wake_open[i] & ((parked[i] & refill_seen[i]) | (refused[i] & (refill_seen[i] | refill_late)));
++      stall_more[i] = refused[i] & ~stall_count[i][6];
++      cont_reply[i] = (cont_done[i] & cont_ok) | (stall_count[i][6] & (cont_done[i] | parked[i]));
++      cont_reply_ok[i] = cont_done[i] & cont_ok;
 +    end
-   end
- 
-   always_comb begin
-@@ -228,7 +239,7 @@ module rxe_alloc #(
-   assign header_select = header_turn & lane_ready;
-   assign header_grant = header_select & header_usable[hdr_socket];
-   assign header_drop = header_turn & ~header_usable[hdr_socket];
--  assign cont_grant = cont_service & count_nonzero[pick_socket];
-+  assign cont_grant = cont_service & count_nonzero[pick_socket] & ~pick_expired;
-   assign any_grant = header_grant | cont_grant;
-   assign hdr_ready = header_grant | header_drop;
- 
-@@ -236,10 +247,40 @@ module rxe_alloc #(
-   assign selected_head = cont_service ? head[pick_socket] : head[hdr_socket];
-   assign selected_fsize = cont_service ? sock_fsize[pick_socket] : sock_fsize[hdr_socket];
- 
-+  // stall of a continuation that finds the cache empty
-+  // 65 is reached only by running out while parked, but 64 can also be a request woken in
-+  // its last cycle, which takes whatever count it finds
-+  assign pick_expired = stall_count[pick_lane][6] & stall_count[pick_lane][0];
-+  assign pick_at_limit = stall_count[pick_lane][6];
-+  assign cont_park = cont_service & ~count_nonzero[pick_socket] & ~pick_at_limit;
-+  assign refill_same = fill_done_valid & (fill_done_socket == pick_socket);
++  end
 +
-+  // a refill counted in the parking cycle is already missed by the count, so that request
-+  // is left unparked to be picked again
++  // the counter runs from the first refusal to the reply and stops at 64
 +  always_ff @(posedge gated_clk) begin
 +    if (!rst_n) begin
 +      stall_count <= '0;
 +      parked <= '0;
++      refill_late <= 1'b0;
 +    end
 +    else begin
 +      for (int i = 0; i < LANES; i++) begin
-+        if (cont_service & (pick_lane == LANE_BITS'(i))) begin
-+          stall_count[i] <= cont_park ? stall_count[i] + 7'd1 : 7'd0;
-+          parked[i] <= cont_park & ~refill_same;
-+        end
-+        else if (parked[i]) begin
-+          if (!wake[i])
-+            stall_count[i] <= stall_count[i] + 7'd1;
-+          parked[i] <= ~wake[i] & ~stall_count[i][6];
-+        end
++        if (cont_reply[i])
++          stall_count[i] <= '0;
++        else if (stall_more[i] | (stall_count[i] != 7'd0))
++          stall_count[i] <= stall_count[i] + {6'd0, ~stall_count[i][6]};
++        parked[i] <= (parked[i] | stall_more[i]) & ~woken[i] & ~cont_reply[i];
 +      end
++      refill_late <= cont_service & fill_done_valid & (fill_done_socket == pick_socket);
 +    end
 +  end
 +
-   // the grant side of the update comes through the selected socket's head and count
+   // continuation pick, one cycle ahead of its grant
    always_comb begin
-     for (int s = 0; s < 64; s++) begin
--      grant_hit[s] = (cont_service & (pick_socket == 6'(s)) & count_nonzero[s])
-+      grant_hit[s] = (cont_service & ~pick_expired & (pick_socket == 6'(s)) & count_nonzero[s])
-                    | (header_select & (hdr_socket == 6'(s)) & header_usable[s]);
-       refill_hit[s] = fill_done_valid & (fill_done_socket == 6'(s));
-     end
-@@ -293,7 +334,7 @@ module rxe_alloc #(
-     else begin
-       for (int i = 0; i < LANES; i++) begin
-         start_valid[i] <= header_grant & (next_lane == LANE_BITS'(i));
--        cont_done[i] <= cont_service & (pick_lane == LANE_BITS'(i));
-+        cont_done[i] <= cont_service & ~cont_park & (pick_lane == LANE_BITS'(i));
-       end
-       cont_ok <= cont_grant;
-       pkt_start_valid <= header_grant;
+     for (int i = 0; i < LANES; i++)
+-      cont_candidate[i] = cont_req[i] & ~cont_done[i] & ~(pick_valid & (pick_lane == LANE_BITS'(i)));
++      cont_candidate[i] = cont_req[i] & ~(pick_valid & (pick_lane == LANE_BITS'(i)))
++                        & ((~cont_done[i] & ~parked[i]) | woken[i]);
+   end
+ 
+   always_comb begin
+@@ -223,7 +269,8 @@
+   // all grants hold for a cycle while a refill takes every bank, either for its last writes
+   // or once it has waited four cycles
+   assign cont_service = pick_valid & ~refill_urgent;
+-  assign header_turn = hdr_valid & ~pick_valid & ~refill_urgent & decision_room;
++  // a refill counted in a refusing service belongs to the refused request, so headers wait a cycle
++  assign header_turn = hdr_valid & ~pick_valid & ~refill_urgent & decision_room & ~(refill_late & ~cont_ok);
+   assign lane_ready = lane_free[next_lane] & ~start_valid[next_lane];
+   assign header_select = header_turn & lane_ready;
+   assign header_grant = header_select & header_usable[hdr_socket];

@@ -1,8 +1,7 @@
-diff --git a/rtl/rxe.sv b/rtl/rxe.sv
-index 2cec4a2..135fd16 100644
+diff -u a/rtl/rxe.sv b/rtl/rxe.sv
 --- a/rtl/rxe.sv
 +++ b/rtl/rxe.sv
-@@ -205,6 +205,7 @@ module rxe #(
+@@ -205,6 +205,7 @@
    logic [1:0]                   cmp_w_ready;
    logic [1:0]                   cmp_b_valid;
    logic [1:0]                   cmp_b_error;
@@ -10,7 +9,7 @@ index 2cec4a2..135fd16 100644
    logic [LANES-1:0]             dq_valid;
    logic [LANES-1:0]             dq_ready;
    logic [LANES-1:0][127:0]      dq_data;
-@@ -575,7 +576,8 @@ module rxe #(
+@@ -575,7 +576,8 @@
        .cmp_w_strb      (cmp_w_strb[j]),
        .cmp_w_ready     (cmp_w_ready[j]),
        .cmp_b_valid     (cmp_b_valid[j]),
@@ -20,7 +19,7 @@ index 2cec4a2..135fd16 100644
      );
    end
  
-@@ -606,6 +608,7 @@ module rxe #(
+@@ -606,6 +608,7 @@
      .cmp_w_ready      (cmp_w_ready),
      .cmp_b_valid      (cmp_b_valid),
      .cmp_b_error      (cmp_b_error),
@@ -28,11 +27,10 @@ index 2cec4a2..135fd16 100644
      .rs_cmp_req       (rs_cmp_req),
      .rs_cmp_socket    (rs_cmp_socket),
      .rs_cmp_gnt       (rs_cmp_gnt),
-diff --git a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
-index 29c7ef3..b852a6a 100644
+diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
 --- a/rtl/rxe_compl.sv
 +++ b/rtl/rxe_compl.sv
-@@ -28,6 +28,7 @@ module rxe_compl #(
+@@ -28,6 +28,7 @@
    input  logic [1:0]                 cmp_w_ready,
    input  logic [1:0]                 cmp_b_valid,
    input  logic [1:0]                 cmp_b_error,
@@ -40,7 +38,7 @@ index 29c7ef3..b852a6a 100644
  
    output logic                       rs_cmp_req,
    output logic [5:0]                 rs_cmp_socket,
-@@ -175,6 +176,31 @@ module rxe_compl #(
+@@ -175,6 +176,31 @@
        end
      end
  
@@ -72,11 +70,10 @@ index 29c7ef3..b852a6a 100644
    // complete packets, fetched in the lane rotation from their first entries
  
    logic [LANES-1:0][COUNT_BITS-1:0] complete;
-diff --git a/rtl/rxe_wr_master.sv b/rtl/rxe_wr_master.sv
-index e8b1552..d17b9ae 100644
+diff -u a/rtl/rxe_wr_master.sv b/rtl/rxe_wr_master.sv
 --- a/rtl/rxe_wr_master.sv
 +++ b/rtl/rxe_wr_master.sv
-@@ -34,6 +34,7 @@ module rxe_wr_master #(
+@@ -34,6 +34,7 @@
    output logic                     cmp_w_ready,
    output logic                     cmp_b_valid,
    output logic                     cmp_b_error,
@@ -84,7 +81,7 @@ index e8b1552..d17b9ae 100644
  
    output logic [2:0]               awid,
    output logic [63:0]              awaddr,
-@@ -87,6 +88,9 @@ module rxe_wr_master #(
+@@ -87,6 +88,9 @@
    logic [2:0]         aw_out_len;
    logic [2:0]         granted_source;
    logic [2:0]         granted_len;
@@ -94,13 +91,14 @@ index e8b1552..d17b9ae 100644
  
    // a lane drops its request at the edge after it sees the grant, so it is ignored for that cycle.
    // the completion writer already shows its next write in that cycle, so its request is not masked.
-@@ -98,8 +102,12 @@ module rxe_wr_master #(
+@@ -98,8 +102,13 @@
  
    // a completion write goes first, because its data is already waiting while a lane's data follows
    // its address by a few cycles, but not twice in a row while a lane waits
-+  // while the descriptor store is three quarters full it yields only after three in a row
++  // while the descriptor store is three quarters full it also needs three in a row, so it never yields
++  // more often than below that mark, whatever the port back-pressure
 +  assign lane_waiting = |request[LANES-1:0];
-+  assign cmp_yield = lane_waiting & (cmp_priority ? (cmp_run == 2'd3) : granted[LANES]);
++  assign cmp_yield = lane_waiting & granted[LANES] & (~cmp_priority | (cmp_run == 2'd3));
 +
    always_comb begin
 -    if (request[LANES] & ~(granted[LANES] & (|request[LANES-1:0])))
@@ -108,7 +106,7 @@ index e8b1552..d17b9ae 100644
        candidate = {1'b1, {LANES{1'b0}}};
      else if (|(request[LANES-1:0] & above_last))
        candidate = {1'b0, request[LANES-1:0] & above_last};
-@@ -131,12 +139,14 @@ module rxe_wr_master #(
+@@ -131,12 +140,14 @@
      if (!rst_n) begin
        granted <= '0;
        above_last <= '0;
