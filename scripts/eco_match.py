@@ -257,6 +257,8 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--list", help="file for the patch: substitutions, added cells and the old cells they join")
+    parser.add_argument("--patch", help="file for the patch as cells, connections and rewired nets")
+    parser.add_argument("--prefix", default="eco", help="prefix of the names of added gates and nets")
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -310,17 +312,26 @@ def main():
     # greedy substitution of old nets by new functions, each kept only if it breaks nothing
     substitutions = []
     patched = set()
+    nearest = {}
     while missing:
         region = old.fanin_nets({targets[key][0] for key in missing})
-        region = [net for net in region if net in old.driver and old.driver[net][0] in old.gates and net not in patched]
+        # gate outputs and register outputs can take a new function; clock gates and macros keep theirs
+        region = [net for net in region if net in old.driver and net not in patched
+                  and (old.driver[net][0] in old.gates
+                       or (old.cells[old.driver[net][0]][0] in liberty.sequential
+                           and "CLK" in old.cells[old.driver[net][0]][1]
+                           and "GCLK" not in old.cells[old.driver[net][0]][1]))]
         ranked = []
         for net in region:
             bits = values[net]
-            best = None
-            for target_bits, new_net in candidate_items:
-                distance = (bits ^ target_bits).bit_count()
-                if distance and (best is None or distance < best[0]):
-                    best = (distance, target_bits, new_net)
+            if (net, bits) not in nearest:
+                best = None
+                for target_bits, new_net in candidate_items:
+                    distance = (bits ^ target_bits).bit_count()
+                    if distance and (best is None or distance < best[0]):
+                        best = (distance, target_bits, new_net)
+                nearest[(net, bits)] = best
+            best = nearest[(net, bits)]
             if best:
                 ranked.append((best[0], net, best[1], best[2]))
         ranked.sort()
@@ -409,8 +420,94 @@ def main():
                 handle.write(f"near {name}\n")
             for key in sorted(missing):
                 handle.write(f"wrong {key[0]} {key[1]}\n")
+    if args.patch:
+        write_patch(args.patch, args.prefix, old, new, liberty, seeds, new_values, usable, added, inverters,
+                    added_registers, substitutions)
     if missing:
         sys.exit(1)
+
+
+def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, added, inverters, added_registers,
+                substitutions):
+    """The patch in terms of the old netlist's instances, which the layout keeps by name."""
+    added_registers = set(added_registers)
+    made = {}
+    for name in added:
+        for pin, net in new.gates[name][1].items():
+            if liberty.is_output(new.cells[name][0], pin):
+                made[net] = f"{prefix}_{net}"
+    for name in added_registers:
+        for pin, net in new.cells[name][1].items():
+            if liberty.is_output(new.cells[name][0], pin):
+                made[new.resolve(net)] = f"{prefix}_{new.resolve(net)}"
+    for net in inverters:
+        made[net] = f"{prefix}_{net}"
+
+    def old_reference(net):
+        constant = re.fullmatch(r"1'b([01])", net)
+        if constant:
+            return f"const {constant.group(1)}"
+        if net in old.inputs or net not in old.driver:
+            return f"port {net}"
+        inst, pin = old.driver[net]
+        return f"old {inst} {pin}"
+
+    def reference(net):
+        net = new.resolve(net)
+        if net in made:
+            return f"new {made[net]}"
+        constant = re.fullmatch(r"1'b([01])", net)
+        if constant:
+            return f"const {constant.group(1)}"
+        bits = new_values.get(net)
+        if bits is None:
+            bits = new.source_value(net, seeds)
+        if bits in usable:
+            return old_reference(usable[bits])
+        # a register output that no old gate reads is not among the simulated nets
+        driver = new.driver.get(net)
+        if driver and register_name(driver[0]) in old.registers:
+            return f"old {old.registers[register_name(driver[0])]} {driver[1]}"
+        raise SystemExit(f"eco_match: net {net} of the patch has no source")
+
+    lines = []
+    for name, master in sorted(added.items()):
+        lines.append(f"cell {prefix}_{name} {master}")
+        for pin, net in sorted(new.gates[name][1].items()):
+            if liberty.is_output(master, pin):
+                lines.append(f"connect {prefix}_{name} {pin} new {made[net]}")
+            else:
+                lines.append(f"connect {prefix}_{name} {pin} {reference(net)}")
+    for index, net in enumerate(sorted(inverters)):
+        bits = new_values.get(net)
+        lines.append(f"cell {prefix}_inv{index} INVx1_ASAP7_75t_L")
+        lines.append(f"connect {prefix}_inv{index} A {old_reference(usable[~bits & MASK])}")
+        lines.append(f"connect {prefix}_inv{index} Y new {made[net]}")
+    clock_peers = defaultdict(list)
+    for name, (master, pins) in old.cells.items():
+        if master in liberty.sequential and "CLK" in pins:
+            clock_peers[old.resolve(pins["CLK"])].append(name)
+    for name in sorted(added_registers):
+        master, pins = new.cells[name]
+        lines.append(f"register {name} {master}")
+        for pin, net in sorted(pins.items()):
+            net = new.resolve(net)
+            if liberty.is_output(master, pin):
+                lines.append(f"connect {name} {pin} new {made[net]}")
+            elif pin == "CLK":
+                peers = [n for n, (m, p) in new.cells.items()
+                         if n != name and p.get("CLK") and new.resolve(p["CLK"]) == net
+                         and register_name(n) in old.registers]
+                if not peers:
+                    raise SystemExit(f"eco_match: no old register shares the clock of {name}")
+                lines.append(f"connect {name} CLK clock {old.registers[register_name(peers[0])]}")
+            else:
+                lines.append(f"connect {name} {pin} {reference(net)}")
+    for old_net, new_net in substitutions:
+        inst, pin = old.driver[old_net]
+        lines.append(f"rewire {inst} {pin} {reference(new_net).split()[1]}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,270 @@
+# a gate-level patch from scripts/eco_match.py, applied to the routed database in $block
+# every reference names an instance and pin of the old netlist, which the layout keeps by name
+
+set db [ord::get_db]
+
+proc eco_fail {message} {
+  error "eco: $message"
+}
+
+proc eco_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { eco_fail "no instance $name in the layout" }
+  return $inst
+}
+
+# the net that a reference of the patch means
+proc eco_net {kind args} {
+  global block eco_new_nets eco_ties eco_added
+  switch -- $kind {
+    new {
+      set name [lindex $args 0]
+      if {![dict exists $eco_new_nets $name]} {
+        if {[$block findNet $name] ne "NULL"} { eco_fail "net $name already exists" }
+        dict set eco_new_nets $name [odb::dbNet_create $block $name]
+      }
+      return [dict get $eco_new_nets $name]
+    }
+    old {
+      lassign $args inst_name pin
+      set net [[[eco_inst $inst_name] findITerm $pin] getNet]
+      if {$net eq "NULL"} { eco_fail "$inst_name/$pin drives no net" }
+      return $net
+    }
+    port {
+      # an input port reaches the logic through its port buffer
+      set bterm [$block findBTerm [lindex $args 0]]
+      if {$bterm eq "NULL"} { eco_fail "no port [lindex $args 0]" }
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal]} { return [$out getNet] }
+          }
+        }
+      }
+      eco_fail "port [lindex $args 0] has no buffer"
+    }
+    const {
+      set value [lindex $args 0]
+      set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+      set name "eco_tie[dict size $eco_ties]"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+      dict set eco_ties $name $inst
+      lappend eco_added $inst
+      return $net
+    }
+    clock {
+      set net [[[eco_inst [lindex $args 0]] findITerm CLK] getNet]
+      if {$net eq "NULL"} { eco_fail "[lindex $args 0] has no clock" }
+      return $net
+    }
+    default { eco_fail "unknown reference $kind" }
+  }
+}
+
+# cells, connections and rewired nets
+proc eco_apply {path} {
+  global block db eco_new_nets eco_ties eco_added eco_registers eco_rewired
+  set eco_new_nets {}
+  set eco_ties {}
+  set eco_added {}
+  set eco_registers {}
+  set eco_rewired {}
+  set channel [open $path]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  if {[llength $lines] == 0} { eco_fail "$path is empty" }
+
+  foreach line $lines {
+    set words [split $line]
+    switch -- [lindex $words 0] {
+      cell - register {
+        lassign $words kind name master_name
+        # flops become their scan twins, as in the floorplan's scan swap
+        if {$kind eq "register" && [regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name -> edge suffix]} {
+          set master_name SDF${edge}${suffix}
+        }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { eco_fail "no cell $master_name" }
+        # bus bits are escaped as in the names that the layout read from the netlist
+        set name [string map {[ \\[ ] \\]} $name]
+        if {[$block findInst $name] ne "NULL"} { eco_fail "instance $name already exists" }
+        set inst [odb::dbInst_create $block $master $name]
+        lappend eco_added $inst
+        if {$kind eq "register"} { lappend eco_registers $inst }
+      }
+      connect {
+        lassign $words - name pin
+        set iterm [[eco_inst $name] findITerm $pin]
+        if {$iterm eq "NULL"} { eco_fail "no pin $pin on $name" }
+        $iterm connect [eco_net {*}[lrange $words 3 end]]
+      }
+      rewire {
+        lassign $words - inst_name pin net_name
+        set driver [[eco_inst $inst_name] findITerm $pin]
+        set old [$driver getNet]
+        set new [eco_net new $net_name]
+        foreach iterm [$old getITerms] {
+          if {$iterm eq $driver} continue
+          $iterm disconnect
+          $iterm connect $new
+        }
+        if {[llength [$old getBTerms]]} { eco_fail "$inst_name/$pin drives a port" }
+        lappend eco_rewired [$old getName]
+      }
+      default { eco_fail "unreadable patch line: $line" }
+    }
+  }
+}
+
+# gates left without loads, and then their own drivers, are removed
+proc eco_sweep {} {
+  global block eco_swept
+  set eco_swept {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [$master getType] ne "CORE"} continue
+      set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+      if {[llength $outputs] == 0} continue
+      set used 0
+      foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set used 1 }
+      }
+      if {$used} continue
+      foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      }
+      lappend eco_swept [$inst getName]
+      odb::dbInst_destroy $inst
+      set changed 1
+    }
+  }
+}
+
+# each new cell starts at the middle of the cells it connects to
+proc eco_place {} {
+  global block eco_added
+  foreach inst $eco_added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+        set box [$peer getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] == 0} {
+      set core [$block getCoreArea]
+      lappend xs [expr {([$core xMin] + [$core xMax]) / 2}]
+      lappend ys [expr {([$core yMin] + [$core yMax]) / 2}]
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# each new flop joins the chain of the nearest scan flop on its clock net, right after it
+proc eco_chain_of {chains name} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    if {[lsearch -exact [lindex $chains $chain] $name] >= 0} { return $chain }
+  }
+  eco_fail "$name is in no chain"
+}
+
+proc eco_stitch {chains_in chains_out} {
+  global block eco_registers scan_balance
+  set scan_enable [$block findNet scan_en]
+  set channel [open $chains_in]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set headers [lsearch -all -inline -regexp $lines {^chain }]
+  set names [lrange $lines [llength $headers] end]
+  set chains {}
+  set start 0
+  foreach header $headers {
+    if {![regexp {^chain\s+(\d+)\s+(\d+) flops} $header -> number length]} { eco_fail "unreadable chain line: $header" }
+    lappend chains [lrange $names $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  if {$start != [llength $names]} { eco_fail "$chains_in lists [llength $names] flops for $start chain places" }
+
+  foreach inst $eco_registers {
+    [$inst findITerm SE] connect $scan_enable
+    set clock [[$inst findITerm CLK] getNet]
+    # the nearest flop whose chain can take one more and stay within the balance limit
+    lassign [$inst getLocation] x y
+    set peers {}
+    foreach iterm [$clock getITerms] {
+      set peer [$iterm getInst]
+      if {$peer in $eco_registers || [$peer findITerm SI] eq "NULL"} continue
+      lassign [$peer getLocation] px py
+      lappend peers [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+    }
+    if {[llength $peers] == 0} { eco_fail "no scan flop on the clock net of [$inst getName]" }
+    set lengths [lmap order $chains { llength $order }]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set best ""
+    foreach entry [lsort -real -index 0 $peers] {
+      set peer [lindex $entry 1]
+      set chain [eco_chain_of $chains [$peer getName]]
+      if {[lindex $lengths $chain] + 1 - $shortest <= int($scan_balance * ($shortest + 1))} {
+        set best $peer
+        break
+      }
+    }
+    if {$best eq ""} { set best [lindex [lsort -real -index 0 $peers] 0 1] }
+
+    # the link from the chosen flop to its successor now passes through the new flop
+    set link [[$best findITerm QN] getNet]
+    set new_link [[$inst findITerm QN] getNet]
+    if {$new_link eq "NULL"} {
+      set new_link [odb::dbNet_create $block "eco_scan_[$inst getId]"]
+      [$inst findITerm QN] connect $new_link
+    }
+    foreach iterm [$link getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        $iterm disconnect
+        $iterm connect $new_link
+      }
+    }
+    if {[llength [$link getBTerms]]} { eco_fail "[$best getName] ends a chain at a port" }
+    [$inst findITerm SI] connect $link
+
+    set escaped [$best getName]
+    set found 0
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+      set order [lindex $chains $chain]
+      set position [lsearch -exact $order $escaped]
+      if {$position >= 0} {
+        lset chains $chain [linsert $order [expr {$position + 1}] [$inst getName]]
+        set found 1
+        break
+      }
+    }
+    if {!$found} { eco_fail "[$best getName] is in no chain" }
+  }
+
+  set channel [open $chains_out w]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set order [lindex $chains $chain]
+    puts $channel [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $order] [lindex $order 0] [lindex $order end]]
+  }
+  foreach order $chains {
+    puts $channel [join $order \n]
+  }
+  close $channel
+  return [lmap order $chains { llength $order }]
+}
