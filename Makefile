@@ -12,7 +12,7 @@ TOP = $(shell jq -r .top $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth floorplan place cts route final gds picture path-classes check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds picture path-classes freeze-hashes check-freeze check-floorplan check-flow check-bumps bumps early equiv ci-flow FORCE
 
 all: gds
 
@@ -136,6 +136,18 @@ check-bumps: $(BUILD_DIR)/2_floorplan.odb scripts/bump_sources.py
 check-flow: $(BUILD_DIR)/6_final.odb
 	tclsh scripts/check_flow.tcl $(BUILD_DIR) rxe 6_final
 
+# netlist freeze: the hashes of the frozen A0 build, and a check that a build gives the same three files
+FREEZE_FILES := synth.v final.def final.gds
+FREEZE_HASHES := runs/a0_freeze.sha256
+
+freeze-hashes: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
+	cd $(BUILD_DIR) && sha256sum $(FREEZE_FILES) > $(CURDIR)/$(FREEZE_HASHES)
+
+check-freeze: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
+	@cd $(BUILD_DIR) && sha256sum --check --strict $(CURDIR)/$(FREEZE_HASHES) \
+	  && echo "check-freeze: PASS, $(FREEZE_FILES) equal the frozen A0 build" \
+	  || { echo "check-freeze: FAIL, the build differs from the frozen A0 netlist or layout"; exit 1; }
+
 # the worst setup and hold paths of the final layout by class, for the run records
 path-classes: $(BUILD_DIR)/6_final.odb
 	BUILD_DIR=$(BUILD_DIR) $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(BUILD_DIR)/path_classes.log | grep "^path_classes:" \
@@ -163,7 +175,8 @@ $(EQUIV_DIR)/passed: $(BUILD_DIR)/6_final.odb scripts/remove_ports.tcl $(EQUIV_J
 # continuous integration of the flow: every step runs, and any failure fails the whole
 ci-flow:
 	failed=""; \
-	$(MAKE) final || failed="$$failed final"; \
+	$(MAKE) gds || failed="$$failed gds"; \
+	$(MAKE) check-freeze || failed="$$failed check-freeze"; \
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
 	$(MAKE) check-bumps || failed="$$failed check-bumps"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
