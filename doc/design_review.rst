@@ -144,3 +144,68 @@ run or flow step that covers it. Bench runs are named by their plusargs.
      - low
      - The final A0 run record lists the worst setup and hold paths by class, with their start, end, unit and limiting cause.
      - the final A0 run record
+
+Review of the ECOs
+------------------
+
+The two ECOs of revision B0 were reviewed from the requirements, the A0
+specification, the ECO specification and the RTL patches alone. The rows
+give the failing case found on the first patches, the fix now in the
+specification (Revision B0) and the patches in ``eco/``, and the bench case
+or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A one-entry refill counted in the cycle that parks a continuation left the pick empty for a cycle, so a younger header of the socket took the frame and the older packet was truncated 65 cycles later.
+     - medium
+     - A refill counted in the parking cycle wakes the request in the next cycle, and headers are held for that cycle.
+     - not visible at the ports; the reviewer's allocator bench (not in the repository) shows the grant at S + 3
+   * - E2
+     - With AW back-pressure spacing the grants, completions took 743 of 991 grants above 384 pending against 991 of 991 below it, so the priority was weaker than A0's rule.
+     - medium
+     - A completion yields only where A0's rule would also make it yield and three completions in a row have been granted.
+     - B0 bench, backlog run: grant order at 383, 384 and 385 pending
+   * - E3
+     - The stall term entered the 64 per-socket grant terms and the count select behind the allocator loop, the path with the least setup slack, and changed logic that is replicated 64 times.
+     - medium
+     - The refusal is caught as it would reach the lane; the grant logic, the count select and the head and count update stay as in A0.
+     - the ECO 1 patch; its gate-level size is still over 300 instances (open)
+   * - E4
+     - The park decision added up to 36 loads to the 64-way count select.
+     - medium
+     - As E3: the park decision reads the A0 answer registers.
+     - the ECO 1 patch
+   * - E5
+     - With no refill the lane waited 65 cycles longer than in A0, against 64.
+     - low
+     - The refusal comes exactly 64 cycles after A0's answer.
+     - B0 bench, frames run: refills in stall cycles 63 and 64
+   * - E6
+     - A request woken and then beaten to the frame by another lane could be refused three cycles past the stated bound.
+     - low
+     - The stall counter runs once from the first stall cycle and never restarts, so one bound holds for the whole wait.
+     - B0 bench, frames run: two lanes stalled on one socket
+   * - E7
+     - The stall counter was left at 1 outside a stall.
+     - low
+     - The counter is 0 whenever no stall is in progress.
+     - not visible at the ports
+   * - E8
+     - The stall rule was stated in internal cycles only, and "the packet continues in it" was false with two packets waiting on one socket.
+     - medium
+     - A port-level rule from the R beat's acceptance cycle, a race band for a bench that does not know S, and the rule for several waiting packets.
+     - B0 bench: calibrated stall cycles, the band rule in the model
+   * - E9
+     - The priority rule had no statement at the ports.
+     - medium
+     - The pending count as the bench can bound it from descriptor and completion writes, and the grant order at the AW port with AWREADY and WREADY held high.
+     - B0 bench, backlog run
+

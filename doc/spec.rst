@@ -699,3 +699,355 @@ cycles. Four ``pclk`` cycles cover both with a margin of one cycle.
 Full scan has 16 chains, balanced within 1% and stitched by placement. The
 ``pclk`` flops lead one chain and hand over to ``core_clk`` flops through a
 lockup latch. No chain ends on a synchronizer's first stage.
+
+Revision B0
+-----------
+
+Revision B0 changes two rules of the frozen A0 design. A continuation frame
+that finds its socket's fill cache empty is waited for, for up to 64 cycles,
+before the packet is truncated. Each write master keeps a stronger priority
+for completion writes while 384 or more of the 512 descriptors are pending.
+Both changes lie inside the frame allocator, the completion writer and the
+write masters. They add no port, clock, clock gate or memory to ``rxe``,
+and everything not named here is as in the Websterite-RXE specification and
+the Websterite-RXE interface chapter.
+
+Continuation stall
+~~~~~~~~~~~~~~~~~~
+
+Normal operation
+^^^^^^^^^^^^^^^^
+
+A lane asks for a continuation frame as in A0, by holding ``cont_req`` until
+it is answered. The allocator picks the requests round robin and serves the
+picked one in a later cycle, the service cycle, in which it reads the
+socket's fill cache count. When the count is not 0 the request is granted
+exactly as in A0, and the lane sees the answer in the next cycle.
+
+When the count is 0, the allocator's answer register (``cont_done`` with
+``cont_ok`` low) is set as in A0, but the answer is not passed to the lane.
+Instead the request parks. A parked request keeps ``cont_req`` high, takes
+no part in the pick and no grant cycle, and its stall counter runs. A refill
+of the request's socket (``fill_done_valid`` with ``fill_done_socket``
+equal to the lane's ``cont_socket``) wakes it. The woken request rejoins the
+pick in the cycle of the refill and is served again once the refill's
+entries are counted, normally in the next cycle. If no refill comes in
+time, the lane is answered with a refusal 64 cycles after A0 would have
+answered it, and the packet is truncated as in A0.
+
+Grant and refusal timing
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The service that finds the count at 0 while no stall of the lane is in
+progress is cycle S. A0 answered the lane in cycle S + 1. A refill belongs to
+stall cycle k when its ``fill_done_valid`` is high in cycle S + k. The
+table gives the cycle in which the lane sees the answer (its ``cont_done``
+input), when a single request waits on the socket and no refill hold or
+other lane's service delays the woken request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - refill in stall cycle k
+     - outcome
+     - answer at the lane
+   * - 0 or 1
+     - granted
+     - S + 3
+   * - 2 to 63
+     - granted
+     - S + k + 2
+   * - 64 or later, or none
+     - refused, the refilled entries stay in the cache
+     - S + 65
+
+A refill in stall cycle 64 comes too late because its entries are counted in
+cycle S + 65, the cycle of the refusal. A woken request whose service is
+delayed is answered one cycle after that service, with a grant or, if the
+count is 0 again and stall cycle 64 has passed, with a refusal. Every answer
+therefore comes in cycle S + 65 at the latest, or one cycle after the
+service of a request woken in stall cycles 0 to 63. These rules can be
+checked as assertions on ``u_alloc`` (its ``cont_req``, ``cont_reply``,
+``cont_reply_ok``, ``fill_done_valid`` and ``fill_done_socket``, with S
+taken from ``cont_service`` and ``count``).
+
+The stall counter of lane i (``stall_count[i]``) is 0 while no stall of the
+lane is in progress. It holds t - (S + 1) in every cycle t from S + 1 until
+the answer, stopping at 64, and returns to 0 in the cycle after the answer.
+It does not restart when the request is woken or parks again, so the bound
+above is one bound for the whole wait.
+
+Port-level rule
+^^^^^^^^^^^^^^^
+
+At the ports of ``rxe`` the stall is seen through the refill read and the
+packet's outcome. An R beat accepted on ``m_axi_rd`` in cycle r is counted
+by the allocator no earlier than cycle r + 2. A packet that needs frame n + 1
+of its socket therefore ends in one of two ways:
+
+* It continues in the next frame of the socket's fill ring when that frame
+  is in the cache at the service in cycle S, or when the R beat that
+  returns it is accepted no later than cycle S + 61 and the entry is
+  counted by cycle S + 63.
+* It is truncated after frame n when no such frame reaches the cache by
+  cycle S + 63. An R beat accepted in cycle S + 62 or later never ends the
+  stall with a grant.
+
+A testbench that does not track S treats a refill whose R beat is accepted
+between the cycle in which the stream accepts the last beat of frame n and
+65 cycles after the packet's last data beat of frame n on its write master
+as a race, in which either outcome is correct. Outside that band, the first
+rule gives the outcome. In every case the refilled frames of one socket are
+used in fill-ring order and at most once. When several packets of a socket
+wait at the same time, a refilled frame can go to any of them, so a packet
+can be truncated while another packet of the same socket continues in the
+frame that ended its wait.
+
+Other lanes, headers and the staging buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Other lanes' continuation requests are picked and answered as in A0 during
+a stall, and header grants go on for every socket. Only the services of the
+stalled request take a grant cycle from the headers, as every continuation
+service does. A header of the stalled socket finds the count at 0 during
+the stall and is dropped, as in A0.
+
+Continuation requests keep their precedence over headers in one more case.
+When the refill is counted in the service cycle S itself, the request is
+woken in S + 1 but can be picked only in that cycle, so headers are held in
+S + 1. This keeps a younger packet of the socket from taking the frame that
+the older packet waits for.
+
+Lanes are assigned in strict rotation as before. The stalled lane keeps its
+current packet and can take one waiting packet. When the rotation returns
+to it with its waiting slot full, header grants of every socket wait until
+the lane starts that packet. The stalled lane reads no beat beyond its full
+frame, so the stalled packet and every later beat stay in the staging
+buffer, and the stream is accepted under the usual ``s_axis_tready`` rule.
+Packets post in arrival order, so the stall also delays the posting of
+every later packet.
+
+Special cases
+^^^^^^^^^^^^^
+
+Refusal
+   A refused packet ends exactly as in A0. The frames already written are
+   posted with the truncated bit set and the continuation bit clear on the
+   last of them, the remaining beats are discarded, and ``TRUNCATED``
+   counts the packet.
+
+Socket disabled
+   The enable bit plays no part in the stall, as A0's continuation grant
+   ignores it too. A disabled socket issues no new refill read, but a read
+   already in flight still fills the cache and wakes the request.
+
+Refill read error
+   A read that returns an error caches no entry and does not wake the
+   request. Another read of the socket in flight can still end the stall.
+
+Socket clear
+   A socket with a packet in a lane is busy, so ``sock_clear`` cannot empty
+   its cache during a stall.
+
+Core reset
+   ``core_rst_n`` clears the stall counters, the parked flags and the
+   refill flag with every other core register. The stalled packet is lost
+   like every packet in flight.
+
+Completion write priority
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pending descriptors
+^^^^^^^^^^^^^^^^^^^
+
+The completion writer counts the descriptors that lanes have written into
+the descriptor store and that the writer has not yet read for posting,
+summed over all lanes. The count (``u_compl.pending_count``, 0 to 512) rises
+by one for each descriptor write (``dq_valid`` and ``dq_ready`` high with
+``dq_rewrite`` low) and falls by one for each credit returned to a lane
+(``dq_credit``). It rises by at most two and falls by at most one a cycle.
+Packet record rewrites take no entry and are not counted. The flag
+``u_compl.cmp_priority`` is high exactly in the cycles in which the count is
+384 or more.
+
+At the ports, the count is the number of frames of placed packets whose
+descriptors have not yet been read for a completion write. A descriptor is
+read only after every data burst of its packet has its write response, so
+while the testbench holds the B channel of both masters, the count rises
+with the frames that lanes close and does not fall. Once the block is idle
+with responses held, the count equals the number of frames of the packets
+that have not been posted, and the testbench knows it exactly. From a known
+value C at cycle t0, the count lies between C - (t - t0) and
+C + 2 (t - t0) in cycle t.
+
+Arbitration
+^^^^^^^^^^^
+
+A lane waits at a master when it requests a burst there and its request is
+not ignored (a lane's request is ignored in the cycle after its grant, as in
+A0). With the flag low, each master arbitrates by A0's rule: a pending
+completion write goes first unless it was granted in the previous cycle
+while a lane waits.
+
+With the flag high, a completion write yields to a waiting lane only when
+A0's rule would also make it yield and, in addition, the master's last three
+grants made while a lane waited went to completion writes. The run of those
+grants is kept in ``cmp_run`` (2 bits in each master). At every grant of the
+master it is advanced, stopping at 3, when the grant goes to a completion
+write while a lane waits, and it is cleared when the grant goes to a lane or
+to a completion write while no lane waits. Lanes are served round robin
+among themselves, as in A0. Completion writes therefore never get fewer
+grants than under A0's rule, whatever the port back-pressure.
+
+Progress of the lanes
+^^^^^^^^^^^^^^^^^^^^^
+
+While the flag is high and a lane waits at a master, no four grants of that
+master in four consecutive cycles all go to completion writes. A lane that
+waits while the master grants in every cycle is therefore granted within
+4 x LANES grants (16 at four lanes), its own included. Below the flag the
+same holds with two grants in place of four (2 x LANES). When back-pressure
+leaves a cycle without a grant, the next completion write goes first in
+both modes, so no bound holds for the lanes while completion writes keep
+coming, as in A0.
+
+Port-level rule
+^^^^^^^^^^^^^^^
+
+With ``awready`` and ``wready`` held high on a master, each grant appears as
+an AW transfer in the next cycle, so grants in consecutive cycles are AW
+transfers in consecutive cycles. In a window in which every burst it sees
+was requested before the window began (for example, after the testbench
+raises ``awready`` on a master with work queued behind it), a lane whose AW
+transfer comes later in the window waited throughout. The testbench then
+checks the order at the AW port as follows, with C the count from the
+previous section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count over the window
+     - completion AWs (``awid`` 7) in consecutive cycles while a lane waits
+     - lane waiting longest, in AW transfers of the master
+   * - below 384 throughout
+     - at most 1
+     - 2 x LANES
+   * - 384 or more throughout
+     - at most 3
+     - 4 x LANES
+   * - crosses 384
+     - at most 3
+     - 4 x LANES
+
+After a cycle without an AW transfer, the first transfer is a completion
+write whenever one is pending, in both modes.
+
+Registers
+~~~~~~~~~
+
+The new registers use their unit's existing gated clock and join its scan
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - register
+     - width
+     - unit
+     - clock
+   * - 1
+     - ``u_alloc.stall_count``
+     - LANES x 7
+     - frame allocator
+     - ``u_alloc.u_clock_gate``
+   * - 1
+     - ``u_alloc.parked``
+     - LANES
+     - frame allocator
+     - ``u_alloc.u_clock_gate``
+   * - 1
+     - ``u_alloc.refill_late``
+     - 1
+     - frame allocator
+     - ``u_alloc.u_clock_gate``
+   * - 2
+     - ``u_compl.pending_count``
+     - 10
+     - completion writer
+     - ``u_compl.u_clock_gate``
+   * - 2
+     - ``u_compl.cmp_priority``
+     - 1
+     - completion writer
+     - ``u_compl.u_clock_gate``
+   * - 2
+     - ``g_wr[j].u_wr_master.cmp_run``
+     - 2 in each master
+     - write master j
+     - ``g_wr[j].u_wr_master.u_clock_gate``
+
+A stalled lane holds ``cont_req`` high, which already enables the
+allocator's clock gate. The pending count changes only with ``dq_ready`` or
+``dq_credit`` and the run only at a grant, and both already enable their
+unit's gate, so no gate enable changes.
+
+ECO 1 keeps A0's answer registers ``u_alloc.cont_done`` and
+``u_alloc.cont_ok`` with their A0 next-state logic, and leaves the grant,
+the head and count update and the fill cache ports unchanged. The stall
+reaches the lanes through the new answer outputs and the pick through its
+candidate term. ECO 2 changes only the completion term of each master's
+candidate select.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - signal
+     - width
+     - from, to
+     - meaning
+   * - 1
+     - ``cont_reply``
+     - LANES
+     - allocator to lane i (its ``cont_done`` input)
+     - request answered; replaces the allocator's ``cont_done`` output
+   * - 1
+     - ``cont_reply_ok``
+     - LANES
+     - allocator to lane i (its ``cont_ok`` input)
+     - answer is a grant; replaces the shared ``cont_ok`` output, because a
+       refusal at the end of a stall can come in the same cycle as another
+       lane's grant
+   * - 2
+     - ``cmp_priority``
+     - 1
+     - completion writer to both write masters
+     - 384 or more descriptors are pending
+
+Changes to A0's rules
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - A0 rule
+     - B0
+   * - A continuation that finds the fill cache empty is refused at once
+       (specification, Frame allocator, and interface chapter, Packet
+       reception).
+     - The request waits up to 64 cycles for a refill of the socket and is
+       refused in cycle S + 65 if none is counted by stall cycle 63.
+   * - Continuation requests come before headers.
+     - Unchanged, and headers are also held in the cycle after a refusing
+       service in which the socket was refilled.
+   * - A multi-buffer packet whose cache empties holds the staging buffer
+       and the posting of later packets for one cycle.
+     - For up to 64 more cycles.
+   * - A completion write yields to a waiting lane after a grant in the
+       previous cycle (specification, Write masters).
+     - Unchanged below 384 pending descriptors. At 384 or more it yields
+       only after three such grants in a row.
