@@ -109,3 +109,14 @@ area reported by the stage, in um2.
      - 0
      - 0
      - 
+   * - `r10 <r10_a0_signoff.rst>`_
+     - 2100d6a
+     - A0 from a clean checkout: GDS, whole sign-off run (SIGNOFF PASS), own checks; netlist freeze
+     - 119,693 synthesized, 140,754 routed
+     - +15.2 / +298.2 (sign-off, SS)
+     - 0
+     - +29.3 SS, +11.6 FF
+     - 0
+     - 0
+     - 22,892
+

@@ -15,16 +15,16 @@ rxe-a0,bench_refill_dropped,0
 rxe-a0,bench_socket_frames_per_read_latency,15.25
 rxe-a0,bench_traffic_end_ns,35312.1
 rxe-a0,bench_traffic_start_ns,17299
-rxe-a0,cell_area_um2,23090.5
+rxe-a0,cell_area_um2,22892.3
 rxe-a0,core_area_um2,70339.4
 rxe-a0,die_area_um2,71522.1
 rxe-a0,excepted_endpoints,14280
 rxe-a0,exceptions,16
-rxe-a0,hold_slack_ns,0.011684
+rxe-a0,hold_slack_ns,0.011616
 rxe-a0,max_delays_ns,5.7407
 rxe-a0,period_ns,0.7407
-rxe-a0,power_mw,220.487
-rxe-a0,setup_slack_ns,0.016587
-rxe-a0,synth_cells,118866
+rxe-a0,power_mw,218.063
+rxe-a0,setup_slack_ns,0.015196
+rxe-a0,synth_cells,119693
 rxe-a0,timed_endpoints,133966
-rxe-a0,wire_length_um,1.57105e+06
+rxe-a0,wire_length_um,1.49466e+06
