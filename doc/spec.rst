@@ -24,8 +24,8 @@ every two cycles, 675 Mpps at 1.35 GHz, above the 595 Mpps of minimum-size
 frames at 400 Gb/s. LANES is the parameter of ``rxe`` that sets the size.
 The plan's estimate of about 85,000 placed cells is corrected by
 measurement: at LANES = 4, the setting for the 400 GbE rate, the block
-synthesizes to 118,866 cells (31,713 registers), which is the planned size
-from RTL freeze on.
+synthesized to 118,866 cells (31,713 registers) at RTL freeze, which is the
+planned size from then on, and to 119,693 cells at the netlist freeze.
 
 Each packet of 64 bytes at a headroom that is not a multiple of 64 takes
 two data beats and one descriptor beat, 1.5 write beats a cycle at four
