@@ -167,7 +167,7 @@ or check that covers it.
      - A one-entry refill counted in the cycle that parks a continuation left the pick empty for a cycle, so a younger header of the socket took the frame and the older packet was truncated 65 cycles later.
      - medium
      - A refill counted in the parking cycle wakes the request in the next cycle, and headers are held for that cycle.
-     - not visible at the ports; the reviewer's allocator bench (not in the repository) shows the grant at S + 3
+     - not visible at the ports; a scratch allocator bench of the review, not kept, showed the grant at S + 3
    * - E2
      - With AW back-pressure spacing the grants, completions took 743 of 991 grants above 384 pending against 991 of 991 below it, so the priority was weaker than A0's rule.
      - medium
