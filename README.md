@@ -35,7 +35,7 @@ Revision B0, A0 with the two ECOs, is in progress and not signed off.
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
 | ECOs | specified (specification, Revision B0), reviewed (E1 to E9), RTL and bench patches in `eco/`, whose 12 runs pass on B0's RTL; the gate-level patch of ECO 1 is over its limit and no ECO layout is signed off (below) |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 28.6 minutes (commit ce306a0) |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes (commit d2c2439), and in 29 minutes at ce306a0 |
 
 ## RTL and netlist freeze
 
