@@ -35,26 +35,21 @@ ECO_LIBERTY = $(EQUIV_LIBERTY)
 eco1: $(E1_BUILD)/6_final.odb
 eco2: $(B0_BUILD)/6_final.odb
 
-$(E1_BUILD)/synth.v: $(ECO_BUILD)/e1/design.json $(SYNTH_SCRIPT) constraints/rxe.sdc
-	mkdir -p $(E1_BUILD)
-	$(SYNTH_RUN) $(E1_BUILD) constraints/rxe.sdc $$(jq -r '.files[]' $<) 2>&1 | tee $(E1_BUILD)/synth.log
+# one revision: $(1) its layout's folder, $(2) its sources under ECO_BUILD, $(3) its base's layout folder,
+# $(4) the prefix of the names that its patch adds
+define eco_revision
+$(1)/synth.v: $(ECO_BUILD)/$(2)/design.json $(SYNTH_SCRIPT) constraints/rxe.sdc
+	mkdir -p $(1)
+	$$(SYNTH_RUN) $(1) constraints/rxe.sdc $$$$(jq -r '.files[]' $$<) 2>&1 | tee $(1)/synth.log
 
-$(B0_BUILD)/synth.v: $(ECO_BUILD)/b0/design.json $(SYNTH_SCRIPT) constraints/rxe.sdc
-	mkdir -p $(B0_BUILD)
-	$(SYNTH_RUN) $(B0_BUILD) constraints/rxe.sdc $$(jq -r '.files[]' $<) 2>&1 | tee $(B0_BUILD)/synth.log
+$(1)/patch.txt: $(1)/synth.v $(3)/6_final.odb scripts/eco_match.py
+	$$(PYTHON) scripts/eco_match.py --liberty $$(ECO_LIBERTY) --old $(3)/6_final.v --new $(1)/synth.v \
+	  --prefix $(4) --patch $$@.new --list $(1)/patch_cells.txt 2>&1 | tee $(1)/match.log
+	mv $$@.new $$@
 
-$(E1_BUILD)/patch.txt: $(E1_BUILD)/synth.v $(BUILD_DIR)/6_final.odb scripts/eco_match.py
-	$(PYTHON) scripts/eco_match.py --liberty $(ECO_LIBERTY) --old $(BUILD_DIR)/6_final.v --new $(E1_BUILD)/synth.v \
-	  --prefix eco1 --patch $@.new --list $(E1_BUILD)/patch_cells.txt 2>&1 | tee $(E1_BUILD)/match.log
-	mv $@.new $@
+$(1)/6_final.odb: $(1)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(3)/6_final.odb
+	BUILD_DIR=$(1) BASE=$(3)/6_final PATCH=$$< $$(PNR_RUN) eco/eco_layout.tcl 2>&1 | tee $(1)/eco.log
+endef
 
-$(B0_BUILD)/patch.txt: $(B0_BUILD)/synth.v $(E1_BUILD)/6_final.odb scripts/eco_match.py
-	$(PYTHON) scripts/eco_match.py --liberty $(ECO_LIBERTY) --old $(E1_BUILD)/6_final.v --new $(B0_BUILD)/synth.v \
-	  --prefix eco2 --patch $@.new --list $(B0_BUILD)/patch_cells.txt 2>&1 | tee $(B0_BUILD)/match.log
-	mv $@.new $@
-
-$(E1_BUILD)/6_final.odb: $(E1_BUILD)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(BUILD_DIR)/6_final.odb
-	BUILD_DIR=$(E1_BUILD) BASE=$(BUILD_DIR)/6_final PATCH=$< $(PNR_RUN) eco/eco_layout.tcl 2>&1 | tee $(E1_BUILD)/eco.log
-
-$(B0_BUILD)/6_final.odb: $(B0_BUILD)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(E1_BUILD)/6_final.odb
-	BUILD_DIR=$(B0_BUILD) BASE=$(E1_BUILD)/6_final PATCH=$< $(PNR_RUN) eco/eco_layout.tcl 2>&1 | tee $(B0_BUILD)/eco.log
+$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1))
+$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2))
