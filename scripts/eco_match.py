@@ -88,6 +88,12 @@ def register_name(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
+def constant_bit(net):
+    """'0' or '1' for a constant net, else None."""
+    match = re.fullmatch(r"1'b([01])", net)
+    return match.group(1) if match else None
+
+
 class Netlist:
     def __init__(self, path, liberty):
         self.liberty = liberty
@@ -185,9 +191,9 @@ class Netlist:
         self.position = {name: index for index, name in enumerate(self.order)}
 
     def source_value(self, net, seeds):
-        constant = re.fullmatch(r"1'b([01])", net)
+        constant = constant_bit(net)
         if constant:
-            return MASK if constant.group(1) == "1" else 0
+            return MASK if constant == "1" else 0
         if net in self.inputs or net not in self.driver:
             key = ("port", net)
         else:
@@ -444,9 +450,9 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
         made[net] = f"{prefix}_{net}"
 
     def old_reference(net):
-        constant = re.fullmatch(r"1'b([01])", net)
+        constant = constant_bit(net)
         if constant:
-            return f"const {constant.group(1)}"
+            return f"const {constant}"
         if net in old.inputs or net not in old.driver:
             return f"port {net}"
         inst, pin = old.driver[net]
@@ -456,9 +462,9 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
         net = new.resolve(net)
         if net in made:
             return f"new {made[net]}"
-        constant = re.fullmatch(r"1'b([01])", net)
+        constant = constant_bit(net)
         if constant:
-            return f"const {constant.group(1)}"
+            return f"const {constant}"
         bits = new_values.get(net)
         if bits is None:
             bits = new.source_value(net, seeds)
@@ -483,10 +489,11 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
         lines.append(f"cell {prefix}_inv{index} INVx1_ASAP7_75t_L")
         lines.append(f"connect {prefix}_inv{index} A {old_reference(usable[~bits & MASK])}")
         lines.append(f"connect {prefix}_inv{index} Y new {made[net]}")
-    clock_peers = defaultdict(list)
-    for name, (master, pins) in old.cells.items():
-        if master in liberty.sequential and "CLK" in pins:
-            clock_peers[old.resolve(pins["CLK"])].append(name)
+    # registers of both netlists by their clock net in the new one, in the new netlist's order
+    old_peers = defaultdict(list)
+    for name, (master, pins) in new.cells.items():
+        if pins.get("CLK") and register_name(name) in old.registers:
+            old_peers[new.resolve(pins["CLK"])].append(name)
     for name in sorted(added_registers):
         master, pins = new.cells[name]
         lines.append(f"register {name} {master}")
@@ -495,9 +502,7 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
             if liberty.is_output(master, pin):
                 lines.append(f"connect {name} {pin} new {made[net]}")
             elif pin == "CLK":
-                peers = [n for n, (m, p) in new.cells.items()
-                         if n != name and p.get("CLK") and new.resolve(p["CLK"]) == net
-                         and register_name(n) in old.registers]
+                peers = [n for n in old_peers[net] if n != name]
                 if not peers:
                     raise SystemExit(f"eco_match: no old register shares the clock of {name}")
                 lines.append(f"connect {name} CLK clock {old.registers[register_name(peers[0])]}")
