@@ -25,10 +25,11 @@ SIM_RUN = poppy sim --threads $(SIM_THREADS)
 EQUIV_THREADS := 8
 EQUIV_BUDGET_S := 1800
 EQUIV_JOB := tools/equiv.yaml
-EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-	$(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
-EQUIV_JOB_FILE = sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')|" -e "s|@TOP@|$(TOP)|g" \
-	-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+# $(1) the check's folder, $(2) the RTL files
+equiv_reference = gatesyn ref --threads $(EQUIV_THREADS) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	$(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(2)
+equiv_job = sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBERTY) | sed 's/, $$//')|" -e "s|@TOP@|$(TOP)|g" \
+	-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(EQUIV_JOB) > $(1)/job.yaml
 EQUIV_RUN = eqcheck --config job.yaml
 
 # own checks: thread count, then the simulator's options that name the top and turn cell timing off
