@@ -85,11 +85,16 @@ $(BUILD_DIR)/6_final.inputs: tools/tools.mk flow/final.tcl flow/scenes.tcl flow/
 		constraints/rxe.sdc constraints/rxe_shift.sdc $(FLOW_COMMON) $(BUILD_DIR)/5_route.odb FORCE
 	$(inputs_hash)
 
+# the reports of a final layout, which the ECOs use too
+define final_reports
+	BUILD_DIR=$(1) STAGE=6_final $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(1)/6_final_timing.log
+	BUILD_DIR=$(1) STAGE=6_final $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(1)/6_final_clocks.log
+	BUILD_DIR=$(1) STAGE=6_final $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(1)/6_final_layout.log
+endef
+
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
 	BUILD_DIR=$(BUILD_DIR) REPAIR_OPTIONS="$(PNR_FINAL_OPTIONS)" DESIGN_REPAIR_OPTIONS="$(PNR_DESIGN_REPAIR_OPTIONS)" $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log
-	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/6_final_timing.log
-	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/6_final_clocks.log
-	BUILD_DIR=$(BUILD_DIR) STAGE=6_final $(PNR_RUN) flow/report_layout.tcl 2>&1 | tee $(BUILD_DIR)/6_final_layout.log
+	$(call final_reports,$(BUILD_DIR))
 
 # gds: the routed DEF merged with the kit's cells in KLayout, through the platform's layer map
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
@@ -101,10 +106,14 @@ GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7s
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/6_final.odb
 	cp $(BUILD_DIR)/6_final.def $@
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+define write_gds
 	klayout -zz -r flow/gds.py -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
-	  -rd cell_gds_files="$(GDS_CELLS)" -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ -rd top_name=rxe \
-	  2>&1 | tee $(BUILD_DIR)/gds.log
+	  -rd cell_gds_files="$(GDS_CELLS)" -rd def_file=$(1)/6_final.def -rd gds_file=$(1)/final.gds -rd top_name=rxe \
+	  2>&1 | tee $(1)/gds.log
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	$(call write_gds,$(BUILD_DIR))
 
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
@@ -162,15 +171,20 @@ EQUIV_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7s
 
 equiv: $(EQUIV_DIR)/passed
 
+# $(1) the layout folder, $(2) the check's folder, $(3) the RTL files
+define equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cp -rl $(1)/synth_stages $(2)/in/stages
+	tclsh scripts/remove_ports.tcl $(1)/6_final.v $(2)/in/netlist.v $(SCAN_OUTPUTS)
+	$(call equiv_reference,$(2),$(3)) 2>&1 | tee $(2)/reference.log
+	$(call equiv_job,$(2))
+	cd "$$(realpath $(2))" && $(EQUIV_RUN) 2>&1 | tee run.log
+	touch $(2)/passed
+endef
+
 $(EQUIV_DIR)/passed: $(BUILD_DIR)/6_final.odb scripts/remove_ports.tcl $(EQUIV_JOB)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	cp -rl $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
-	tclsh scripts/remove_ports.tcl $(BUILD_DIR)/6_final.v $(EQUIV_DIR)/in/netlist.v $(SCAN_OUTPUTS)
-	$(EQUIV_REFERENCE) 2>&1 | tee $(EQUIV_DIR)/reference.log
-	$(EQUIV_JOB_FILE)
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN) 2>&1 | tee run.log
-	touch $@
+	$(call equivalence,$(BUILD_DIR),$(EQUIV_DIR),$(RTL_FILES))
 
 # continuous integration of the flow: every step runs, and any failure fails the whole
 ci-flow:
@@ -194,3 +208,4 @@ include checks.mk
 include protocol/model.mk
 include verify.mk
 include eco/eco.mk
+include views.mk

@@ -7,10 +7,12 @@ CELL_MODELS := $(CHECK_DIR)/cells.v
 
 .PHONY: own-checks check-scan check-xprop check-vt check-clock-slew check-clock-gating check-eco-room
 
-# all six run, and any failure fails the target
+# all run, and any failure fails the target; the ECO room is a check of the base layout only
+OWN_CHECKS ?= check-scan check-xprop check-vt check-clock-slew check-clock-gating check-eco-room
+
 own-checks:
 	@status=0; \
-	for check in check-scan check-xprop check-vt check-clock-slew check-clock-gating check-eco-room; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status

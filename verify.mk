@@ -31,11 +31,31 @@ ci-bench:
 
 ci: ci-bench ci-flow
 
-# every stage to GDS, the whole sign-off run and the project's own checks; SIGNOFF_OPTIONS=--record records the run
-signoff: gds
+# every stage to GDS and both ECOs, then for each revision the whole sign-off run and the project's own checks;
+# SIGNOFF_OPTIONS=--record records the runs
+SIGNOFF_JOBS := 4
+ECO_OWN_CHECKS := check-scan check-xprop check-vt check-clock-slew check-clock-gating
+
+# $(1) the revision, $(2) its layout folder, $(3) its sources' folder
+define signoff_revision
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) -D variant=$(1) -D layout=$(2) -D sources=$(3) \
+	  || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(2)/6_final CHECK_DIR=build/checks/$(1) \
+	  DESIGN_JSON=$(3)/design.json $(if $(filter a0,$(1)),,OWN_CHECKS="$(ECO_OWN_CHECKS)") || status=1; \
+	PLACED_DEF=$(2)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1;
+endef
+
+signoff: gds eco1 eco2
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(BUILD_DIR)/6_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	PLACED_DEF=$(BUILD_DIR)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(call signoff_revision,a0,$(BUILD_DIR),.) \
+	$(call signoff_revision,e1,$(E1_BUILD),$(ECO_BUILD)/e1) \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(call signoff_revision,b0,$(B0_BUILD),$(ECO_BUILD)/b0) \
+	exit $$status
+
+# one revision's sign-off alone: make signoff-e1
+signoff-a0 signoff-e1 signoff-b0: signoff-%: gds eco1 eco2
+	@status=0; \
+	$(call signoff_revision,$*,$(if $(filter a0,$*),$(BUILD_DIR),$(if $(filter e1,$*),$(E1_BUILD),$(B0_BUILD))),$(if $(filter a0,$*),.,$(ECO_BUILD)/$*)) \
 	exit $$status

@@ -108,12 +108,24 @@ proc eco_apply {path} {
         set old [$driver getNet]
         set new [eco_net new $net_name]
         foreach iterm [$old getITerms] {
-          if {$iterm eq $driver} continue
+          # the scan chain keeps its links
+          if {$iterm eq $driver || [[$iterm getMTerm] getName] eq "SI"} continue
           $iterm disconnect
           $iterm connect $new
         }
         if {[llength [$old getBTerms]]} { eco_fail "$inst_name/$pin drives a port" }
         lappend eco_rewired [$old getName]
+      }
+      reconnect {
+        lassign $words - inst_name pin
+        set iterm [[eco_inst $inst_name] findITerm $pin]
+        if {$iterm eq "NULL"} { eco_fail "no pin $pin on $inst_name" }
+        set old [$iterm getNet]
+        if {$old eq "NULL"} { eco_fail "$inst_name/$pin is not connected" }
+        $iterm disconnect
+        set net [eco_net {*}[lrange $words 3 end]]
+        $iterm connect $net
+        lappend eco_rewired [$old getName] [$net getName]
       }
       default { eco_fail "unreadable patch line: $line" }
     }
@@ -122,7 +134,7 @@ proc eco_apply {path} {
 
 # gates left without loads, and then their own drivers, are removed
 proc eco_sweep {} {
-  global block eco_swept
+  global block eco_swept eco_rewired
   set eco_swept {}
   set changed 1
   while {$changed} {
@@ -141,6 +153,11 @@ proc eco_sweep {} {
       foreach iterm $outputs {
         set net [$iterm getNet]
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      }
+      # the nets that fed it lose a pin, so their wires are routed again
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal]} { lappend eco_rewired [$net getName] }
       }
       lappend eco_swept [$inst getName]
       odb::dbInst_destroy $inst
@@ -267,4 +284,76 @@ proc eco_stitch {chains_in chains_out} {
   }
   close $channel
   return [lmap order $chains { llength $order }]
+}
+
+# the nets of a clock branch that drive flops, found from one of them up through the tree's buffers to the
+# branch's gate or port and down again
+proc eco_branch_leaves {net} {
+  set tree {^(BUF|INV|CKINV)}
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp $tree [[$driver getMaster] getName]]} break
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} break
+    set net $input
+  }
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[regexp $tree [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        dict set leaves [$net getName] $net
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+# each new flop goes on the leaf of its branch whose nearest flop is nearest to it, with at most a few new
+# flops on one leaf, so that no leaf's slew or arrival moves much
+proc eco_spread_clocks {{per_leaf 1}} {
+  global eco_registers
+  set added {}
+  foreach inst $eco_registers {
+    set clock [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    # leaves with more flops than the branch's mean are passed over while a smaller one is free
+    set leaves [eco_branch_leaves $clock]
+    set sinks {}
+    foreach leaf $leaves { dict set sinks [$leaf getName] [llength [$leaf getITerms]] }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / double([llength $leaves])}]
+    set small [lmap leaf $leaves { expr {[dict get $sinks [$leaf getName]] <= $mean ? $leaf : [continue]} }]
+    if {[llength $small]} { set leaves $small }
+    set best ""
+    foreach leaf $leaves {
+      if {[dict exists $added [$leaf getName]] && [dict get $added [$leaf getName]] >= $per_leaf} continue
+      foreach iterm [$leaf getITerms] {
+        set peer [$iterm getInst]
+        if {$peer eq $inst || $peer in $eco_registers || [$iterm getIoType] ne "INPUT"} continue
+        lassign [$peer getLocation] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+      }
+    }
+    if {$best eq ""} { eco_fail "no clock leaf for [$inst getName]" }
+    set leaf [lindex $best 1]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf
+    dict incr added [$leaf getName]
+  }
+  puts "eco: [llength $eco_registers] new flops on [dict size $added] clock leaves"
 }

@@ -25,6 +25,7 @@ global_route -start_incremental
 eco_apply $patch
 eco_sweep
 eco_place
+eco_spread_clocks
 puts "eco: [llength $eco_added] instances added, [llength $eco_swept] removed, [llength $eco_rewired] nets rewired"
 
 # only the new cells move in legalization, into the room that the base kept free (no padding here)
@@ -70,6 +71,63 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+
+# timing of the patched layout on its extracted wires
+define_process_corner -ext_model_index 0 $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/6_eco.spef
+read_spef $build_dir/6_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# repair of what the patch broke
+# only misses are repaired, with no hold margin, so that paths that the base signed off keep their cells
+set routed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} continue
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
+set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
+set_dont_use $dont_use_cells
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin 0 {*}$repair_options
+
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+check_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco repair: [expr {[llength [$block getInsts]] - [dict size $routed]}] instances more, [dict size $touched] nets routed again"
+global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/6_final_drc.rpt -verbose 1
 

@@ -207,7 +207,8 @@ class Netlist:
             value = ~value & MASK
         return value
 
-    def evaluate(self, values, gates, seeds, fixed=()):
+    def evaluate(self, values, gates, seeds, fixed=(), override=None):
+        override = override or {}
         for name in gates:
             outs, pins = self.gates[name]
             for net, (names, code) in outs:
@@ -215,7 +216,7 @@ class Netlist:
                     continue
                 local = {}
                 for pin in names:
-                    input_net = pins[pin]
+                    input_net = override.get((name, pin), pins[pin])
                     if input_net not in values:
                         values[input_net] = self.source_value(input_net, seeds)
                     local[pin] = values[input_net]
@@ -250,6 +251,28 @@ class Netlist:
         return found
 
 
+class Overlay(dict):
+    """Values of a trial over the accepted ones, which stay untouched."""
+
+    def __init__(self, base):
+        super().__init__()
+        self.base = base
+
+    def __missing__(self, key):
+        return self.base[key]
+
+    def __contains__(self, key):
+        return dict.__contains__(self, key) or key in self.base
+
+    def get(self, key, default=None):
+        return self[key] if key in self else default
+
+    def flatten(self):
+        merged = dict(self.base)
+        merged.update(self)
+        return merged
+
+
 def data_pins(netlist, name):
     master, pins = netlist.cells[name]
     return {p: netlist.resolve(n) for p, n in pins.items()
@@ -279,6 +302,7 @@ def main():
 
     # register inputs of the new netlist that the old one must reproduce
     targets = {}
+    target_new = {}
     added_registers = []
     for base, name in sorted(new.registers.items()):
         if base not in old.registers:
@@ -288,23 +312,32 @@ def main():
         for pin, net in data_pins(new, name).items():
             if pin in old_pins:
                 targets[(old.registers[base], pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
+                target_new[(old.registers[base], pin)] = net
     for name, (master, pins) in new.cells.items():
         if master.startswith("fakeram") and name in old.cells:
             old_pins = data_pins(old, name)
             for pin, net in data_pins(new, name).items():
                 targets[(name, pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
+                target_new[(name, pin)] = net
     removed_registers = sorted(set(old.registers) - set(new.registers))
 
-    def wrong(values):
-        return {key for key, (net, want) in targets.items()
-                if values.get(net, old.source_value(net, seeds) if net not in values else None) != want}
+    def wrong(values, pin_override=None):
+        pin_override = pin_override or {}
+        result = set()
+        for key, (net, want) in targets.items():
+            net = pin_override.get(key, net)
+            if net not in values:
+                values[net] = old.source_value(net, seeds)
+            if values[net] != want:
+                result.add(key)
+        return result
 
     values = dict(old_values)
     missing = wrong(values)
     changed_registers = sorted({key[0] for key in missing})
     print(f"eco_match: register inputs to change {len(missing)} on {len(changed_registers)} registers and macros")
 
-    # new nets that the old netlist lacks, as candidate values for old nets
+    # new nets that the old netlist lacks, as candidate values for old nets, in either polarity
     old_by_value = {}
     for net, bits in old_values.items():
         old_by_value.setdefault(bits, net)
@@ -315,65 +348,186 @@ def main():
     candidate_items = list(candidates.items())
     print(f"eco_match: new nets without an old match {len(candidate_items)}")
 
-    # greedy substitution of old nets by new functions, each kept only if it breaks nothing
+    candidate_nets = {new_net: bits for bits, new_net in candidate_items}
+
+    def nearest_candidates(bits, nets, count):
+        """The new nets nearest to a value, as (distance, value to take, new net, inverted)."""
+        ranked = []
+        for new_net in nets:
+            target_bits = candidate_nets[new_net]
+            distance = (bits ^ target_bits).bit_count()
+            if distance == 0 or distance == WIDTH:
+                continue
+            if distance <= WIDTH // 2:
+                ranked.append((distance, target_bits, new_net, False))
+            else:
+                ranked.append((WIDTH - distance, ~target_bits & MASK, new_net, True))
+        ranked.sort(key=lambda entry: entry[0])
+        return ranked[:count]
+
+    # the new nets without an old match in the fan-in of each register input
+    new_cones = {}
+
+    def new_cone(key):
+        if key not in new_cones:
+            new_cones[key] = sorted(n for n in new.fanin_nets({new.resolve(target_new[key])}) if n in candidate_nets)
+        return new_cones[key]
+
+    # the units (top-level instances) whose registers each gate's output reaches
+    def unit_of(name):
+        parts = re.findall(r"(?:[^.\[]|\[[^\]]*\])+", register_name(name))
+        path = []
+        for part in parts[:-1]:
+            path.append(part)
+            if part.startswith("u_"):
+                break
+        return ".".join(path) or "top"
+
+    reach = {}
+    for name in reversed(old.order):
+        units = set()
+        for net, compiled in old.gates[name][0]:
+            for load, pin in old.fanout.get(net, ()):
+                if load in old.gates:
+                    units |= reach[load]
+                else:
+                    units.add(unit_of(load))
+            if net in old.inputs or not old.fanout.get(net):
+                units.add("top")
+        reach[name] = frozenset(units) if len(units) <= 3 else frozenset(["mixed"])
+
+    def load_unit(name):
+        return reach[name] if name in old.gates else frozenset([unit_of(name)])
+
+    # value classes of old nets: a net and its buffered or inverted copies
+    def class_key(bits):
+        return min(bits, ~bits & MASK)
+
+    members = defaultdict(list)
+    for net, bits in old_values.items():
+        if net in old.driver or net in old.inputs:
+            members[class_key(bits)].append(net)
+
+    # greedy moves, each kept only if it breaks nothing: an old net takes a new function at all its loads, or the
+    # loads in one unit of a net and all its copies take a new net instead
     substitutions = []
+    reconnections = []
     patched = set()
+    pin_override = {}
+    used_new = set()
     nearest = {}
     while missing:
-        region = old.fanin_nets({targets[key][0] for key in missing})
-        # gate outputs and register outputs can take a new function; clock gates and macros keep theirs
-        region = [net for net in region if net in old.driver and net not in patched
-                  and (old.driver[net][0] in old.gates
-                       or (old.cells[old.driver[net][0]][0] in liberty.sequential
-                           and "CLK" in old.cells[old.driver[net][0]][1]
-                           and "GCLK" not in old.cells[old.driver[net][0]][1]))]
-        ranked = []
-        for net in region:
+        wanted_units = {unit_of(key[0]) for key in missing}
+        options_of = defaultdict(dict)
+        for key in sorted(missing)[:64]:
+            cone = old.fanin_nets({pin_override.get(key, targets[key][0])})
+            cone = [net for net in cone if net in old.driver and net not in patched
+                    and (old.driver[net][0] in old.gates
+                         or (old.cells[old.driver[net][0]][0] in liberty.sequential
+                             and "CLK" in old.cells[old.driver[net][0]][1]
+                             and "GCLK" not in old.cells[old.driver[net][0]][1]))]
+            nets = new_cone(key)
+            for net in cone:
+                for option in nearest_candidates(values[net], nets, 3):
+                    options_of[net][option[2]] = option
+        moves = []
+        seen_classes = set()
+        for net, found in options_of.items():
             bits = values[net]
-            if (net, bits) not in nearest:
-                best = None
-                for target_bits, new_net in candidate_items:
-                    distance = (bits ^ target_bits).bit_count()
-                    if distance and (best is None or distance < best[0]):
-                        best = (distance, target_bits, new_net)
-                nearest[(net, bits)] = best
-            best = nearest[(net, bits)]
-            if best:
-                ranked.append((best[0], net, best[1], best[2]))
-        ranked.sort()
+            options = sorted(found.values(), key=lambda entry: entry[0])[:4]
+            for distance, target_bits, new_net, inverted in options:
+                moves.append((distance, "net", net, target_bits, new_net, inverted, None))
+            key = class_key(old_values.get(net, bits))
+            if key in seen_classes or old_values.get(net) != bits:
+                continue
+            seen_classes.add(key)
+            loads = defaultdict(list)
+            for copy in members[key]:
+                if copy in patched:
+                    continue
+                for load, pin in old.fanout.get(copy, ()):
+                    if (load, pin) in pin_override or (load not in old.gates and (load, pin) not in targets):
+                        continue
+                    unit = load_unit(load)
+                    if unit & wanted_units:
+                        loads[unit].append((load, pin, old_values[copy] != old_values[net]))
+            for distance, target_bits, new_net, inverted in options:
+                for unit, pins in loads.items():
+                    moves.append((distance, "unit", net, target_bits, new_net, inverted, tuple(pins)))
+        moves.sort(key=lambda move: (move[0], move[1]))
         choice = None
-        for distance, net, target_bits, new_net in ranked[:400]:
-            trial = dict(values)
-            trial[net] = target_bits
-            cone = old.fanout_gates([net])
-            old.evaluate(trial, cone, seeds, fixed={net} | patched)
-            now = wrong(trial)
+        for move in moves[:600]:
+            distance, kind, net, target_bits, new_net, inverted, pins = move
+            trial = Overlay(values)
+            override = dict(pin_override)
+            if kind == "net":
+                trial[net] = target_bits
+                cone = old.fanout_gates([net])
+                fixed = {net} | patched
+            else:
+                starts = []
+                for load, pin, flipped in pins:
+                    virtual = ("pin", load, pin)
+                    trial[virtual] = ~target_bits & MASK if flipped else target_bits
+                    override[(load, pin)] = virtual
+                    if load in old.gates:
+                        starts.append(load)
+                cone = sorted(set(starts) | set(old.fanout_gates(
+                    [n for load in starts for n, c in old.gates[load][0]])), key=old.position.get)
+                fixed = patched
+            old.evaluate(trial, cone, seeds, fixed=fixed, override=override)
+            now = wrong(trial, override)
             if now < missing:
-                gain = len(missing) - len(now)
-                if choice is None or gain > choice[0]:
-                    choice = (gain, net, target_bits, new_net, trial, now)
+                score = (len(missing) - len(now), new_net in used_new, not inverted)
+                if choice is None or score > choice[0]:
+                    choice = (score, move, trial, override, now)
         if choice is None:
-            print(f"eco_match: no substitution mends the last {len(missing)} register inputs")
+            print(f"eco_match: no move mends the last {len(missing)} register inputs")
             break
-        gain, net, target_bits, new_net, values, missing = choice
-        patched.add(net)
-        substitutions.append((net, new_net))
-        print(f"eco_match: old net {net} takes new net {new_net}, {gain} register inputs mended, {len(missing)} left")
+        score, move, trial, override, missing = choice
+        distance, kind, net, target_bits, new_net, inverted, pins = move
+        values = trial.flatten()
+        pin_override = override
+        used_new.add(new_net)
+        if kind == "net":
+            patched.add(net)
+            substitutions.append((net, new_net, inverted))
+            print(f"eco_match: old net {net} takes {'~' if inverted else ''}{new_net}, "
+                  f"{score[0]} register inputs mended, {len(missing)} left")
+        else:
+            for load, pin, flipped in pins:
+                reconnections.append((load, pin, new_net, inverted != flipped))
+            print(f"eco_match: {len(pins)} loads of {net} and its copies take {'~' if inverted else ''}{new_net}, "
+                  f"{score[0]} register inputs mended, {len(missing)} left")
 
-    # gates that build the substituted values and the new registers' inputs from old nets
+    # gates that build the new values and the new registers' inputs from old nets
     forbidden = set()
+    changed_gates = [load for load, pin, new_net, inverted in reconnections if load in old.gates]
     for net in patched:
         forbidden.add(net)
-        for name in old.fanout_gates([net]):
-            forbidden.update(n for n, c in old.gates[name][0])
+        changed_gates.extend(old.fanout_gates([net]))
+    for name in set(changed_gates) | set(old.fanout_gates(
+            [n for load in changed_gates for n, c in old.gates[load][0]])):
+        forbidden.update(n for n, c in old.gates[name][0])
+    # of old nets with one value, the one nearest to the registers serves: random values can make a register's
+    # next state look equal to its output where its enable is rarely true
+    depth = {}
+    for name in old.order:
+        outs, pins = old.gates[name]
+        level = 1 + max((depth.get(net, 0) for pin, net in pins.items()
+                         if not liberty.is_output(old.cells[name][0], pin)), default=0)
+        for net, compiled in outs:
+            depth[net] = level
     usable = {}
     for net, bits in values.items():
-        if net not in forbidden:
-            usable.setdefault(bits, net)
+        if isinstance(net, str) and net not in forbidden:
+            if bits not in usable or depth.get(net, 0) < depth.get(usable[bits], 0):
+                usable[bits] = net
     added = {}
     inverters = set()
     joined = set()
-    stack = [new_net for net, new_net in substitutions]
+    stack = [new_net for net, new_net, inverted in substitutions]
+    stack.extend(new_net for load, pin, new_net, inverted in reconnections)
     for name in added_registers:
         stack.extend(data_pins(new, name).values())
     seen = set()
@@ -385,11 +539,13 @@ def main():
         bits = new_values.get(net)
         if bits is None:
             bits = new.source_value(net, seeds)
-        if bits in usable:
+        complement = ~bits & MASK
+        if bits in usable and (complement not in usable
+                               or depth.get(usable[bits], 0) <= depth.get(usable[complement], 0) + 1):
             joined.add(usable[bits])
             continue
-        if (~bits & MASK) in usable:
-            joined.add(usable[~bits & MASK])
+        if complement in usable:
+            joined.add(usable[complement])
             inverters.add(net)
             continue
         driver = new.driver.get(net)
@@ -399,7 +555,8 @@ def main():
         added[name] = new.cells[name][0]
         stack.extend(new.gates[name][1][p] for p in new.gates[name][1]
                      if not liberty.is_output(new.cells[name][0], p))
-
+    flipped_nets = {new_net for net, new_net, inverted in substitutions if inverted}
+    flipped_nets |= {new_net for load, pin, new_net, inverted in reconnections if inverted}
     near = set()
     for net in joined | patched:
         if net in old.driver:
@@ -409,15 +566,18 @@ def main():
                 near.add(name)
     area = sum(liberty.area.get(m, 0.0) for m in added.values())
     area += sum(liberty.area.get(new.cells[n][0], 0.0) for n in added_registers)
-    area += len(inverters) * liberty.area.get("INVx1_ASAP7_75t_L", 0.0)
-    count = len(added) + len(inverters) + len(added_registers)
-    print(f"eco_match: registers added {len(added_registers)}, removed {len(removed_registers)}, old nets substituted {len(substitutions)}")
+    area += (len(inverters) + len(flipped_nets)) * liberty.area.get("INVx1_ASAP7_75t_L", 0.0)
+    count = len(added) + len(inverters) + len(flipped_nets) + len(added_registers)
+    print(f"eco_match: registers added {len(added_registers)}, removed {len(removed_registers)}, "
+          f"old nets substituted {len(substitutions)}, loads reconnected {len(reconnections)}")
     print(f"eco_match: gates added {len(added)}, inverters {len(inverters)}, old nets joined {len(joined)}")
     print(f"eco_match: instances added {count}, area {area:.1f} um2, register inputs left wrong {len(missing)}")
     if args.list:
         with open(args.list, "w") as handle:
-            for net, new_net in substitutions:
-                handle.write(f"substitute {net} {new_net}\n")
+            for net, new_net, inverted in substitutions:
+                handle.write(f"substitute {net} {'~' if inverted else ''}{new_net}\n")
+            for load, pin, new_net, inverted in reconnections:
+                handle.write(f"reconnect {load} {pin} {'~' if inverted else ''}{new_net}\n")
             for name in added_registers:
                 handle.write(f"added_register {new.cells[name][0]} {name}\n")
             for name, master in sorted(added.items()):
@@ -428,13 +588,13 @@ def main():
                 handle.write(f"wrong {key[0]} {key[1]}\n")
     if args.patch:
         write_patch(args.patch, args.prefix, old, new, liberty, seeds, new_values, usable, added, inverters,
-                    added_registers, substitutions)
+                    added_registers, substitutions, reconnections)
     if missing:
         sys.exit(1)
 
 
 def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, added, inverters, added_registers,
-                substitutions):
+                substitutions, reconnections):
     """The patch in terms of the old netlist's instances, which the layout keeps by name."""
     added_registers = set(added_registers)
     made = {}
@@ -508,9 +668,28 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
                 lines.append(f"connect {name} CLK clock {old.registers[register_name(peers[0])]}")
             else:
                 lines.append(f"connect {name} {pin} {reference(net)}")
-    for old_net, new_net in substitutions:
+    # substituted nets and reconnected loads, through one inverter for each new net taken in the other polarity
+    complements = {}
+
+    def taken(new_net, inverted):
+        if not inverted:
+            return reference(new_net)
+        if new_net not in complements:
+            name = f"{prefix}_cinv{len(complements)}"
+            complements[new_net] = name
+            lines.append(f"cell {name} INVx1_ASAP7_75t_L")
+            lines.append(f"connect {name} A {reference(new_net)}")
+            lines.append(f"connect {name} Y new {name}_net")
+        return f"new {complements[new_net]}_net"
+
+    for old_net, new_net, inverted in substitutions:
         inst, pin = old.driver[old_net]
-        lines.append(f"rewire {inst} {pin} {reference(new_net).split()[1]}")
+        source = taken(new_net, inverted)
+        if not source.startswith("new "):
+            raise SystemExit(f"eco_match: {old_net} would take the old net {source}")
+        lines.append(f"rewire {inst} {pin} {source.split()[1]}")
+    for load, pin, new_net, inverted in reconnections:
+        lines.append(f"reconnect {load} {pin} {taken(new_net, inverted)}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
