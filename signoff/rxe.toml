@@ -1,11 +1,13 @@
-include = ["signoff/rxe.limits.toml", "signoff/rxe.bumps.toml"]
+include = ["signoff/rxe.limits.toml", "signoff/rxe.bumps.toml", "signoff/rxe.$variant.toml"]
 name = "rxe-$variant"
-design = "design.json"
+design = "$sources/design.json"
 patience = 3
 
+# a0 is the frozen base, e1 adds the continuation stall, b0 adds the completion priority as well
 [vars]
 variant = "a0"
 layout = "build/rxe"
+sources = "."
 
 [files]
 synth = "$layout/synth.v"

@@ -1,0 +1,1 @@
+# the frozen base: no start database to compare with
