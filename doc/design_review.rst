@@ -209,3 +209,13 @@ or check that covers it.
      - The pending count as the bench can bound it from descriptor and completion writes, and the grant order at the AW port with AWREADY and WREADY held high.
      - B0 bench, backlog run
 
+   * - E10
+     - A request woken, beaten to the frame and served again in stall cycle 63 was refused although a refill was counted in that service cycle, and the frame stayed cached (found by the allocator model with the stall term).
+     - medium
+     - The wake by a refill counted in a refusing service stays open through stall cycle 64, and the specification answers such a request one cycle after its next service.
+     - B0 allocator model; B0 bench, late wake case
+   * - E11
+     - The socket compare and the stall counter's bound lay on the continuation pick path, which missed the clock by up to 200 ps once patched into the A0 layout.
+     - medium
+     - The refill's socket compare is registered from the cycle before the refill is counted, when both sockets already hold, and the end of the wake window is a register of its own.
+     - B0 bench, exact stall monitor; ECO 1 layout timing

@@ -764,9 +764,12 @@ other lane's service delays the woken request.
 A refill in stall cycle 64 comes too late because its entries are counted in
 cycle S + 65, the cycle of the refusal. A woken request whose service is
 delayed is answered one cycle after that service, with a grant or, if the
-count is 0 again and stall cycle 64 has passed, with a refusal. Every answer
+count is 0 again and stall cycle 64 has passed, with a refusal. If the count
+is 0 again before that, the request parks again. A refill counted in the
+cycle of such a service wakes the request in the next cycle, even when that
+is stall cycle 64, because the refill itself came in time. Every answer
 therefore comes in cycle S + 65 at the latest, or one cycle after the
-service of a request woken in stall cycles 0 to 63. These rules can be
+service of a request woken in stall cycles 0 to 64. These rules can be
 checked as assertions on ``u_alloc`` (its ``cont_req``, ``cont_reply``,
 ``cont_reply_ok``, ``fill_done_valid`` and ``fill_done_socket``, with S
 taken from ``cont_service`` and ``count``).

@@ -284,7 +284,213 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    bit traffic_on;
    int traffic_sockets[$];
    int traffic_max_length;
-@@ -873,6 +881,7 @@
+@@ -400,6 +408,195 @@
+     end
+   end
+ 
++  // continuation stall on the allocator
++  // the state is sampled at the core clock edge, before the edge's updates, as the port monitors above sample it
++
++  typedef enum int {STALL_EARLY, STALL_GRANTED, STALL_REFUSED} stall_end;
++  typedef enum int {WAIT_NONE, WAIT_ANSWER, WAIT_PARKED, WAIT_WOKEN} stall_wait;
++
++  typedef struct {
++    int lane;
++    int socket;
++    longint start;
++    int first_refill;
++    int wake_refill;
++    int refill_service;
++    stall_end outcome;
++    longint answer;
++    bit delayed;
++  } stall_record;
++
++  localparam int STALL_BOUND = 64;
++
++  longint alloc_cycle;
++  stall_wait lane_wait[8];
++  bit lane_stalled[8];
++  longint lane_start[8];
++  int lane_socket[8];
++  longint lane_service[8];
++  longint lane_wake[8];
++  int lane_first_refill[8];
++  int lane_wake_refill[8];
++  int lane_refill_service[8];
++  bit lane_delayed[8];
++  longint lane_answer[8];
++  bit lane_grant[8];
++  bit headers_held;
++  int held_socket;
++  stall_record stall_records[$];
++  int stall_ends[3];
++  int stall_delays;
++  int header_holds;
++  int answers_checked;
++
++  function automatic void stall_clear();
++    for (int i = 0; i < 8; i++) begin
++      lane_wait[i] = WAIT_NONE;
++      lane_stalled[i] = 1'b0;
++    end
++    headers_held = 1'b0;
++  endfunction
++
++  function automatic void stall_finish(int i, bit granted);
++    stall_record record;
++    if (lane_stalled[i]) begin
++      record.lane = i;
++      record.socket = lane_socket[i];
++      record.start = lane_start[i];
++      record.first_refill = lane_first_refill[i];
++      record.wake_refill = lane_wake_refill[i];
++      record.refill_service = lane_refill_service[i];
++      record.outcome = !granted ? STALL_REFUSED : lane_wake_refill[i] < 2 ? STALL_EARLY : STALL_GRANTED;
++      record.answer = alloc_cycle;
++      record.delayed = lane_delayed[i];
++      stall_records.push_back(record);
++      stall_ends[record.outcome]++;
++      if (record.delayed)
++        stall_delays++;
++    end
++    lane_wait[i] = WAIT_NONE;
++    lane_stalled[i] = 1'b0;
++  endfunction
++
++  function automatic void stall_monitor();
++    logic [7:0] requests = 8'(dut.u_alloc.cont_req);
++    logic [7:0] replies = 8'(dut.u_alloc.cont_reply);
++    logic [7:0] grants = 8'(dut.u_alloc.cont_reply_ok);
++    logic [55:0] counters = 56'(dut.u_alloc.stall_count);
++    bit service = dut.u_alloc.cont_service === 1'b1;
++    bit picked = dut.u_alloc.pick_valid === 1'b1;
++    int pick_lane = int'(dut.u_alloc.pick_lane);
++    int pick_socket = int'(dut.u_alloc.pick_socket);
++    bit empty = dut.u_alloc.count[pick_socket] == 5'd0;
++    bit refill = dut.u_alloc.fill_done_valid === 1'b1;
++    int refill_socket = int'(dut.u_alloc.fill_done_socket);
++    bit held = dut.u_alloc.refill_urgent === 1'b1;
++    longint now = alloc_cycle;
++
++    // headers wait in the cycle after a refusing service that saw its socket refilled
++    if (headers_held && dut.u_alloc.hdr_ready === 1'b1)
++      model.fail($sformatf("allocator took a header in cycle %0d, after a refusing service of socket %0d with its refill",
++                           now, held_socket));
++    if (headers_held)
++      header_holds++;
++    headers_held = service && empty && refill && refill_socket == pick_socket;
++    held_socket = pick_socket;
++
++    for (int i = 0; i < model.lanes; i++) begin
++      int counter = int'(counters[7 * i +: 7]);
++      int expected = 0;
++      bit served = service && pick_lane == i;
++
++      if (lane_stalled[i] && now > lane_start[i])
++        expected = now - lane_start[i] - 1 < STALL_BOUND ? int'(now - lane_start[i] - 1) : STALL_BOUND;
++      if (counter != expected)
++        model.fail($sformatf("lane %0d stall counter %0d %s, %0d expected", i, counter,
++                             lane_stalled[i] ? $sformatf("in cycle S + %0d", now - lane_start[i]) : "with no stall", expected));
++
++      if (lane_stalled[i] && refill && refill_socket == lane_socket[i] && lane_first_refill[i] < 0)
++        lane_first_refill[i] = int'(now - lane_start[i]);
++
++      // answer
++      if (lane_wait[i] == WAIT_NONE || lane_wait[i] == WAIT_WOKEN || lane_answer[i] != now) begin
++        if (replies[i])
++          model.fail($sformatf("lane %0d answered (%s) in cycle %0d with no answer due%s", i, grants[i] ? "grant" : "refusal",
++                               now, lane_stalled[i] ? $sformatf(", S + %0d of its stall", now - lane_start[i]) : ""));
++        if (replies[i])
++          stall_finish(i, grants[i]);
++      end else begin
++        answers_checked++;
++        if (!replies[i])
++          model.fail($sformatf("lane %0d not answered in cycle %0d%s, %s due", i, now,
++                               lane_stalled[i] ? $sformatf(" (S + %0d)", now - lane_start[i]) : "",
++                               lane_grant[i] ? "a grant" : "a refusal"));
++        else if (grants[i] != lane_grant[i])
++          model.fail($sformatf("lane %0d answered with a %s in cycle %0d%s, a %s expected", i, grants[i] ? "grant" : "refusal",
++                               now, lane_stalled[i] ? $sformatf(" (S + %0d)", now - lane_start[i]) : "",
++                               lane_grant[i] ? "grant" : "refusal"));
++        stall_finish(i, grants[i]);
++      end
++
++      if (lane_stalled[i] && !requests[i])
++        model.fail($sformatf("lane %0d dropped its continuation request in cycle S + %0d of its stall", i,
++                             now - lane_start[i]));
++
++      // service
++      if (served) begin
++        if (lane_wait[i] == WAIT_PARKED || lane_wait[i] == WAIT_ANSWER)
++          model.fail($sformatf("lane %0d served in cycle %0d while %s", i, now,
++                               lane_wait[i] == WAIT_PARKED ? "parked" : "its answer was due"));
++        if (lane_wait[i] == WAIT_WOKEN && now != lane_wake[i] + 1)
++          lane_delayed[i] = 1'b1;
++        if (!empty || (lane_stalled[i] && now >= lane_start[i] + STALL_BOUND)) begin
++          lane_wait[i] = WAIT_ANSWER;
++          lane_answer[i] = now + 1;
++          lane_grant[i] = !empty;
++        end else begin
++          if (!lane_stalled[i]) begin
++            lane_stalled[i] = 1'b1;
++            lane_start[i] = now;
++            lane_socket[i] = pick_socket;
++            lane_first_refill[i] = refill && refill_socket == pick_socket ? 0 : -1;
++            lane_wake_refill[i] = -1;
++            lane_refill_service[i] = -1;
++            lane_delayed[i] = 1'b0;
++          end
++          if (refill && refill_socket == pick_socket)
++            lane_refill_service[i] = int'(now - lane_start[i]);
++          lane_wait[i] = WAIT_PARKED;
++          lane_service[i] = now;
++          lane_answer[i] = lane_start[i] + STALL_BOUND + 1;
++          lane_grant[i] = 1'b0;
++        end
++      end
++
++      // a refill of the socket in stall cycles 0 to 63 wakes a parked request, not before the cycle after its
++      // service, so a refill counted in a refusing service in stall cycle 63 wakes it in stall cycle 64
++      if (lane_wait[i] == WAIT_PARKED && refill && refill_socket == lane_socket[i]) begin
++        longint wake = now > lane_service[i] ? now : lane_service[i] + 1;
++        if (now < lane_start[i] + STALL_BOUND) begin
++          lane_wait[i] = WAIT_WOKEN;
++          lane_wake[i] = wake;
++          lane_wake_refill[i] = int'(now - lane_start[i]);
++        end
++      end
++
++      // a woken request is picked in its wake cycle and served next, unless a refill hold or another lane's pick is
++      // in the way
++      if (lane_wait[i] == WAIT_WOKEN && now > lane_wake[i] && !served && !held && !(picked && pick_lane != i))
++        model.fail($sformatf("lane %0d woken in cycle S + %0d not served in cycle S + %0d, with nothing in its way", i,
++                             lane_wake[i] - lane_start[i], now - lane_start[i]));
++    end
++  endfunction
++
++  always @(posedge core_clk) begin
++    alloc_cycle++;
++    if (model != null && dut.u_alloc.rst_n === 1'b1)
++      stall_monitor();
++    else
++      stall_clear();
++  end
++
+   // apb domain monitor
+ 
+   always @(posedge pclk) begin
+@@ -798,6 +995,9 @@
+              model.frames_posted, model.dropped, latency_checked);
+     $display("lane rotation judged on %0d packets, least start spacing margin %0d cycles", model.rotation_checked,
+              model.spacing_margin);
++    $display("continuation stalls ended: %0d granted from stall cycles 0 and 1, %0d from 2 to 63, %0d refused, %0d after a delayed service; %0d answers and %0d header holds checked",
++             stall_ends[STALL_EARLY], stall_ends[STALL_GRANTED], stall_ends[STALL_REFUSED], stall_delays, answers_checked,
++             header_holds);
+     if (model.rotation_checked == 0)
+       model.fail("no packet was judged for its lane");
+     if (model.errors == 0)
+@@ -873,6 +1073,7 @@
        wait_quiet(20000);
        retire_socket(s);
      end
@@ -292,7 +498,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      finish_test(32'h0);
    endtask
  
-@@ -1073,6 +1082,313 @@
+@@ -1073,6 +1274,517 @@
      checkpoint("grant order");
    endtask
  
@@ -346,12 +552,62 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +      model.fail($sformatf("socket %0d holds %0d frames before a stall trial", socket, cached_frames(socket)));
 +    if (refill >= 0)
 +      feed(socket, 1, 1'b1);
++    stall_records.delete();
 +    stall_send(socket, packet);
 +    if (refill >= 0)
 +      reads.release_cycle = packet.arrival_cycle + longint'(refill) - 1;
 +    checkpoint($sformatf("stall trial of socket %0d", socket));
 +    reads.release_cycle = 0;
++    if (refill == STALL_READY)
++      check_stall_end(socket, STALL_READY, "frame 1 cached");
++    else if (refill == STALL_NONE)
++      check_stall_end(socket, STALL_NONE, "no refill");
 +  endtask
++
++  function automatic string stall_outcome(stall_end outcome);
++    case (outcome)
++      STALL_EARLY: return "granted from stall cycle 0 or 1";
++      STALL_GRANTED: return "granted from stall cycles 2 to 63";
++      default: return "refused";
++    endcase
++  endfunction
++
++  // the stalls of the socket that ended since the trial began, as the allocator monitor saw them
++  function automatic void check_stall_end(int socket, int stall_cycle, string what);
++    stall_record ended[$];
++    stall_end outcome = stall_cycle < 0 || stall_cycle >= STALL_BOUND ? STALL_REFUSED :
++                        stall_cycle < 2 ? STALL_EARLY : STALL_GRANTED;
++    int first = stall_cycle < 0 ? -1 : stall_cycle;
++    foreach (stall_records[i])
++      if (stall_records[i].socket == socket)
++        ended.push_back(stall_records[i]);
++    if (stall_cycle == STALL_READY) begin
++      if (ended.size() != 0)
++        model.fail($sformatf("%s: %0d stalls of socket %0d, none expected", what, ended.size(), socket));
++      return;
++    end
++    if (ended.size() != 1) begin
++      model.fail($sformatf("%s: %0d stalls of socket %0d ended, 1 expected", what, ended.size(), socket));
++      return;
++    end
++    if (ended[0].outcome != outcome)
++      model.fail($sformatf("%s: stall of lane %0d from cycle %0d %s, %s expected", what, ended[0].lane, ended[0].start,
++                           stall_outcome(ended[0].outcome), stall_outcome(outcome)));
++    if (ended[0].first_refill != first)
++      model.fail($sformatf("%s: first refill of socket %0d in stall cycle %0d, %0d intended (-1 for none)", what, socket,
++                           ended[0].first_refill, first));
++    if (outcome != STALL_REFUSED && ended[0].delayed)
++      model.fail($sformatf("%s: the grant of lane %0d came after a delayed service", what, ended[0].lane));
++  endfunction
++
++  function automatic int stalls_ended(int socket, stall_end outcome);
++    int count = 0;
++    foreach (stall_records[i])
++      if (stall_records[i].socket == socket && (stall_records[i].outcome == outcome ||
++                                                 (outcome == STALL_GRANTED && stall_records[i].outcome == STALL_EARLY)))
++        count++;
++    return count;
++  endfunction
 +
 +  // first write address of frame 1 after the first beat, -1 when the packet did not continue
 +  function automatic int resumed_at(rxe_packet packet);
@@ -382,7 +638,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +                           what, model.describe(packet), posted, refusal_floor()));
 +  endfunction
 +
-+  // stall cycle k is the cycle in which the continuation frame is counted, k cycles after the service; the lane sees
++  // the allocator monitor gives the stall cycle of the calibration refill, which places stall cycle 0; the lane sees
 +  // the grant k + 2 cycles after the service (3 for k of 0 or 1), one cycle after the grant that finds frame 1 cached
 +  task automatic stall_calibrate(int socket);
 +    rxe_packet packet;
@@ -397,12 +653,16 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    refill = stall_reference + 24;
 +    stall_trial(socket, refill, packet);
 +    delay = resumed_at(packet) - stall_reference;
-+    if (resumed_at(packet) < 0 || delay < 3) begin
-+      model.fail($sformatf("%s: refill %0d cycles after the first beat, %s, a stall and 2 frames expected",
-+                           model.describe(packet), refill, outcome(packet)));
++    if (stall_records.size() != 1 || stall_records[0].outcome != STALL_GRANTED || stall_records[0].delayed) begin
++      model.fail($sformatf("%s: refill %0d cycles after the first beat, %0d stalls seen, one granted from stall cycles 2 to 63 expected",
++                           model.describe(packet), refill, stall_records.size()));
 +      stall_base = stall_reference - 8;
-+    end else
-+      stall_base = int'(fed_frame.refill_first - packet.arrival_cycle) - (delay - 1);
++    end else begin
++      stall_base = int'(fed_frame.refill_first - packet.arrival_cycle) - stall_records[0].wake_refill;
++      if (delay != stall_records[0].wake_refill + 1)
++        model.fail($sformatf("%s %s, %0d cycles late expected from its refill in stall cycle %0d", model.describe(packet),
++                             outcome(packet), stall_records[0].wake_refill + 1, stall_records[0].wake_refill));
++    end
 +    $display("continuation stall: frame 1 written from cycle %0d after the first beat when cached, stall cycle 0 is a refill at cycle %0d",
 +             stall_reference, stall_base);
 +  endtask
@@ -417,6 +677,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    if (actual != refill)
 +      model.fail($sformatf("refill for stall cycle %0d accepted %0d cycles after the first beat, %0d intended", stall_cycle,
 +                           actual, refill));
++    check_stall_end(socket, stall_cycle, $sformatf("refill in stall cycle %0d", stall_cycle));
 +    if (stall_cycle > STALL_LAST)
 +      check_refused(packet, $sformatf("refill in stall cycle %0d", stall_cycle));
 +    else if (resumed_at(packet) < 0 || delay != (stall_cycle < 2 ? 2 : stall_cycle + 1))
@@ -470,6 +731,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    if (cached_frames(socket) == 0)
 +      feed(socket, 1, 1'b0);
 +    feed(socket, 1, 1'b1);
++    stall_records.delete();
 +    start = cycle;
 +    fork
 +      begin
@@ -494,6 +756,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    else if (resumed_at(packet) - stall_reference < 61)
 +      model.fail($sformatf("socket disabled in a stall: %s %s, 2 frames at least 61 cycles late expected",
 +                           model.describe(packet), outcome(packet)));
++    check_stall_end(socket, 60, "socket disabled in a stall");
 +  endtask
 +
 +  task automatic stall_recover(int socket);
@@ -518,6 +781,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +      feed(socket, 1, 1'b1);
 +      good = fed_frame;
 +    end
++    stall_records.delete();
 +    stall_send(socket, packet);
 +    reads.release_cycle = packet.arrival_cycle + longint'(stall_base + 10) - 1;
 +    reads.release_beats = 1;
@@ -529,6 +793,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    reads.release_cycle = packet.arrival_cycle + longint'(stall_base + 40) - 1;
 +    checkpoint("read error in a stall");
 +    reads.release_cycle = 0;
++    check_stall_end(socket, second ? 40 : STALL_NONE, "read error in a stall");
 +    if (!second)
 +      check_refused(packet, "read error in a stall");
 +    else if (resumed_at(packet) - stall_reference != 41 || packet.frames[1] != good)
@@ -554,6 +819,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    feed(socket, frames, 1'b1);
 +    writes[0].aw_ready_permille = 0;
 +    writes[0].w_ready_permille = 0;
++    stall_records.delete();
 +    send(make(other, 512));
 +    for (int i = 1; i < model.lanes; i++)
 +      send(make(other, 64));
@@ -584,10 +850,154 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    if (resumed != frames || first.lane == second.lane || first.frames.size() == 0 || second.frames.size() == 0)
 +      model.fail($sformatf("%s and %s stalled together in lanes %0d and %0d with %0d frames refilled: %0d continued",
 +                           model.describe(first), model.describe(second), first.lane, second.lane, frames, resumed));
++    if (stalls_ended(socket, STALL_GRANTED) != frames || stalls_ended(socket, STALL_REFUSED) != 2 - frames)
++      model.fail($sformatf("two lanes in a stall with %0d frames refilled: %0d stalls of socket %0d granted and %0d refused",
++                           frames, stalls_ended(socket, STALL_GRANTED), socket, stalls_ended(socket, STALL_REFUSED)));
 +    if (resumed_at(first) < 0)
 +      check_refused(first, "two lanes in a stall");
 +    if (resumed_at(second) < 0)
 +      check_refused(second, "two lanes in a stall");
++  endtask
++
++  // two packets of the socket stall in lanes A and B, B next after A in the pick. The first packet waits in lane A
++  // behind a packet of the other socket until master 0 is let go lead cycles after the second first beat, while the
++  // second stalls in lane B at once. The two refills are reads of one frame each, held until both beats are let go
++  task automatic stall_pair(int socket, int other, int lead, output rxe_packet first, output rxe_packet second,
++                            output longint released, output rxe_frame refills[2]);
++    int turn = (model.lanes - model.rotation_count % model.lanes) % model.lanes;
++    longint start;
++    while (cached_frames(other) < model.lanes + turn)
++      feed(other, model.lanes + turn - cached_frames(other), 1'b0);
++    for (int i = 0; i < turn; i++)
++      send(make(other, 64));
++    checkpoint("lane rotation");
++    while (cached_frames(socket) < 2)
++      feed(socket, 1, 1'b0);
++    if (cached_frames(socket) != 2)
++      model.fail($sformatf("socket %0d holds %0d frames before a late wake trial, 2 expected", socket,
++                           cached_frames(socket)));
++    foreach (refills[i]) begin
++      feed(socket, 1, 1'b1);
++      refills[i] = fed_frame;
++    end
++    writes[0].aw_ready_permille = 0;
++    writes[0].w_ready_permille = 0;
++    stall_records.delete();
++    send(make(other, 512));
++    for (int i = 1; i < model.lanes; i++)
++      send(make(other, 64));
++    first = make(socket, STALL_LENGTH);
++    second = make(socket, STALL_LENGTH);
++    send(first);
++    send(second);
++    start = cycle;
++    while (second.arrival < 0 && cycle - start < 2000)
++      @(posedge core_clk);
++    released = second.arrival_cycle + longint'(lead);
++    while (cycle < released)
++      @(posedge core_clk);
++    writes[0].aw_ready_permille = 1000;
++    writes[0].w_ready_permille = 1000;
++  endtask
++
++  // the stall of a lane in the last trial
++  function automatic int stall_of(int lane);
++    foreach (stall_records[i])
++      if (stall_records[i].lane == lane)
++        return i;
++    return -1;
++  endfunction
++
++  task automatic release_refills(longint from);
++    reads.release_cycle = from;
++    reads.release_beats = 2;
++  endtask
++
++  // A is woken by a refill in its stall cycle 61, loses that frame to B, is served again in stall cycle 63 and finds
++  // the count at 0 in the cycle in which a second refill is counted. That refill came in time, so it wakes A in
++  // stall cycle 64 and A is granted in S + 66
++  task automatic case_stall_late_wake(int socket, int other);
++    rxe_packet first;
++    rxe_packet second;
++    rxe_frame refills[2];
++    longint released;
++    longint start;
++    int lane_a;
++    int lane_b;
++    int a;
++    int b;
++    int lead;
++    int lag;
++    int gap;
++    bit placed = 1'b0;
++
++    // placing trial, refills near stall cycle 20
++    stall_pair(socket, other, stall_base + 4, first, second, released, refills);
++    lane_a = model.rotation_count % model.lanes;
++    lane_b = (lane_a + 1) % model.lanes;
++    start = cycle;
++    while (!lane_stalled[lane_a] && cycle - start < 2000)
++      @(posedge core_clk);
++    release_refills(lane_start[lane_a] + 20);
++    checkpoint("late wake, placing trial");
++    reads.release_cycle = 0;
++    a = stall_of(lane_a);
++    b = stall_of(lane_b);
++    if (a < 0 || b < 0 || stall_records[a].outcome != STALL_GRANTED || stall_records[b].outcome != STALL_GRANTED) begin
++      model.fail($sformatf("late wake, placing trial: lanes %0d and %0d did not both stall and continue", lane_a, lane_b));
++      return;
++    end
++    lead = int'(stall_records[b].start - second.arrival_cycle) + 2 - int'(stall_records[a].start - released);
++    lag = int'(stall_records[a].start) + stall_records[a].first_refill - int'(refills[0].refill_first);
++
++    // B must be served last before A's stall and still wake at A's stall cycle 61, so A's stall begins one or two
++    // cycles after B's. Near B's stall, A's moves with master 0 in steps of two cycles, so a trial that misses is
++    // ended with early refills and the next one moves master 0 by the error
++    for (int trial = 0; trial < 3 && !placed; trial++) begin
++      stall_pair(socket, other, lead, first, second, released, refills);
++      start = cycle;
++      while (!lane_stalled[lane_a] && cycle - start < 2000)
++        @(posedge core_clk);
++      gap = int'(lane_start[lane_a] - lane_start[lane_b]);
++      placed = lane_stalled[lane_a] && lane_stalled[lane_b] && (gap == 1 || gap == 2);
++      $display("continuation stall: late wake trial with master 0 let go %0d cycles after the second first beat, lane %0d stalled %0d cycles after lane %0d",
++               lead, lane_a, gap, lane_b);
++      release_refills(placed ? lane_start[lane_a] + 61 - longint'(lag) - 1 : lane_start[lane_a] + 20);
++      checkpoint("late wake in a stall");
++      reads.release_cycle = 0;
++      lead += 2 - gap;
++    end
++    if (!placed) begin
++      model.fail($sformatf("late wake: lane %0d did not stall one or two cycles after lane %0d in 3 trials", lane_a, lane_b));
++      return;
++    end
++
++    a = stall_of(lane_a);
++    b = stall_of(lane_b);
++    if (a < 0 || b < 0 || stall_records.size() != 2) begin
++      model.fail($sformatf("late wake: %0d stalls ended, lanes %0d and %0d expected", stall_records.size(), lane_a, lane_b));
++      return;
++    end
++    $display("continuation stall: late wake of lane %0d from cycle S = %0d, lane %0d from S - %0d, refills in stall cycles %0d and %0d, refusing service with a refill in stall cycle %0d, %s in S + %0d",
++             lane_a, stall_records[a].start, lane_b, stall_records[a].start - stall_records[b].start,
++             stall_records[a].first_refill, stall_records[a].wake_refill, stall_records[a].refill_service,
++             stall_records[a].outcome == STALL_REFUSED ? "refused" : "granted",
++             stall_records[a].answer - stall_records[a].start);
++    if (stall_records[a].first_refill != 61 || stall_records[a].refill_service != 63)
++      model.fail($sformatf("late wake: lane %0d saw its first refill in stall cycle %0d and a refusing service with a refill in stall cycle %0d, 61 and 63 intended",
++                           lane_a, stall_records[a].first_refill, stall_records[a].refill_service));
++    if (stall_records[a].outcome != STALL_GRANTED || stall_records[a].wake_refill != 63 ||
++        stall_records[a].answer != stall_records[a].start + 66)
++      model.fail($sformatf("late wake: lane %0d %s in S + %0d after the refill in stall cycle %0d, granted in S + 66 from stall cycle 63 expected",
++                           lane_a, stall_outcome(stall_records[a].outcome), stall_records[a].answer - stall_records[a].start,
++                           stall_records[a].wake_refill));
++    if (stall_records[b].outcome != STALL_GRANTED)
++      model.fail($sformatf("late wake: lane %0d %s, granted expected", lane_b, stall_outcome(stall_records[b].outcome)));
++    if (resumed_at(second) < 0 || second.frames[1] != refills[0] || resumed_at(first) < 0 || first.frames[1] != refills[1])
++      model.fail($sformatf("late wake: %s and %s did not continue in frames %h and %h", model.describe(second),
++                           model.describe(first), refills[0].base, refills[1].base));
++    if (cached_frames(socket) != 0)
++      model.fail($sformatf("late wake: %0d frames of socket %0d left in the cache", cached_frames(socket), socket));
 +  endtask
 +
 +  // every socket, each in turn, is granted a refill in stall cycle 63
@@ -606,7 +1016,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // ring placement and wrap
  
    task automatic test_rings();
-@@ -1235,6 +1551,19 @@
+@@ -1235,6 +1947,20 @@
      if (refed.state != PACKET_POSTED || refed.frames_used != 2)
        model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
  
@@ -617,6 +1027,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    stall_socket(33);
 +    case_stall_two_lanes(32, 33, 2);
 +    case_stall_two_lanes(32, 33, 1);
++    case_stall_late_wake(32, 33);
 +    case_stall_read_error(32, 1'b1);
 +    stall_recover(32);
 +    case_stall_read_error(32, 1'b0);
@@ -626,7 +1037,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      // three-beat packets
      set_slaves(1000, 20, 60, 10, 30);
      for (int i = 0; i < 600; i++) begin
-@@ -1965,12 +2294,47 @@
+@@ -1965,12 +2691,51 @@
        end
      $display("core reset during an access: %0d ended OKAY, %0d with PSLVERR", okay, refused);
  
@@ -647,6 +1058,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    stall_socket(socket);
 +    stall_calibrate(socket);
 +    feed(socket, 1, 1'b0);
++    stall_records.delete();
 +    stall_send(socket, packet);
 +    while (cycle < packet.arrival_cycle + longint'(stall_base + 2 + 40))
 +      @(posedge core_clk);
@@ -659,6 +1071,9 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    model.resolve_waiting();
 +    if (packet.state != PACKET_ABANDONED)
 +      model.fail($sformatf("%s survived a core reset in its stall", model.describe(packet)));
++    if (stall_records.size() != 0)
++      model.fail($sformatf("a stall of socket %0d ended %s before the core reset", socket,
++                           stall_outcome(stall_records[0].outcome)));
 +
 +    stall_socket(socket);
 +    stall_trial(socket, STALL_READY, after);

@@ -48,7 +48,7 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
  
    output logic [LANES-1:0]      end_lane_valid,
  
-@@ -96,6 +96,17 @@
+@@ -96,6 +96,18 @@
    logic                      pick_load;
    logic                      pick_found;
    logic [LANE_BITS-1:0]      pick_winner;
@@ -57,16 +57,17 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +
 +  logic [LANES-1:0]          refused;
 +  logic [LANES-1:0]          refill_seen;
-+  logic [LANES-1:0]          wake_open;
++  logic [LANES-1:0]          stall_late;
 +  logic [LANES-1:0]          woken;
 +  logic [LANES-1:0]          stall_more;
 +  logic [LANES-1:0]          parked;
 +  logic [LANES-1:0][6:0]     stall_count;
 +  logic                      refill_late;
++  logic                      fill_done_next;
  
    logic [LANE_BITS-1:0]      next_lane;
    logic                      lane_ready;
-@@ -177,10 +188,45 @@
+@@ -177,10 +189,54 @@
    assign clear_needed = |(sock_clear & (count_nonzero | head_nonzero));
    assign sock_count = count;
  
@@ -76,9 +77,10 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +  always_comb begin
 +    for (int i = 0; i < LANES; i++) begin
 +      refused[i] = cont_done[i] & ~cont_ok;
-+      refill_seen[i] = fill_done_valid & (fill_done_socket == cont_socket[i]);
-+      wake_open[i] = ~stall_count[i][6] & ~(&stall_count[i][5:0]);
-+      woken[i] = wake_open[i] & ((parked[i] & refill_seen[i]) | (refused[i] & (refill_seen[i] | refill_late)));
++      // a refill counted in a refusing service wakes the request a cycle later, so that wake stays open
++      // through stall cycle 64
++      woken[i] = (~stall_late[i] & refill_seen[i] & (parked[i] | refused[i]))
++               | (refused[i] & refill_late & ~stall_count[i][6]);
 +      stall_more[i] = refused[i] & ~stall_count[i][6];
 +      cont_reply[i] = (cont_done[i] & cont_ok) | (stall_count[i][6] & (cont_done[i] | parked[i]));
 +      cont_reply_ok[i] = cont_done[i] & cont_ok;
@@ -89,8 +91,10 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +  always_ff @(posedge gated_clk) begin
 +    if (!rst_n) begin
 +      stall_count <= '0;
++      stall_late <= '0;
 +      parked <= '0;
 +      refill_late <= 1'b0;
++      refill_seen <= '0;
 +    end
 +    else begin
 +      for (int i = 0; i < LANES; i++) begin
@@ -98,9 +102,15 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +          stall_count[i] <= '0;
 +        else if (stall_more[i] | (stall_count[i] != 7'd0))
 +          stall_count[i] <= stall_count[i] + {6'd0, ~stall_count[i][6]};
++        // a refill's own wake closes from stall cycle 64, when the counter reaches 63
++        stall_late[i] <= ~cont_reply[i] & (stall_late[i] | (stall_count[i] == 7'd62));
 +        parked[i] <= (parked[i] | stall_more[i]) & ~woken[i] & ~cont_reply[i];
 +      end
 +      refill_late <= cont_service & fill_done_valid & (fill_done_socket == pick_socket);
++      // the socket compare is taken a cycle early, since the refill's socket and a waiting lane's socket
++      // both hold from the cycle before the refill is counted
++      for (int i = 0; i < LANES; i++)
++        refill_seen[i] <= fill_done_next & (fill_socket == cont_socket[i]);
 +    end
 +  end
 +
@@ -113,7 +123,7 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
    end
  
    always_comb begin
-@@ -223,7 +269,8 @@
+@@ -223,7 +279,8 @@
    // all grants hold for a cycle while a refill takes every bank, either for its last writes
    // or once it has waited four cycles
    assign cont_service = pick_valid & ~refill_urgent;
@@ -123,3 +133,20 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
    assign lane_ready = lane_free[next_lane] & ~start_valid[next_lane];
    assign header_select = header_turn & lane_ready;
    assign header_grant = header_select & header_usable[hdr_socket];
+@@ -437,6 +494,7 @@
+   // a beat whose banks have one write left each finishes in the next cycle with the grants
+   // held, and both the hold and the done pulse are registered from the bank counts
+   assign last_after = (|bank_after) & ~(bank_after[0][1] | bank_after[1][1] | bank_after[2][1] | bank_after[3][1]);
++  assign fill_done_next = last_after | (fill_start & ~(|bank_remaining));
+ 
+   always_ff @(posedge gated_clk) begin
+     if (!rst_n) begin
+@@ -449,7 +507,7 @@
+       bank_left <= bank_after;
+       refill_age <= age_after;
+       refill_urgent <= last_after | (age_after[2] & (|bank_after));
+-      fill_done_valid <= last_after | (fill_start & ~(|bank_remaining));
++      fill_done_valid <= fill_done_next;
+     end
+   end
+ 

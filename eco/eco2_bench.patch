@@ -31,7 +31,145 @@ diff -u a/tb/rxe_agents.sv b/tb/rxe_agents.sv
 diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 --- a/tb/rxe_tb.sv
 +++ b/tb/rxe_tb.sv
-@@ -955,6 +955,9 @@
+@@ -597,6 +597,128 @@
+       stall_clear();
+   end
+ 
++  // completion priority on the write masters
++
++  localparam int PRIORITY_MARK = 384;
++
++  int pending_model;
++  int window_low;
++  int window_high;
++  int window_kept;
++  int window_yields;
++  int window_counts[$];
++  int contests_kept;
++  int contests_yielded;
++  int master_run[2];
++  int master_last[2];
++  logic [7:0] master_granted[2];
++
++  function automatic void priority_reset(int j);
++    master_run[j] = 0;
++    master_last[j] = 7;
++    master_granted[j] = '0;
++  endfunction
++
++  // a completion write goes first unless the previous grant was one while a lane waits, and with the flag high only
++  // after three such grants in a row; lanes take turns from above the last lane granted
++  function automatic void priority_master(int j, logic [7:0] aw_req, logic [7:0] aw_master, bit cmp_req, bit cmp_master,
++                                          logic [7:0] grant, int run);
++    int lanes = model.lanes;
++    logic [7:0] waiting = '0;
++    logic [7:0] expected = '0;
++    bit completion = cmp_req && cmp_master == 1'(j);
++    bit flag = pending_model >= PRIORITY_MARK;
++    bit yield;
++    int chosen = -1;
++
++    for (int i = 0; i < lanes; i++)
++      waiting[i] = aw_req[i] && aw_master[i] == 1'(j) && !master_granted[j][i];
++    yield = waiting != '0 && master_granted[j][lanes] && (!flag || master_run[j] == 3);
++    if (run != master_run[j])
++      model.fail($sformatf("master %0d completion run %0d, %0d expected", j, run, master_run[j]));
++
++    if (grant != '0) begin
++      if (completion && !yield)
++        expected[lanes] = 1'b1;
++      else begin
++        for (int i = 0; i < lanes; i++)
++          if (chosen < 0 && waiting[i] && i > master_last[j])
++            chosen = i;
++        for (int i = 0; i < lanes; i++)
++          if (chosen < 0 && waiting[i])
++            chosen = i;
++        if (chosen >= 0)
++          expected[chosen] = 1'b1;
++      end
++      if (grant != expected)
++        model.fail($sformatf("master %0d granted %b with lanes %b waiting, completion %0d, %0d pending, run %0d: %b expected",
++                             j, grant, waiting, completion, pending_model, master_run[j], expected));
++
++      if (completion && waiting != '0 && master_granted[j][lanes]) begin
++        if (grant[lanes])
++          contests_kept++;
++        else
++          contests_yielded++;
++        if (j == 0 && grant_watch && grant[lanes])
++          window_kept++;
++        else if (j == 0 && grant_watch)
++          window_yields++;
++        if (j == 0 && grant_watch)
++          window_counts.push_back(pending_model);
++      end
++
++      master_run[j] = !grant[lanes] || waiting == '0 ? 0 : master_run[j] < 3 ? master_run[j] + 1 : 3;
++      for (int i = 0; i < lanes; i++)
++        if (grant[i])
++          master_last[j] = i;
++    end
++    master_granted[j] = grant;
++  endfunction
++
++  // the pending count rises with descriptor writes and falls with credits, and the flag follows it in the same cycle
++  function automatic void priority_monitor();
++    logic [7:0] writes = 8'(dut.u_compl.dq_valid & dut.u_compl.dq_ready & ~dut.u_compl.dq_rewrite);
++    logic [7:0] credits = 8'(dut.u_compl.dq_credit);
++    int count = int'(dut.u_compl.pending_count);
++
++    if (count != pending_model)
++      model.fail($sformatf("pending descriptor count %0d, %0d expected", count, pending_model));
++    if (dut.u_compl.cmp_priority !== 1'(pending_model >= PRIORITY_MARK))
++      model.fail($sformatf("completion priority flag %b at %0d pending descriptors", dut.u_compl.cmp_priority,
++                           pending_model));
++    if ($countones(credits) > 1 || $countones(writes) > 2)
++      model.fail($sformatf("%0d descriptor writes and %0d credits in one cycle", $countones(writes), $countones(credits)));
++    if (grant_watch) begin
++      window_low = pending_model < window_low ? pending_model : window_low;
++      window_high = pending_model > window_high ? pending_model : window_high;
++    end
++
++    if (dut.g_wr[0].u_wr_master.rst_n === 1'b1)
++      priority_master(0, 8'(dut.g_wr[0].u_wr_master.aw_req), 8'(dut.g_wr[0].u_wr_master.aw_master),
++                      dut.g_wr[0].u_wr_master.cmp_aw_req, dut.g_wr[0].u_wr_master.cmp_aw_master,
++                      8'(dut.g_wr[0].u_wr_master.grant), int'(dut.g_wr[0].u_wr_master.cmp_run));
++    else
++      priority_reset(0);
++    if (dut.g_wr[1].u_wr_master.rst_n === 1'b1)
++      priority_master(1, 8'(dut.g_wr[1].u_wr_master.aw_req), 8'(dut.g_wr[1].u_wr_master.aw_master),
++                      dut.g_wr[1].u_wr_master.cmp_aw_req, dut.g_wr[1].u_wr_master.cmp_aw_master,
++                      8'(dut.g_wr[1].u_wr_master.grant), int'(dut.g_wr[1].u_wr_master.cmp_run));
++    else
++      priority_reset(1);
++
++    pending_model += $countones(writes) - $countones(credits);
++  endfunction
++
++  always @(posedge core_clk) begin
++    if (model != null && model.lanes != 0 && dut.u_compl.rst_n === 1'b1)
++      priority_monitor();
++    else begin
++      pending_model = 0;
++      priority_reset(0);
++      priority_reset(1);
++    end
++  end
++
+   // apb domain monitor
+ 
+   always @(posedge pclk) begin
+@@ -998,6 +1120,8 @@
+     $display("continuation stalls ended: %0d granted from stall cycles 0 and 1, %0d from 2 to 63, %0d refused, %0d after a delayed service; %0d answers and %0d header holds checked",
+              stall_ends[STALL_EARLY], stall_ends[STALL_GRANTED], stall_ends[STALL_REFUSED], stall_delays, answers_checked,
+              header_holds);
++    $display("completion priority: %0d completion writes kept and %0d yielded while a lane waited after one", contests_kept,
++             contests_yielded);
+     if (model.rotation_checked == 0)
+       model.fail("no packet was judged for its lane");
+     if (model.errors == 0)
+@@ -1147,6 +1271,9 @@
      if (model.peak_pending < 384)
        model.fail($sformatf("only %0d descriptors pending at the peak, 384 expected", model.peak_pending));
      case_grant_order();
@@ -41,7 +179,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      finish_test(32'h0);
    endtask
  
-@@ -1389,6 +1392,163 @@
+@@ -1785,6 +1912,186 @@
      end
    endtask
  
@@ -108,6 +246,13 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +                           waited.size(), judged));
 +  endfunction
 +
++  function automatic string contest_counts();
++    string counts = "";
++    foreach (window_counts[i])
++      counts = {counts, i == 0 ? "" : " ", $sformatf("%0d", window_counts[i])};
++    return window_counts.size() == 0 ? "none" : counts;
++  endfunction
++
 +  // writes the record of transfers, one letter each, for the log
 +  function automatic string grant_pattern();
 +    string pattern = "";
@@ -130,14 +275,14 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +
 +  // sixteen one-frame packets wait to be posted through master 0 behind a burst of each lane, with write responses
 +  // of other sockets held so that the pending count lies in a known range: from the count at the settled state, the
-+  // sixteen completion reads can only lower it and the four lane packets only raise it. A count of limit is the
-+  // highest the count reaches below the threshold, or the lowest above it.
++  // sixteen completion reads can only lower it and the four lane packets only raise it. The first completion writes
++  // and lane bursts are granted before any of them changes the count, so the settled count is limit and the monitor
++  // on master 0 shows the contested grants at it.
 +  task automatic case_priority_window(int limit, bit high);
 +    bit [63:0] background = 64'hFF << 48;
 +    bit [63:0] early = 64'h1 << 40;
 +    int completions = 16;
-+    int lane_frames = model.lanes;
-+    int target = high ? limit + completions : limit - lane_frames;
++    int target = limit;
 +    int next = 48;
 +    rxe_packet lead;
 +
@@ -190,11 +335,27 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    grant_ids.delete();
 +    grant_addrs.delete();
 +    grant_beats.delete();
++    window_low = 2 * PRIORITY_MARK;
++    window_high = -1;
++    window_kept = 0;
++    window_yields = 0;
++    window_counts.delete();
 +    grant_watch = 1'b1;
 +    writes[0].aw_ready_permille = 1000;
 +    wait_cycles(100);
 +    grant_watch = 1'b0;
-+    $display("priority window at %0d pending descriptors: %s", limit, grant_pattern());
++    $display("priority window at %0d pending descriptors: %s, %0d to %0d pending, %0d completions kept and %0d yielded at %s",
++             limit, grant_pattern(), window_low, window_high, window_kept, window_yields, contest_counts());
++    if (window_counts.size() == 0 || window_counts[0] != limit)
++      model.fail($sformatf("priority window at %0d: the first contested grant came at %s pending descriptors", limit,
++                           contest_counts()));
++    foreach (window_counts[i])
++      if ((window_counts[i] >= PRIORITY_MARK) != high)
++        model.fail($sformatf("priority window at %0d: a contested grant at %0d pending descriptors", limit,
++                             window_counts[i]));
++    if (window_yields == 0 || high && window_kept == 0)
++      model.fail($sformatf("priority window at %0d: %0d completion writes kept and %0d yielded after one while a lane waited",
++                           limit, window_kept, window_yields));
 +    check_priority_order(high ? 3 : 1, $sformatf("priority window at %0d", limit));
 +
 +    for (int m = 0; m < 2; m++)

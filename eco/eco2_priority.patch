@@ -38,7 +38,7 @@ diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
  
    output logic                       rs_cmp_req,
    output logic [5:0]                 rs_cmp_socket,
-@@ -175,6 +176,31 @@
+@@ -175,6 +176,39 @@
        end
      end
  
@@ -55,7 +55,15 @@ diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
 +      pending_added = pending_added + 2'(descriptor_push[i]);
 +  end
 +
-+  assign pending_next = pending_count + {8'd0, pending_added} - {9'd0, |dq_credit};
++  // the late pushes and credit only select among counts taken from the register
++  always_comb
++    case ({pending_added, |dq_credit})
++      3'b000, 3'b011: pending_next = pending_count;
++      3'b001:         pending_next = pending_count - 10'd1;
++      3'b010, 3'b101: pending_next = pending_count + 10'd1;
++      3'b100, 3'b111: pending_next = pending_count + 10'd2;
++      default:        pending_next = pending_count + 10'd3;
++    endcase
 +
 +  always_ff @(posedge gated_clk)
 +    if (!rst_n) begin
