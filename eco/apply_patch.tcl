@@ -108,8 +108,8 @@ proc eco_apply {path} {
         set old [$driver getNet]
         set new [eco_net new $net_name]
         foreach iterm [$old getITerms] {
-          # the scan chain keeps its links
-          if {$iterm eq $driver || [[$iterm getMTerm] getName] eq "SI"} continue
+          # the scan chain keeps its links, and the patch's own cells read the old value
+          if {$iterm eq $driver || [[$iterm getMTerm] getName] eq "SI" || [$iterm getInst] in $eco_added} continue
           $iterm disconnect
           $iterm connect $new
         }
@@ -286,7 +286,7 @@ proc eco_stitch {chains_in chains_out} {
   return [lmap order $chains { llength $order }]
 }
 
-# the nets of a clock branch that drive flops, found from one of them up through the tree's buffers to the
+# the nets of a clock branch that drive scan flops, found from one of them up through the tree's buffers to the
 # branch's gate or port and down again
 proc eco_branch_leaves {net} {
   set tree {^(BUF|INV|CKINV)}
@@ -315,7 +315,7 @@ proc eco_branch_leaves {net} {
         foreach out [$inst getITerms] {
           if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SI] ne "NULL"} {
         dict set leaves [$net getName] $net
       }
     }
@@ -323,30 +323,30 @@ proc eco_branch_leaves {net} {
   return [dict values $leaves]
 }
 
-# each new flop goes on the leaf of its branch whose nearest flop is nearest to it, with at most a few new
-# flops on one leaf, so that no leaf's slew or arrival moves much
-proc eco_spread_clocks {{per_leaf 1}} {
+# each new flop goes on the leaf of its branch whose nearest flop is nearest to it, passing over leaves that
+# already took two new flops and, while a smaller one has room, leaves with more flops than the branch's mean,
+# so that no leaf's slew or arrival moves much
+proc eco_spread_clocks {} {
   global eco_registers
   set added {}
   foreach inst $eco_registers {
     set clock [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
-    # leaves with more flops than the branch's mean are passed over while a smaller one is free
     set leaves [eco_branch_leaves $clock]
     set sinks {}
     foreach leaf $leaves { dict set sinks [$leaf getName] [llength [$leaf getITerms]] }
     set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / double([llength $leaves])}]
-    set small [lmap leaf $leaves { expr {[dict get $sinks [$leaf getName]] <= $mean ? $leaf : [continue]} }]
-    if {[llength $small]} { set leaves $small }
     set best ""
     foreach leaf $leaves {
-      if {[dict exists $added [$leaf getName]] && [dict get $added [$leaf getName]] >= $per_leaf} continue
+      set name [$leaf getName]
+      set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+      set large [expr {[dict get $sinks $name] > $mean}]
       foreach iterm [$leaf getITerms] {
         set peer [$iterm getInst]
-        if {$peer eq $inst || $peer in $eco_registers || [$iterm getIoType] ne "INPUT"} continue
+        if {$peer eq $inst || $peer in $eco_registers || [$iterm getIoType] ne "INPUT" || [$peer findITerm SI] eq "NULL"} continue
         lassign [$peer getLocation] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+        set rank [list [expr {$taken >= 2}] $large [expr {abs($px - $x) + abs($py - $y)}]]
+        if {$best eq "" || [eco_rank_less $rank [lindex $best 0]]} { set best [list $rank $leaf] }
       }
     }
     if {$best eq ""} { eco_fail "no clock leaf for [$inst getName]" }
@@ -356,4 +356,12 @@ proc eco_spread_clocks {{per_leaf 1}} {
     dict incr added [$leaf getName]
   }
   puts "eco: [llength $eco_registers] new flops on [dict size $added] clock leaves"
+}
+
+proc eco_rank_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
 }

@@ -1,3 +1,5 @@
+include tools/eco.mk
+
 ECO_BUILD ?= build/eco
 ECO_FILES := rtl tb tests protocol doc design.json
 # each revision is A0 with its patches applied in order; a missing patch is an error
@@ -63,12 +65,13 @@ $(1)/patch.txt: $(1)/patch.inputs
 
 $(1)/6_final.inputs: $(1)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(FLOW_COMMON) flow/scenes.tcl flow/rc.tcl \
 		flow/report_timing.tcl flow/report_clocks.tcl flow/report_layout.tcl constraints/rxe.sdc constraints/rxe_shift.sdc \
-		tools/tools.mk $(3)/6_final.odb FORCE
+		tools/tools.mk tools/eco.mk $(3)/6_final.odb FORCE
 	$$(inputs_hash)
 
 $(1)/6_final.odb: $(1)/6_final.inputs
-	BUILD_DIR=$(1) BASE=$(3)/6_final PATCH=$(1)/patch.txt REPAIR_OPTIONS="$$(PNR_FINAL_OPTIONS)" \
-	  DESIGN_REPAIR_OPTIONS="$$(PNR_DESIGN_REPAIR_OPTIONS)" $$(PNR_RUN) eco/eco_layout.tcl 2>&1 | tee $(1)/eco.log
+	BUILD_DIR=$(1) BASE=$(3)/6_final PATCH=$(1)/patch.txt REPAIR_OPTIONS="$$(PNR_ECO_REPAIR_OPTIONS)" \
+	  OPT_CONFIG="$$(PNR_ECO_OPT_CONFIG)" DESIGN_REPAIR_OPTIONS="$$(PNR_DESIGN_REPAIR_OPTIONS)" $$(PNR_RUN) eco/eco_layout.tcl \
+	  2>&1 | tee $(1)/eco.log
 	$$(call final_reports,$(1))
 
 $(1)/final.def: $(1)/6_final.odb

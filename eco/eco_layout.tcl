@@ -92,6 +92,7 @@ foreach inst [$block getInsts] {
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
 set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
 set_dont_use $dont_use_cells
+if {[info exists ::env(OPT_CONFIG)] && $::env(OPT_CONFIG) ne ""} { set_opt_config {*}$::env(OPT_CONFIG) }
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options

@@ -88,6 +88,10 @@ def register_name(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
+def flip(signature):
+    return tuple(~bits & MASK for bits in signature)
+
+
 def constant_bit(net):
     """'0' or '1' for a constant net, else None."""
     match = re.fullmatch(r"1'b([01])", net)
@@ -135,6 +139,9 @@ class Netlist:
             for pin, net in pins.items():
                 if liberty.is_output(master, pin):
                     self.driver[net] = (name, pin)
+        # a driver is found by the net's own name and by the name that its aliases resolve to
+        for net in list(self.driver):
+            self.driver.setdefault(self.resolve(net), self.driver[net])
         self.registers = {register_name(n): n for n, (m, p) in self.cells.items() if m in liberty.sequential}
 
     def resolve(self, net):
@@ -285,6 +292,7 @@ def main():
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rounds", type=int, default=8, help="rounds of random values that the patch must hold in")
     parser.add_argument("--list", help="file for the patch: substitutions, added cells and the old cells they join")
     parser.add_argument("--patch", help="file for the patch as cells, connections and rewired nets")
     parser.add_argument("--prefix", default="eco", help="prefix of the names of added gates and nets")
@@ -389,7 +397,7 @@ def main():
         for net, compiled in old.gates[name][0]:
             for load, pin in old.fanout.get(net, ()):
                 if load in old.gates:
-                    units |= reach[load]
+                    units |= reach.get(load, frozenset(["mixed"]))
                 else:
                     units.add(unit_of(load))
             if net in old.inputs or not old.fanout.get(net):
@@ -500,6 +508,50 @@ def main():
             print(f"eco_match: {len(pins)} loads of {net} and its copies take {'~' if inverted else ''}{new_net}, "
                   f"{score[0]} register inputs mended, {len(missing)} left")
 
+    # further rounds of random values: the patch's register inputs must hold in each, and an old net joins the
+    # patch only where it equals the new net in every round, since rare values (a wide AND, an enable that is
+    # seldom true) can make unequal nets look equal in one round
+    checks = []
+    failed_rounds = 0
+    for index in range(1, args.rounds):
+        random.seed(args.seed * 7919 + index)
+        round_seeds = {}
+        round_new = new.evaluate({}, new.order, round_seeds)
+
+        def new_value(net, round_new=round_new, round_seeds=round_seeds):
+            net = new.resolve(net)
+            return round_new[net] if net in round_new else new.source_value(net, round_seeds)
+
+        round_old = {}
+        for net, new_net, inverted in substitutions:
+            bits = new_value(new_net)
+            round_old[net] = ~bits & MASK if inverted else bits
+        for load, pin, new_net, inverted in reconnections:
+            bits = new_value(new_net)
+            round_old[("pin", load, pin)] = ~bits & MASK if inverted else bits
+        old.evaluate(round_old, old.order, round_seeds, fixed=patched, override=pin_override)
+        differ = 0
+        for key, (net, want) in targets.items():
+            net = pin_override.get(key, net)
+            have = round_old[net] if net in round_old else old.source_value(net, round_seeds)
+            if have != new_value(target_new[key]):
+                differ += 1
+        if differ:
+            failed_rounds += 1
+            print(f"eco_match: round {index + 1}: {differ} register inputs differ")
+        checks.append((round_old, round_new, round_seeds))
+    print(f"eco_match: {args.rounds} rounds of {WIDTH} random values, {failed_rounds} with register inputs that differ")
+
+    def old_signature(net):
+        return (values[net],) + tuple(round_old[net] if net in round_old else old.source_value(net, round_seeds)
+                                      for round_old, round_new, round_seeds in checks)
+
+    def new_signature(net):
+        net = new.resolve(net)
+        first = new_values[net] if net in new_values else new.source_value(net, seeds)
+        return (first,) + tuple(round_new[net] if net in round_new else new.source_value(net, round_seeds)
+                                for round_old, round_new, round_seeds in checks)
+
     # gates that build the new values and the new registers' inputs from old nets
     forbidden = set()
     changed_gates = [load for load, pin, new_net, inverted in reconnections if load in old.gates]
@@ -519,10 +571,11 @@ def main():
         for net, compiled in outs:
             depth[net] = level
     usable = {}
-    for net, bits in values.items():
+    for net in values:
         if isinstance(net, str) and net not in forbidden:
-            if bits not in usable or depth.get(net, 0) < depth.get(usable[bits], 0):
-                usable[bits] = net
+            signature = old_signature(net)
+            if signature not in usable or depth.get(net, 0) < depth.get(usable[signature], 0):
+                usable[signature] = net
     added = {}
     inverters = set()
     joined = set()
@@ -536,10 +589,8 @@ def main():
         if net in seen:
             continue
         seen.add(net)
-        bits = new_values.get(net)
-        if bits is None:
-            bits = new.source_value(net, seeds)
-        complement = ~bits & MASK
+        bits = new_signature(net)
+        complement = flip(bits)
         if bits in usable and (complement not in usable
                                or depth.get(usable[bits], 0) <= depth.get(usable[complement], 0) + 1):
             joined.add(usable[bits])
@@ -587,13 +638,13 @@ def main():
             for key in sorted(missing):
                 handle.write(f"wrong {key[0]} {key[1]}\n")
     if args.patch:
-        write_patch(args.patch, args.prefix, old, new, liberty, seeds, new_values, usable, added, inverters,
+        write_patch(args.patch, args.prefix, old, new, liberty, new_signature, usable, added, inverters,
                     added_registers, substitutions, reconnections)
-    if missing:
+    if missing or failed_rounds:
         sys.exit(1)
 
 
-def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, added, inverters, added_registers,
+def write_patch(path, prefix, old, new, liberty, new_signature, usable, added, inverters, added_registers,
                 substitutions, reconnections):
     """The patch in terms of the old netlist's instances, which the layout keeps by name."""
     added_registers = set(added_registers)
@@ -625,9 +676,7 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
         constant = constant_bit(net)
         if constant:
             return f"const {constant}"
-        bits = new_values.get(net)
-        if bits is None:
-            bits = new.source_value(net, seeds)
+        bits = new_signature(net)
         if bits in usable:
             return old_reference(usable[bits])
         # a register output that no old gate reads is not among the simulated nets
@@ -645,9 +694,8 @@ def write_patch(path, prefix, old, new, liberty, seeds, new_values, usable, adde
             else:
                 lines.append(f"connect {prefix}_{name} {pin} {reference(net)}")
     for index, net in enumerate(sorted(inverters)):
-        bits = new_values.get(net)
         lines.append(f"cell {prefix}_inv{index} INVx1_ASAP7_75t_L")
-        lines.append(f"connect {prefix}_inv{index} A {old_reference(usable[~bits & MASK])}")
+        lines.append(f"connect {prefix}_inv{index} A {old_reference(usable[flip(new_signature(net))])}")
         lines.append(f"connect {prefix}_inv{index} Y new {made[net]}")
     # registers of both netlists by their clock net in the new one, in the new netlist's order
     old_peers = defaultdict(list)
