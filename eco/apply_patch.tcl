@@ -166,29 +166,56 @@ proc eco_sweep {} {
   }
 }
 
-# each new cell starts at the middle of the cells it connects to
+# each new cell starts at the middle of the cells it connects to; the new cells' places are refined over a few
+# passes, since many of them connect mostly to one another (an adder's carry chain) and would otherwise all
+# start at the core's middle
 proc eco_place {} {
   global block eco_added
+  set position {}
+  set neighbours {}
   foreach inst $eco_added {
-    set xs {}
-    set ys {}
+    set peers {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
-        if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
-        set box [$peer getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$peer eq $inst} continue
+        if {[$peer getPlacementStatus] eq "NONE"} {
+          lappend peers $peer
+        } else {
+          set box [$peer getBBox]
+          lappend peers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
       }
     }
-    if {[llength $xs] == 0} {
-      set core [$block getCoreArea]
-      lappend xs [expr {([$core xMin] + [$core xMax]) / 2}]
-      lappend ys [expr {([$core yMin] + [$core yMax]) / 2}]
+    dict set neighbours $inst $peers
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    foreach inst $eco_added {
+      set xs {}
+      set ys {}
+      foreach peer [dict get $neighbours $inst] {
+        if {[llength $peer] == 2} {
+          lassign $peer x y
+        } elseif {[dict exists $position $peer]} {
+          lassign [dict get $position $peer] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs]} {
+        dict set position $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
     }
-    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  }
+  set core [$block getCoreArea]
+  set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  foreach inst $eco_added {
+    lassign [expr {[dict exists $position $inst] ? [dict get $position $inst] : $middle}] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
   }
 }

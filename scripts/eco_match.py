@@ -88,6 +88,26 @@ def register_name(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
+def random_value():
+    """Random values in four quarters with ones at 1/2, 1/16, 15/16 and 1/4 of the bits.
+
+    A wide OR (a clock gate's enable) or a wide AND is constant in values drawn at one half, which hides a
+    change to any of its inputs; the sparse and dense quarters make such conditions change."""
+    quarter = WIDTH // 4
+
+    def bits(ones_in_sixteen):
+        if ones_in_sixteen == 8:
+            return random.getrandbits(quarter)
+        if ones_in_sixteen == 4:
+            return random.getrandbits(quarter) & random.getrandbits(quarter)
+        sparse = random.getrandbits(quarter)
+        for _ in range(3):
+            sparse &= random.getrandbits(quarter)
+        return sparse if ones_in_sixteen == 1 else ~sparse & ((1 << quarter) - 1)
+
+    return bits(8) | bits(1) << quarter | bits(15) << (2 * quarter) | bits(4) << (3 * quarter)
+
+
 def flip(signature):
     return tuple(~bits & MASK for bits in signature)
 
@@ -208,7 +228,7 @@ class Netlist:
             master = self.cells[name][0]
             key = ("register", register_name(name)) if master in self.liberty.sequential else ("cell", name, pin)
         if key not in seeds:
-            seeds[key] = random.getrandbits(WIDTH)
+            seeds[key] = random_value()
         value = seeds[key]
         if key[0] == "register" and self.driver[net][1].endswith("N"):
             value = ~value & MASK
