@@ -38,7 +38,7 @@ diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
  
    output logic                       rs_cmp_req,
    output logic [5:0]                 rs_cmp_socket,
-@@ -175,6 +176,39 @@
+@@ -175,6 +176,33 @@
        end
      end
  
@@ -55,25 +55,19 @@ diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
 +      pending_added = pending_added + 2'(descriptor_push[i]);
 +  end
 +
-+  // the late pushes and credit only select among counts taken from the register
-+  always_comb
-+    case ({pending_added, |dq_credit})
-+      3'b000, 3'b011: pending_next = pending_count;
-+      3'b001:         pending_next = pending_count - 10'd1;
-+      3'b010, 3'b101: pending_next = pending_count + 10'd1;
-+      3'b100, 3'b111: pending_next = pending_count + 10'd2;
-+      default:        pending_next = pending_count + 10'd3;
-+    endcase
++  // one signed step, since the pushes and the credit come late in the cycle
++  logic [2:0] pending_step;
++  assign pending_step = {1'b0, pending_added} - {2'd0, |dq_credit};
++  assign pending_next = pending_count + {{7{pending_step[2]}}, pending_step};
 +
 +  always_ff @(posedge gated_clk)
-+    if (!rst_n) begin
++    if (!rst_n)
 +      pending_count <= '0;
-+      cmp_priority <= 1'b0;
-+    end
-+    else begin
++    else
 +      pending_count <= pending_next;
-+      cmp_priority <= pending_next >= 10'd384;
-+    end
++
++  // 384 and above
++  assign cmp_priority = pending_count[9] | (pending_count[8] & pending_count[7]);
 +
    // complete packets, fetched in the lane rotation from their first entries
  

@@ -1,8 +1,13 @@
 # ECO 1 on the routed A0 database
+# the placement of the start's cells is bounded by the ECO limits (cells moved), since the ECO removes the gates
+# that its patch leaves without loads
 [frozen]
 start = "build/rxe/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the continuation stall is patched into the routed A0 layout, whose placed cells, pins and clock tree stay"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_alloc.stall_count*", "u_alloc.stall_late*", "u_alloc.parked*", "u_alloc.refill_late*", "u_alloc.refill_seen*"
+]
+reason = "the continuation stall is patched into the routed A0 layout, whose pins and clock tree stay; its new flops join the allocator's clock leaves"
 
 [[goal]]
 figure = "cells_added"
