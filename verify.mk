@@ -2,17 +2,19 @@ BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_FILES = $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
 BENCH_TOP = $(shell jq -r '.bench.top' $(DESIGN_JSON))
+# the project's own files built with the bench, none for the sign-off bench
+BENCH_EXTRA ?=
 CORE_PERIOD_NS = $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 SIGNOFF_CONFIG := signoff/rxe.toml
 
 .PHONY: bench ci ci-bench signoff
 
 # every bench run in Verilator, each judged by its last line before the simulator's own report
-$(BENCH_DIR)/obj/$(BENCH_TOP): $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_EXTRA) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
-	  $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	  $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)$(if $(BENCH_EXTRA), $(BENCH_EXTRA)) > $(BENCH_DIR)/build.log 2>&1
 
 bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	@passed=0; failed=0; \

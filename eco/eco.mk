@@ -11,7 +11,8 @@ B0_PATCHES := $(E1_PATCHES) eco/eco2_priority.patch eco/eco2_bench.patch
 eco-sources: $(ECO_BUILD)/e1/design.json $(ECO_BUILD)/b0/design.json
 
 # a copy of A0's sources, patched, with design.json pointing at the copy
-$(ECO_BUILD)/%/design.json: $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) $(PROTOCOL_MODELS) doc/protocol.rst $(wildcard eco/*.patch)
+$(ECO_BUILD)/%/design.json: $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) $(PROTOCOL_MODELS) doc/protocol.rst $(wildcard eco/*.patch) \
+		$(wildcard tests/*.sv)
 	rm -rf $(ECO_BUILD)/$*
 	mkdir -p $(ECO_BUILD)/$*
 	cp -r $(ECO_FILES) $(ECO_BUILD)/$*/
@@ -22,9 +23,14 @@ $(ECO_BUILD)/%/design.json: $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON) $(PROTOCO
 	  $(ECO_BUILD)/$*/design.json > $@.new
 	mv $@.new $@
 
-# the bench of a revision on its RTL
+# the bench of a revision on its RTL, with the probes of the allocator (E1) and write masters (B0) bound in for
+# the exact checks
+E1_PROBES := tests/rxe_probe.sv
+B0_PROBES := $(E1_PROBES) tests/rxe_probe_b0.sv
+
 bench-e1 bench-b0: bench-%: $(ECO_BUILD)/%/design.json
-	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_BUILD)/$*/design.json BENCH_DIR=$(ECO_BUILD)/$*/bench
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_BUILD)/$*/design.json BENCH_DIR=$(ECO_BUILD)/$*/bench \
+	  BENCH_EXTRA="$(addprefix $(ECO_BUILD)/$*/,$(if $(filter e1,$*),$(E1_PROBES),$(B0_PROBES)))"
 
 # the allocator model with the continuation stall
 model-b0: $(ECO_BUILD)/b0/design.json

@@ -284,12 +284,30 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    bit traffic_on;
    int traffic_sockets[$];
    int traffic_max_length;
-@@ -400,6 +408,195 @@
+@@ -400,6 +408,213 @@
      end
    end
  
 +  // continuation stall on the allocator
-+  // the state is sampled at the core clock edge, before the edge's updates, as the port monitors above sample it
++  // the state is sampled at the core clock edge, before the edge's updates, as the port monitors above sample it.
++  // A probe bound in by the project's own bench build copies the allocator state here and sets probe_on, so the
++  // bench itself stays at the ports and also runs on a netlist, with the exact checks off
++
++  bit probe_on = 1'b0;
++  logic probe_alloc_rst_n = 1'b0;
++  logic [7:0] probe_cont_req = '0;
++  logic [7:0] probe_cont_reply = '0;
++  logic [7:0] probe_cont_reply_ok = '0;
++  logic [55:0] probe_stall_count = '0;
++  logic probe_cont_service = 1'b0;
++  logic probe_pick_valid = 1'b0;
++  logic [2:0] probe_pick_lane = '0;
++  logic [5:0] probe_pick_socket = '0;
++  logic [63:0][4:0] probe_socket_count = '0;
++  logic probe_fill_done_valid = 1'b0;
++  logic [5:0] probe_fill_done_socket = '0;
++  logic probe_refill_urgent = 1'b0;
++  logic probe_hdr_ready = 1'b0;
 +
 +  typedef enum int {STALL_EARLY, STALL_GRANTED, STALL_REFUSED} stall_end;
 +  typedef enum int {WAIT_NONE, WAIT_ANSWER, WAIT_PARKED, WAIT_WOKEN} stall_wait;
@@ -359,22 +377,22 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +  endfunction
 +
 +  function automatic void stall_monitor();
-+    logic [7:0] requests = 8'(dut.u_alloc.cont_req);
-+    logic [7:0] replies = 8'(dut.u_alloc.cont_reply);
-+    logic [7:0] grants = 8'(dut.u_alloc.cont_reply_ok);
-+    logic [55:0] counters = 56'(dut.u_alloc.stall_count);
-+    bit service = dut.u_alloc.cont_service === 1'b1;
-+    bit picked = dut.u_alloc.pick_valid === 1'b1;
-+    int pick_lane = int'(dut.u_alloc.pick_lane);
-+    int pick_socket = int'(dut.u_alloc.pick_socket);
-+    bit empty = dut.u_alloc.count[pick_socket] == 5'd0;
-+    bit refill = dut.u_alloc.fill_done_valid === 1'b1;
-+    int refill_socket = int'(dut.u_alloc.fill_done_socket);
-+    bit held = dut.u_alloc.refill_urgent === 1'b1;
++    logic [7:0] requests = probe_cont_req;
++    logic [7:0] replies = probe_cont_reply;
++    logic [7:0] grants = probe_cont_reply_ok;
++    logic [55:0] counters = probe_stall_count;
++    bit service = probe_cont_service === 1'b1;
++    bit picked = probe_pick_valid === 1'b1;
++    int pick_lane = int'(probe_pick_lane);
++    int pick_socket = int'(probe_pick_socket);
++    bit empty = probe_socket_count[pick_socket] == 5'd0;
++    bit refill = probe_fill_done_valid === 1'b1;
++    int refill_socket = int'(probe_fill_done_socket);
++    bit held = probe_refill_urgent === 1'b1;
 +    longint now = alloc_cycle;
 +
 +    // headers wait in the cycle after a refusing service that saw its socket refilled
-+    if (headers_held && dut.u_alloc.hdr_ready === 1'b1)
++    if (headers_held && probe_hdr_ready === 1'b1)
 +      model.fail($sformatf("allocator took a header in cycle %0d, after a refusing service of socket %0d with its refill",
 +                           now, held_socket));
 +    if (headers_held)
@@ -471,7 +489,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +
 +  always @(posedge core_clk) begin
 +    alloc_cycle++;
-+    if (model != null && dut.u_alloc.rst_n === 1'b1)
++    if (probe_on && model != null && probe_alloc_rst_n === 1'b1)
 +      stall_monitor();
 +    else
 +      stall_clear();
@@ -480,17 +498,20 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // apb domain monitor
  
    always @(posedge pclk) begin
-@@ -798,6 +995,9 @@
+@@ -798,6 +1013,12 @@
               model.frames_posted, model.dropped, latency_checked);
      $display("lane rotation judged on %0d packets, least start spacing margin %0d cycles", model.rotation_checked,
               model.spacing_margin);
-+    $display("continuation stalls ended: %0d granted from stall cycles 0 and 1, %0d from 2 to 63, %0d refused, %0d after a delayed service; %0d answers and %0d header holds checked",
-+             stall_ends[STALL_EARLY], stall_ends[STALL_GRANTED], stall_ends[STALL_REFUSED], stall_delays, answers_checked,
-+             header_holds);
++    if (!probe_on)
++      $display("exact continuation stall checks off: no allocator probe, the stall cases are judged at the ports");
++    else
++      $display("continuation stalls ended: %0d granted from stall cycles 0 and 1, %0d from 2 to 63, %0d refused, %0d after a delayed service; %0d answers and %0d header holds checked",
++               stall_ends[STALL_EARLY], stall_ends[STALL_GRANTED], stall_ends[STALL_REFUSED], stall_delays, answers_checked,
++               header_holds);
      if (model.rotation_checked == 0)
        model.fail("no packet was judged for its lane");
      if (model.errors == 0)
-@@ -873,6 +1073,7 @@
+@@ -873,6 +1094,7 @@
        wait_quiet(20000);
        retire_socket(s);
      end
@@ -498,7 +519,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      finish_test(32'h0);
    endtask
  
-@@ -1073,6 +1274,517 @@
+@@ -1073,6 +1295,528 @@
      checkpoint("grant order");
    endtask
  
@@ -578,6 +599,8 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    stall_end outcome = stall_cycle < 0 || stall_cycle >= STALL_BOUND ? STALL_REFUSED :
 +                        stall_cycle < 2 ? STALL_EARLY : STALL_GRANTED;
 +    int first = stall_cycle < 0 ? -1 : stall_cycle;
++    if (!probe_on)
++      return;
 +    foreach (stall_records[i])
 +      if (stall_records[i].socket == socket)
 +        ended.push_back(stall_records[i]);
@@ -639,7 +662,8 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +  endfunction
 +
 +  // the allocator monitor gives the stall cycle of the calibration refill, which places stall cycle 0; the lane sees
-+  // the grant k + 2 cycles after the service (3 for k of 0 or 1), one cycle after the grant that finds frame 1 cached
++  // the grant k + 2 cycles after the service (3 for k of 0 or 1), one cycle after the grant that finds frame 1 cached.
++  // Without the probe, stall cycle k is taken from the grant's delay alone
 +  task automatic stall_calibrate(int socket);
 +    rxe_packet packet;
 +    int refill;
@@ -653,7 +677,14 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    refill = stall_reference + 24;
 +    stall_trial(socket, refill, packet);
 +    delay = resumed_at(packet) - stall_reference;
-+    if (stall_records.size() != 1 || stall_records[0].outcome != STALL_GRANTED || stall_records[0].delayed) begin
++    if (!probe_on) begin
++      if (resumed_at(packet) < 0 || delay < 3) begin
++        model.fail($sformatf("%s: refill %0d cycles after the first beat, %s, a stall and 2 frames expected",
++                             model.describe(packet), refill, outcome(packet)));
++        stall_base = stall_reference - 8;
++      end else
++        stall_base = int'(fed_frame.refill_first - packet.arrival_cycle) - (delay - 1);
++    end else if (stall_records.size() != 1 || stall_records[0].outcome != STALL_GRANTED || stall_records[0].delayed) begin
 +      model.fail($sformatf("%s: refill %0d cycles after the first beat, %0d stalls seen, one granted from stall cycles 2 to 63 expected",
 +                           model.describe(packet), refill, stall_records.size()));
 +      stall_base = stall_reference - 8;
@@ -850,7 +881,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    if (resumed != frames || first.lane == second.lane || first.frames.size() == 0 || second.frames.size() == 0)
 +      model.fail($sformatf("%s and %s stalled together in lanes %0d and %0d with %0d frames refilled: %0d continued",
 +                           model.describe(first), model.describe(second), first.lane, second.lane, frames, resumed));
-+    if (stalls_ended(socket, STALL_GRANTED) != frames || stalls_ended(socket, STALL_REFUSED) != 2 - frames)
++    if (probe_on && (stalls_ended(socket, STALL_GRANTED) != frames || stalls_ended(socket, STALL_REFUSED) != 2 - frames))
 +      model.fail($sformatf("two lanes in a stall with %0d frames refilled: %0d stalls of socket %0d granted and %0d refused",
 +                           frames, stalls_ended(socket, STALL_GRANTED), socket, stalls_ended(socket, STALL_REFUSED)));
 +    if (resumed_at(first) < 0)
@@ -915,7 +946,8 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +
 +  // A is woken by a refill in its stall cycle 61, loses that frame to B, is served again in stall cycle 63 and finds
 +  // the count at 0 in the cycle in which a second refill is counted. That refill came in time, so it wakes A in
-+  // stall cycle 64 and A is granted in S + 66
++  // stall cycle 64 and A is granted in S + 66. The trials are placed from the monitor's stall records, so the case
++  // runs only with the probe
 +  task automatic case_stall_late_wake(int socket, int other);
 +    rxe_packet first;
 +    rxe_packet second;
@@ -1016,7 +1048,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // ring placement and wrap
  
    task automatic test_rings();
-@@ -1235,6 +1947,20 @@
+@@ -1235,6 +1979,21 @@
      if (refed.state != PACKET_POSTED || refed.frames_used != 2)
        model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
  
@@ -1027,7 +1059,8 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    stall_socket(33);
 +    case_stall_two_lanes(32, 33, 2);
 +    case_stall_two_lanes(32, 33, 1);
-+    case_stall_late_wake(32, 33);
++    if (probe_on)
++      case_stall_late_wake(32, 33);
 +    case_stall_read_error(32, 1'b1);
 +    stall_recover(32);
 +    case_stall_read_error(32, 1'b0);
@@ -1037,7 +1070,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      // three-beat packets
      set_slaves(1000, 20, 60, 10, 30);
      for (int i = 0; i < 600; i++) begin
-@@ -1965,12 +2691,51 @@
+@@ -1965,12 +2724,51 @@
        end
      $display("core reset during an access: %0d ended OKAY, %0d with PSLVERR", okay, refused);
  
@@ -1071,7 +1104,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    model.resolve_waiting();
 +    if (packet.state != PACKET_ABANDONED)
 +      model.fail($sformatf("%s survived a core reset in its stall", model.describe(packet)));
-+    if (stall_records.size() != 0)
++    if (probe_on && stall_records.size() != 0)
 +      model.fail($sformatf("a stall of socket %0d ended %s before the core reset", socket,
 +                           stall_outcome(stall_records[0].outcome)));
 +

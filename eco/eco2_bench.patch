@@ -31,13 +31,28 @@ diff -u a/tb/rxe_agents.sv b/tb/rxe_agents.sv
 diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 --- a/tb/rxe_tb.sv
 +++ b/tb/rxe_tb.sv
-@@ -597,6 +597,128 @@
+@@ -615,6 +615,137 @@
        stall_clear();
    end
  
 +  // completion priority on the write masters
 +
 +  localparam int PRIORITY_MARK = 384;
++
++  logic probe_compl_rst_n = 1'b0;
++  logic [7:0] probe_dq_valid = '0;
++  logic [7:0] probe_dq_ready = '0;
++  logic [7:0] probe_dq_rewrite = '0;
++  logic [7:0] probe_dq_credit = '0;
++  logic [9:0] probe_pending_count = '0;
++  logic probe_cmp_priority = 1'b0;
++  logic [1:0] probe_wr_rst_n = '0;
++  logic [1:0][7:0] probe_aw_req = '0;
++  logic [1:0][7:0] probe_aw_master = '0;
++  logic [1:0] probe_cmp_aw_req = '0;
++  logic [1:0] probe_cmp_aw_master = '0;
++  logic [1:0][7:0] probe_grant = '0;
++  logic [1:0][1:0] probe_cmp_run = '0;
 +
 +  int pending_model;
 +  int window_low;
@@ -115,14 +130,14 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +
 +  // the pending count rises with descriptor writes and falls with credits, and the flag follows it in the same cycle
 +  function automatic void priority_monitor();
-+    logic [7:0] writes = 8'(dut.u_compl.dq_valid & dut.u_compl.dq_ready & ~dut.u_compl.dq_rewrite);
-+    logic [7:0] credits = 8'(dut.u_compl.dq_credit);
-+    int count = int'(dut.u_compl.pending_count);
++    logic [7:0] writes = probe_dq_valid & probe_dq_ready & ~probe_dq_rewrite;
++    logic [7:0] credits = probe_dq_credit;
++    int count = int'(probe_pending_count);
 +
 +    if (count != pending_model)
 +      model.fail($sformatf("pending descriptor count %0d, %0d expected", count, pending_model));
-+    if (dut.u_compl.cmp_priority !== 1'(pending_model >= PRIORITY_MARK))
-+      model.fail($sformatf("completion priority flag %b at %0d pending descriptors", dut.u_compl.cmp_priority,
++    if (probe_cmp_priority !== 1'(pending_model >= PRIORITY_MARK))
++      model.fail($sformatf("completion priority flag %b at %0d pending descriptors", probe_cmp_priority,
 +                           pending_model));
 +    if ($countones(credits) > 1 || $countones(writes) > 2)
 +      model.fail($sformatf("%0d descriptor writes and %0d credits in one cycle", $countones(writes), $countones(credits)));
@@ -131,24 +146,18 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +      window_high = pending_model > window_high ? pending_model : window_high;
 +    end
 +
-+    if (dut.g_wr[0].u_wr_master.rst_n === 1'b1)
-+      priority_master(0, 8'(dut.g_wr[0].u_wr_master.aw_req), 8'(dut.g_wr[0].u_wr_master.aw_master),
-+                      dut.g_wr[0].u_wr_master.cmp_aw_req, dut.g_wr[0].u_wr_master.cmp_aw_master,
-+                      8'(dut.g_wr[0].u_wr_master.grant), int'(dut.g_wr[0].u_wr_master.cmp_run));
-+    else
-+      priority_reset(0);
-+    if (dut.g_wr[1].u_wr_master.rst_n === 1'b1)
-+      priority_master(1, 8'(dut.g_wr[1].u_wr_master.aw_req), 8'(dut.g_wr[1].u_wr_master.aw_master),
-+                      dut.g_wr[1].u_wr_master.cmp_aw_req, dut.g_wr[1].u_wr_master.cmp_aw_master,
-+                      8'(dut.g_wr[1].u_wr_master.grant), int'(dut.g_wr[1].u_wr_master.cmp_run));
-+    else
-+      priority_reset(1);
++    for (int j = 0; j < 2; j++)
++      if (probe_wr_rst_n[j] === 1'b1)
++        priority_master(j, probe_aw_req[j], probe_aw_master[j], probe_cmp_aw_req[j], probe_cmp_aw_master[j],
++                        probe_grant[j], int'(probe_cmp_run[j]));
++      else
++        priority_reset(j);
 +
 +    pending_model += $countones(writes) - $countones(credits);
 +  endfunction
 +
 +  always @(posedge core_clk) begin
-+    if (model != null && model.lanes != 0 && dut.u_compl.rst_n === 1'b1)
++    if (probe_on && model != null && model.lanes != 0 && probe_compl_rst_n === 1'b1)
 +      priority_monitor();
 +    else begin
 +      pending_model = 0;
@@ -160,16 +169,24 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // apb domain monitor
  
    always @(posedge pclk) begin
-@@ -998,6 +1120,8 @@
-     $display("continuation stalls ended: %0d granted from stall cycles 0 and 1, %0d from 2 to 63, %0d refused, %0d after a delayed service; %0d answers and %0d header holds checked",
-              stall_ends[STALL_EARLY], stall_ends[STALL_GRANTED], stall_ends[STALL_REFUSED], stall_delays, answers_checked,
-              header_holds);
-+    $display("completion priority: %0d completion writes kept and %0d yielded while a lane waited after one", contests_kept,
-+             contests_yielded);
+@@ -1014,11 +1145,14 @@
+     $display("lane rotation judged on %0d packets, least start spacing margin %0d cycles", model.rotation_checked,
+              model.spacing_margin);
+     if (!probe_on)
+-      $display("exact continuation stall checks off: no allocator probe, the stall cases are judged at the ports");
+-    else
++      $display("exact continuation stall and completion priority checks off: no allocator or write master probe, the stall and priority cases are judged at the ports");
++    else begin
+       $display("continuation stalls ended: %0d granted from stall cycles 0 and 1, %0d from 2 to 63, %0d refused, %0d after a delayed service; %0d answers and %0d header holds checked",
+                stall_ends[STALL_EARLY], stall_ends[STALL_GRANTED], stall_ends[STALL_REFUSED], stall_delays, answers_checked,
+                header_holds);
++      $display("completion priority: %0d completion writes kept and %0d yielded while a lane waited after one", contests_kept,
++               contests_yielded);
++    end
      if (model.rotation_checked == 0)
        model.fail("no packet was judged for its lane");
      if (model.errors == 0)
-@@ -1147,6 +1271,9 @@
+@@ -1168,6 +1302,9 @@
      if (model.peak_pending < 384)
        model.fail($sformatf("only %0d descriptors pending at the peak, 384 expected", model.peak_pending));
      case_grant_order();
@@ -179,7 +196,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      finish_test(32'h0);
    endtask
  
-@@ -1785,6 +1912,186 @@
+@@ -1817,6 +1954,191 @@
      end
    endtask
  
@@ -276,13 +293,14 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +  // sixteen one-frame packets wait to be posted through master 0 behind a burst of each lane, with write responses
 +  // of other sockets held so that the pending count lies in a known range: from the count at the settled state, the
 +  // sixteen completion reads can only lower it and the four lane packets only raise it. The first completion writes
-+  // and lane bursts are granted before any of them changes the count, so the settled count is limit and the monitor
-+  // on master 0 shows the contested grants at it.
++  // and lane bursts are granted before any of them changes the count, so with the probe the settled count is limit
++  // and the monitor on master 0 shows the contested grants at it. Without the probe the whole range is kept on the
++  // side of the threshold that limit is on, and only the order at the ports is judged.
 +  task automatic case_priority_window(int limit, bit high);
 +    bit [63:0] background = 64'hFF << 48;
 +    bit [63:0] early = 64'h1 << 40;
 +    int completions = 16;
-+    int target = limit;
++    int target = probe_on ? limit : high ? limit + completions : limit - model.lanes;
 +    int next = 48;
 +    rxe_packet lead;
 +
@@ -344,18 +362,22 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    writes[0].aw_ready_permille = 1000;
 +    wait_cycles(100);
 +    grant_watch = 1'b0;
-+    $display("priority window at %0d pending descriptors: %s, %0d to %0d pending, %0d completions kept and %0d yielded at %s",
-+             limit, grant_pattern(), window_low, window_high, window_kept, window_yields, contest_counts());
-+    if (window_counts.size() == 0 || window_counts[0] != limit)
-+      model.fail($sformatf("priority window at %0d: the first contested grant came at %s pending descriptors", limit,
-+                           contest_counts()));
-+    foreach (window_counts[i])
-+      if ((window_counts[i] >= PRIORITY_MARK) != high)
-+        model.fail($sformatf("priority window at %0d: a contested grant at %0d pending descriptors", limit,
-+                             window_counts[i]));
-+    if (window_yields == 0 || high && window_kept == 0)
-+      model.fail($sformatf("priority window at %0d: %0d completion writes kept and %0d yielded after one while a lane waited",
-+                           limit, window_kept, window_yields));
++    if (!probe_on)
++      $display("priority window at %0d pending descriptors, settled at %0d: %s", limit, target, grant_pattern());
++    else begin
++      $display("priority window at %0d pending descriptors: %s, %0d to %0d pending, %0d completions kept and %0d yielded at %s",
++               limit, grant_pattern(), window_low, window_high, window_kept, window_yields, contest_counts());
++      if (window_counts.size() == 0 || window_counts[0] != limit)
++        model.fail($sformatf("priority window at %0d: the first contested grant came at %s pending descriptors", limit,
++                             contest_counts()));
++      foreach (window_counts[i])
++        if ((window_counts[i] >= PRIORITY_MARK) != high)
++          model.fail($sformatf("priority window at %0d: a contested grant at %0d pending descriptors", limit,
++                               window_counts[i]));
++      if (window_yields == 0 || high && window_kept == 0)
++        model.fail($sformatf("priority window at %0d: %0d completion writes kept and %0d yielded after one while a lane waited",
++                             limit, window_kept, window_yields));
++    end
 +    check_priority_order(high ? 3 : 1, $sformatf("priority window at %0d", limit));
 +
 +    for (int m = 0; m < 2; m++)
