@@ -24,6 +24,8 @@ PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 CLOCK_PINS = {"CLK", "SE", "SI"}
 WIDTH = 1024
+# fewest ones or zeros in all rounds for a net to be matched by its values
+MIN_ONES = 64
 MASK = (1 << WIDTH) - 1
 
 
@@ -436,6 +438,8 @@ def main():
         if net in old.driver or net in old.inputs:
             members[class_key(bits)].append(net)
 
+    gate_enables = [key for key in targets if "GCLK" in old.cells[key[0]][1]]
+
     # greedy moves, each kept only if it breaks nothing: an old net takes a new function at all its loads, or the
     # loads in one unit of a net and all its copies take a new net instead
     substitutions = []
@@ -528,6 +532,23 @@ def main():
             print(f"eco_match: {len(pins)} loads of {net} and its copies take {'~' if inverted else ''}{new_net}, "
                   f"{score[0]} register inputs mended, {len(missing)} left")
 
+    # a clock gate's enable is a wide OR that random values hardly ever bring to 0, so a change that reaches
+    # one may look harmless; each enable that the moves reach takes the new netlist's enable instead
+    reached = set(patched)
+    starts = [load for load, pin, new_net, inverted in reconnections if load in old.gates]
+    reached.update(n for name in set(starts) | set(old.fanout_gates(list(patched) + [
+        n for load in starts for n, c in old.gates[load][0]])) for n, c in old.gates[name][0])
+    for key in gate_enables:
+        if key in pin_override or pin_override.get(key, targets[key][0]) in reached:
+            virtual = ("pin", key[0], key[1])
+            bits = new_values.get(new.resolve(target_new[key]))
+            if bits is None:
+                bits = new.source_value(new.resolve(target_new[key]), seeds)
+            values[virtual] = bits
+            pin_override[key] = virtual
+            reconnections.append((key[0], key[1], target_new[key], False))
+            print(f"eco_match: clock gate enable {key[0]} {key[1]} takes {target_new[key]}")
+
     # further rounds of random values: the patch's register inputs must hold in each, and an old net joins the
     # patch only where it equals the new net in every round, since rare values (a wide AND, an enable that is
     # seldom true) can make unequal nets look equal in one round
@@ -611,6 +632,11 @@ def main():
         seen.add(net)
         bits = new_signature(net)
         complement = flip(bits)
+        # a value that is nearly always 0 or 1 (a wide OR or AND) matches unrelated nets, so such a net is built
+        # from its own inputs
+        ones = sum(value.bit_count() for value in bits)
+        if not MIN_ONES <= ones <= len(bits) * WIDTH - MIN_ONES:
+            bits = complement = None
         if bits in usable and (complement not in usable
                                or depth.get(usable[bits], 0) <= depth.get(usable[complement], 0) + 1):
             joined.add(usable[bits])
