@@ -52,7 +52,7 @@ check-eco: $(E1_BUILD)/check_eco.log $(B0_BUILD)/check_eco.log
 equiv-eco: $(E1_BUILD)/equiv/passed $(B0_BUILD)/equiv/passed
 
 # one revision: $(1) its layout's folder, $(2) its sources under ECO_BUILD, $(3) its base's layout folder,
-# $(4) the prefix of the names that its patch adds; like the flow's stages, each step reruns when the hash of
+# $(4) the prefix of the names that its patch adds, $(5) the random values a round of its match; like the flow's stages, each step reruns when the hash of
 # its inputs changes
 define eco_revision
 $(1)/synth.inputs: $(RTL_FILES) $(wildcard eco/*.patch) $(SYNTH_SCRIPT) constraints/rxe.sdc tools/tools.mk FORCE
@@ -66,7 +66,7 @@ $(1)/patch.inputs: $(1)/synth.v $(3)/6_final.odb scripts/eco_match.py FORCE
 
 $(1)/patch.txt: $(1)/patch.inputs
 	$$(PYTHON) scripts/eco_match.py --liberty $$(ECO_LIBERTY) --old $(3)/6_final.v --new $(1)/synth.v \
-	  --prefix $(4) --patch $$@.new --list $(1)/patch_cells.txt 2>&1 | tee $(1)/match.log
+	  --prefix $(4) --width $(5) --patch $$@.new --list $(1)/patch_cells.txt 2>&1 | tee $(1)/match.log
 	mv $$@.new $$@
 
 $(1)/6_final.inputs: $(1)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(FLOW_COMMON) flow/scenes.tcl flow/rc.tcl \
@@ -97,5 +97,6 @@ $(1)/equiv/passed: $(1)/6_final.odb $(ECO_BUILD)/$(2)/design.json scripts/remove
 	$$(call equivalence,$(1),$(1)/equiv,$$(shell jq -r '.files[]' $(ECO_BUILD)/$(2)/design.json))
 endef
 
-$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1))
-$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2))
+# ECO 2's few changed registers all hang on the priority flag, which 1,024 values a round did not settle
+$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,1024))
+$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,4096))

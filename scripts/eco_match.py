@@ -309,16 +309,20 @@ def data_pins(netlist, name):
 
 
 def main():
+    global WIDTH, MASK
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=8, help="rounds of random values that the patch must hold in")
+    parser.add_argument("--width", type=int, default=WIDTH, help="random values a round, a multiple of 4")
     parser.add_argument("--list", help="file for the patch: substitutions, added cells and the old cells they join")
     parser.add_argument("--patch", help="file for the patch as cells, connections and rewired nets")
     parser.add_argument("--prefix", default="eco", help="prefix of the names of added gates and nets")
     args = parser.parse_args()
+    WIDTH = args.width
+    MASK = (1 << WIDTH) - 1
 
     random.seed(args.seed)
     liberty = Liberty(args.liberty)
