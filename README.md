@@ -22,19 +22,25 @@ Revision A0 is **signed off**: run r10 built commit 2100d6a from a clean
 checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
 applicable) with `--record`, and every own check passed on the same build.
 Its netlist and routed database are **frozen** at that commit (below).
-Revision B0, A0 with the two ECOs, is in progress and not signed off.
-`signoff/pending` lists no open item.
+Revision B0, A0 with the two ECOs, is in progress and **not signed off**:
+both ECOs are patched into the routed databases by `make eco1 eco2`, but
+ECO 1 adds more instances than its limit and neither ECO layout meets
+setup yet (below). `signoff/pending` lists no open item; the ECO
+revisions' misses are listed here and in `runs/r11_eco_layouts.rst` and
+`runs/r12_e1_signoff.rst`.
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, design review | written (`doc/`); review cases R1 to R12, S1 to S5, A1 to A3, F1 to F5, and E1 to E9 for the ECOs |
-| protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`); both counterexamples are directed cases of the rings run; the ECO 1 stall term is not modelled yet |
+| specification, interface, integration notes, design review | written (`doc/`); review cases R1 to R12, S1 to S5, A1 to A3, F1 to F5, and E1 to E11 for the ECOs |
+| protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run, and passes on the patched RTL (2,527,496 states, 221 s) |
 | RTL at full size, LANES = 4 | frozen; 119,693 synthesized cells (r10), planned 118,866 from RTL freeze against the first estimate of 85,000 |
 | testbench | 12 runs, all pass on the RTL and on both netlists from random starts (r10); coverage 99.88% of lines, 99.45% of branches |
 | mutants | 30 of 30 over all modules and 17 of 20 in control logic (r10); run in CI |
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
-| ECOs | specified (specification, Revision B0), reviewed (E1 to E9), RTL and bench patches in `eco/`, whose 12 runs pass on B0's RTL; the gate-level patch of ECO 1 is over its limit and no ECO layout is signed off (below) |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both layouts built and routed clean, ECO 2 within its limits, ECO 1 over its instance limit, setup missed on both (r11) |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); one whole run on an ECO 1 layout that was later found wrong (r12); no whole run of B0; no release run |
+| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check (33 of 33) |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes (commit d2c2439), and in 29 minutes at ce306a0 |
 
 ## RTL and netlist freeze
@@ -93,28 +99,69 @@ The block is flat, so flat timing across a hierarchy does not apply.
 The two ECOs of revision B0 (ECO 1, a stall of up to 64 cycles before a
 continuation is refused; ECO 2, completion priority from 384 pending
 descriptors) are specified in the specification's Revision B0 chapter and
-were reviewed (cases E1 to E9). `eco/` holds their RTL patches and bench
-patches; `make eco-sources` applies them in order to a copy under `build/`.
-All 12 runs pass with B0's bench on B0's RTL, and with E1's bench on E1's
-RTL (`make bench-e1`); the ECO cases fail on the older RTL, as they must. The gate-level patch is
-found by `scripts/eco_match.py` on the routed A0 netlist and applied by
-`eco/eco_layout.tcl`; `scripts/check_eco.py` measures the ECO limits.
+were reviewed (cases E1 to E11). `eco/` holds their RTL patches, bench
+patches and the allocator model's patch; `make eco-sources` applies them in
+order to a copy under `build/`, so A0's RTL and scripts stay as they are.
+All 12 runs pass with E1's bench on E1's RTL and with B0's bench on B0's
+RTL (`make bench-e1`, `make bench-b0`). There the bench also binds in
+probes of the allocator, the completion writer and the write masters
+(`tests/rxe_probe.sv`, `tests/rxe_probe_b0.sv`) and checks each stall's
+answer cycle, the stall counter, the pending count, the priority flag and
+every write grant exactly; a directed case covers the model's
+counterexample (E10). The sign-off command runs the same bench without the
+probes, since its bench may not reach inside the design, and the bench then
+keeps its port-level checks (refusal times as lower bounds, stall cycles
+calibrated at the ports, the grant order at the AW port) and says that the
+exact checks are off.
+
+`make eco1` and `make eco2` synthesize each revision with A0's settings,
+match it against its base's routed netlist (`scripts/eco_match.py`, random
+values at four densities in eight rounds), and patch the base's routed
+database (`eco/eco_layout.tcl`): new cells placed in the room that A0 kept
+free with every other cell locked, new flops on leaves of their unit's gated
+clock branch and in the nearest scan chain, the touched nets routed again,
+the patch's misses repaired, fill, DEF, netlist and GDS written.
+`make check-eco` measures the ECO limits against each base
+(`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
+on each ECO netlist against its patched RTL. The flow's figures of the last
+layouts (run r11, flow extraction, commit of this README):
+
+| figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
+|---|---|---|---|
+| instances added (patch + repair) | 300 | 349 (345 + 4) | ECO2_ADDED |
+| placed cells moved | 1% | ECO1_MOVED | ECO2_MOVED |
+| setup at SS, func | 0 | -39.9 ps (396 endpoints) | ECO2_SETUP |
+| hold at FF | 0 | +10.5 ps | ECO2_HOLD |
+| router violations | 0 | 0 | ECO2_DRC |
+| scan chains | within 1% | 1,981 to 1,992 flops | ECO2_CHAINS |
 
 Still open for B0:
 
-- ECO 1 matches to 501 added instances at gate level (the match's count;
-  its patch file was not written in that run) against the limit of 300, because the lanes' answer from the allocator is rectified bit by bit
-  rather than at the allocator's answer registers. The first ECO 1 patch,
-  tried through the layout script on A0, added 677 instances and moved no
-  placed cell, kept the chains within 1% and routed clean; the limit check
-  failed it on the count, as it must.
-- No ECO netlist has been proved equal to its RTL, the `eco1` and `eco2`
-  make rules have not been run end to end, the sign-off configurations of
-  `e1` and `b0` with their `[frozen]` tables do not exist yet, and the
-  Murphi model lacks the stall term.
-- The B0 bench checks refusal times as lower bounds and finds the stall
-  cycle from quiet calibration trials, since the service cycle is not seen
-  at the ports.
+- ECO 1 adds 349 instances against 300. Three different matches (r11,
+  tries 3 to 5) gave 351, 344 and 352 with their repair; the count is the
+  stall logic's own (41 registers, the rebuilt continuation pick and
+  answer logic, the refill bank logic behind the header hold), and
+  registering the socket compare and the wake window, which timing needed,
+  cost about 50 of it.
+- Setup is missed on both ECO layouts: ECO 1 on the header hold's path into
+  the stream input's clock gate, the fill cache addresses and the socket
+  counts, ECO 2 on the pending count's adder. An earlier ECO 1 layout met
+  -7.5 ps, but its netlist was wrong (below), and the corrected one is
+  slower.
+- The whole sign-off run of ECO 1 (r12) ran on a layout whose patch moved
+  the allocator clock gate's read of the answer registers to the new answer,
+  which sign-off's equivalence check found (304 allocator registers) and a
+  half-density random match had not; the match now draws sparse and dense
+  values. The corrected layout's equivalence is in r12.
+- The equivalence checker's own run on the ECO netlists against their
+  patched RTL ended without an answer within its budget (the synthesis
+  stage hints do not reach the patched cones), so no ECO netlist is proved
+  equal to its RTL by it.
+- The late-wake case runs only with the probes, since it places its
+  trials from the stall monitor's records, so the sign-off command's bench
+  on B0 does not run it.
+- No whole sign-off run of B0, no release run, and the `[frozen]`
+  exceptions, goals and records of E1 and B0 are untried in a passing run.
 
 ## Known weaknesses
 
@@ -153,8 +200,8 @@ Still open for B0:
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages and their settings |
 | `scripts/` | the project's own checks, the ECO patch matching and limits |
-| `eco/` | the ECOs' RTL and bench patches, their make rules and layout scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | the ECOs' RTL, bench and model patches, their make rules and layout scripts |
+| `signoff/` | sign-off configuration with its part for each revision, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table and run records |
 | `tools/` | the tool layer: make include, synthesis script, versions, log excerpts |
@@ -177,8 +224,13 @@ Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make own-checks` | scan shift, four-state reset, SLVT share, clock-path slew, clock gating and ECO room checks |
 | `make picture` | pictures of the placed and the final layout |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS, a whole sign-off run, the own checks and the floorplan check (outside CI); `SIGNOFF_OPTIONS=--record` records the run |
+| `make signoff` | every stage to GDS and both ECOs, then for A0, E1 and B0 a whole sign-off run, the own checks and the floorplan check, and the ECO limits (outside CI); `SIGNOFF_OPTIONS=--record` records the runs |
 | `make path-classes` | the worst setup and hold paths of the final layout by class |
 | `make eco-sources`, `make bench-e1`, `make bench-b0` | the ECO patches applied to a copy of the sources, and the bench on it |
+| `make model-b0` | the allocator model with ECO 1's stall term (outside CI) |
+| `make eco1`, `make eco2` | ECO 1 on the routed A0 database, then ECO 2 on ECO 1's, to GDS |
+| `make check-eco`, `make equiv-eco` | the ECO limits against each base, and each ECO netlist's equivalence with its patched RTL |
+| `make signoff-a0`, `make signoff-e1`, `make signoff-b0` | one revision's whole sign-off run and own checks |
+| `make views` | the hand-off views of A0 and B0, each read back and checked (`doc/integration.rst`) |
 
 Build results go to `build/`, which may be a link to a cache folder.
