@@ -288,13 +288,14 @@ commit after every core reset before a socket is enabled.
 Hand-off views
 --------------
 
-``make views`` writes the views of the layout in ``VIEWS_LAYOUT`` (default
-``build/rxe``, the A0 layout) into ``VIEWS_DIR`` (default
-``VIEWS_LAYOUT/views``), and ``make check-views`` reads them back in a fresh
-OpenROAD session and fails on any item. Each view is remade only when the
-content of its inputs changes. The same rules serve another layout folder,
-for example ``make views VIEWS_LAYOUT=build/b0``. The place-and-route tool
-writes every view but the GDS from the final database (``6_final.odb``).
+``make views`` writes the views of A0 (``build/rxe``) and of B0
+(``build/b0``), each into the ``views`` folder of its layout, and reads
+each set back in a fresh OpenROAD session, failing on any item. One layout
+alone is ``make check-layout-views VIEWS_LAYOUT=folder``. Each view is
+remade only when the content of its inputs changes. The place-and-route
+tool writes every view but the GDS from the final database
+(``6_final.odb``). The figures of this chapter are those of the A0 views;
+B0 is not signed off.
 
 .. list-table::
    :header-rows: 1

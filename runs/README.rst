@@ -120,3 +120,23 @@ area reported by the stage, in um2.
      - 0
      - 22,892
 
+   * - `r11 <r11_eco_layouts.rst>`_
+     - 8e34d6d to 58e2492 (working trees)
+     - ECO 1 on the routed A0 database in six tries, ECO 2 on an ECO 1 layout; GDS
+     - ECO 1: 396 added to 140,779 routed (try 6)
+     - -39.8 / +295.5 (flow, SS, try 6)
+     - -6,385
+     - +11.0 FF (flow)
+     - 0
+     - 0
+     - 
+   * - `r12 <r12_e1_signoff.rst>`_
+     - edc3836 and 58e2492 (working trees)
+     - whole sign-off run of the first ECO 1 layout, stopped once it was found wrong; partial run of the corrected one
+     - as r11
+     - -3.7 (sign-off, first layout); -33.6 / +297.1 (sign-off, corrected layout)
+     - 
+     - 
+     - 
+     - 0 (sampled DRC windows, first layout)
+     - 

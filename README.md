@@ -9,12 +9,13 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10">
+<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10"> <img src="runs/r11_e1_final.png" width="280" alt="final layout of rxe with ECO 1, run r11">
 
 *Final layout of A0, run r10 (commit 2100d6a), power nets hidden: staging
 wall on the west, fill cache in the north band, ring state macro below the
 north-east keep-out, completion macros in the south-east, lanes in the
-centre.*
+centre. Beside it, the layout with ECO 1 (run r11, try 6), drawn with its
+signal wires.*
 
 ## Status
 
@@ -23,10 +24,10 @@ checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
 applicable) with `--record`, and every own check passed on the same build.
 Its netlist and routed database are **frozen** at that commit (below).
 Revision B0, A0 with the two ECOs, is in progress and **not signed off**:
-both ECOs are patched into the routed databases by `make eco1 eco2`, but
-ECO 1 adds more instances than its limit and neither ECO layout meets
-setup yet (below). `signoff/pending` lists no open item; the ECO
-revisions' misses are listed here and in `runs/r11_eco_layouts.rst` and
+`make eco1 eco2` patches both ECOs into the routed databases, but ECO 1
+adds more instances than its limit and misses setup, and ECO 2's match
+fails its own check on ECO 1's corrected layout (below). `signoff/pending`
+lists no open item; the ECO revisions' misses are listed here and in `runs/r11_eco_layouts.rst` and
 `runs/r12_e1_signoff.rst`.
 
 | item | state |
@@ -38,10 +39,10 @@ revisions' misses are listed here and in `runs/r11_eco_layouts.rst` and
 | mutants | 30 of 30 over all modules and 17 of 20 in control logic (r10); run in CI |
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both layouts built and routed clean, ECO 2 within its limits, ECO 1 over its instance limit, setup missed on both (r11) |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); one whole run on an ECO 1 layout that was later found wrong (r12); no whole run of B0; no release run |
-| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check (33 of 33) |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes (commit d2c2439), and in 29 minutes at ce306a0 |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; ECO 1's layout is proved equal to its netlist and RTL, routed clean, over its instance limit and 33.6 ps short of setup at sign-off (r11, r12); ECO 2 is not laid out on it |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); a whole run on a first ECO 1 layout, stopped once it was found wrong, and a partial run on the corrected one: 20 passed, failed slack, electrical and goals (r12); no run of B0; no release run |
+| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on this commit's A0 build); B0's are not built, since B0 has no layout |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes at commit 022b581 (and at d2c2439 and ce306a0 before) |
 
 ## RTL and netlist freeze
 
@@ -123,36 +124,51 @@ clock branch and in the nearest scan chain, the touched nets routed again,
 the patch's misses repaired, fill, DEF, netlist and GDS written.
 `make check-eco` measures the ECO limits against each base
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
-on each ECO netlist against its patched RTL. The flow's figures of the last
-layouts (run r11, flow extraction, commit of this README):
+on each ECO netlist against its patched RTL. ECO 1's last layout (run r11,
+try 6, flow extraction; sign-off checks from run r12):
 
-| figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
-|---|---|---|---|
-| instances added (patch + repair) | 300 | 349 (345 + 4) | ECO2_ADDED |
-| placed cells moved | 1% | ECO1_MOVED | ECO2_MOVED |
-| setup at SS, func | 0 | -39.9 ps (396 endpoints) | ECO2_SETUP |
-| hold at FF | 0 | +10.5 ps | ECO2_HOLD |
-| router violations | 0 | 0 | ECO2_DRC |
-| scan chains | within 1% | 1,981 to 1,992 flops | ECO2_CHAINS |
+| figure | limit | ECO 1 on A0 |
+|---|---|---|
+| instances added (patch + repair) | 300 | 398 (396 + 2) |
+| placed cells moved | 1% (1,407) | 25 |
+| setup at SS, func | 0 | -39.8 ps (482 endpoints, flow) |
+| hold at FF | 0 | +11.0 ps (flow) |
+| router violations | 0 | 0 |
+| scan chains | within 1% | 1,981 to 1,992 flops |
+| sign-off, partial run (r12): setup at SS | 0 | -33.6 ps (186 endpoints) |
+| sign-off, partial run (r12): equiv, rtl, frozen, gatesim, mutants, IR | pass | pass (mutants 30 of 30, 18 of 20 in control) |
+| sign-off, partial run (r12): electrical | pass | one pin at 352 ps of slew against 320, on a buffer of the ECO repair |
+
+ECO 2 has no layout on that ECO 1 layout: its match fails its own check
+there (register inputs differ in seven of eight rounds of random values),
+for a cause not yet found. Its substitutions in the write masters' grant
+select hold in the round that chose them and not in the others; telling
+copies apart in a second round and checking each move in a second round
+were tried on a scratch copy of the match and did not mend it. On the earlier ECO 1 layout, whose netlist was
+later found wrong, ECO 2 added 109 instances, moved 16 cells and missed
+setup by 22.8 ps on the pending count (r11).
 
 Still open for B0:
 
-- ECO 1 adds 349 instances against 300. Three different matches (r11,
-  tries 3 to 5) gave 351, 344 and 352 with their repair; the count is the
-  stall logic's own (41 registers, the rebuilt continuation pick and
-  answer logic, the refill bank logic behind the header hold), and
-  registering the socket compare and the wake window, which timing needed,
-  cost about 50 of it.
-- Setup is missed on both ECO layouts: ECO 1 on the header hold's path into
-  the stream input's clock gate, the fill cache addresses and the socket
-  counts, ECO 2 on the pending count's adder. An earlier ECO 1 layout met
-  -7.5 ps, but its netlist was wrong (below), and the corrected one is
-  slower.
+- ECO 1 adds 398 instances against 300. Three different tries (r11, tries
+  4 to 6) gave 344, 352 and 398 with their repair, and only the last
+  netlist is proved equal; the count is the stall logic's own (41
+  registers, the rebuilt continuation pick and answer logic, the refill
+  bank logic behind the header hold, the six clock gate enables it
+  rebuilds), and registering the socket compare and the wake window,
+  which timing needed, cost about 50 of it.
+- Setup is missed on ECO 1's layout, on the header hold's path into the
+  stream input's clock gate, the socket counts and the continuation pick.
+  An earlier ECO 1 layout came to -7.5 ps, but its netlist was wrong
+  (below).
+- ECO 2 is not laid out on the corrected ECO 1 layout (above).
 - The whole sign-off run of ECO 1 (r12) ran on a layout whose patch moved
   the allocator clock gate's read of the answer registers to the new answer,
-  which sign-off's equivalence check found (304 allocator registers) and a
-  half-density random match had not; the match now draws sparse and dense
-  values. The corrected layout's equivalence is in r12.
+  which sign-off's equivalence check found (304 allocator registers) and the
+  match's random values had not. The corrected layout passed equivalence,
+  RTL match, frozen, gatesim, mutants, power and IR in a partial run
+  (r12), which left out routing, DRC, clocks, sdc, constrained and
+  exceptions; it has had no whole run.
 - The equivalence checker's own run on the ECO netlists against their
   patched RTL ended without an answer within its budget (the synthesis
   stage hints do not reach the patched cones), so no ECO netlist is proved
