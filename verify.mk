@@ -7,7 +7,7 @@ BENCH_EXTRA ?=
 CORE_PERIOD_NS = $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 SIGNOFF_CONFIG := signoff/rxe.toml
 
-.PHONY: bench ci ci-bench signoff
+.PHONY: bench ci ci-bench signoff signoff-a0 signoff-e1 signoff-b0
 
 # every bench run in Verilator, each judged by its last line before the simulator's own report
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_EXTRA) $(DESIGN_JSON)
@@ -47,17 +47,33 @@ define signoff_revision
 	PLACED_DEF=$(2)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1;
 endef
 
-signoff: gds eco1 eco2
+# a revision whose layout cannot be built fails the target and is not judged, and the others still are
+signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(call signoff_revision,a0,$(BUILD_DIR),.) \
-	$(call signoff_revision,e1,$(E1_BUILD),$(ECO_BUILD)/e1) \
-	$(MAKE) --no-print-directory check-eco || status=1; \
-	$(call signoff_revision,b0,$(B0_BUILD),$(ECO_BUILD)/b0) \
+	if $(MAKE) --no-print-directory eco1; then \
+	  $(call signoff_revision,e1,$(E1_BUILD),$(ECO_BUILD)/e1) \
+	  $(MAKE) --no-print-directory $(E1_BUILD)/check_eco.log || status=1; \
+	else status=1; fi; \
+	if $(MAKE) --no-print-directory eco2; then \
+	  $(call signoff_revision,b0,$(B0_BUILD),$(ECO_BUILD)/b0) \
+	  $(MAKE) --no-print-directory $(B0_BUILD)/check_eco.log || status=1; \
+	else status=1; fi; \
 	exit $$status
 
 # one revision's sign-off alone: make signoff-e1
-signoff-a0 signoff-e1 signoff-b0: signoff-%: gds eco1 eco2
+signoff-a0: gds
 	@status=0; \
-	$(call signoff_revision,$*,$(if $(filter a0,$*),$(BUILD_DIR),$(if $(filter e1,$*),$(E1_BUILD),$(B0_BUILD))),$(if $(filter a0,$*),.,$(ECO_BUILD)/$*)) \
+	$(call signoff_revision,a0,$(BUILD_DIR),.) \
+	exit $$status
+
+signoff-e1: eco1
+	@status=0; \
+	$(call signoff_revision,e1,$(E1_BUILD),$(ECO_BUILD)/e1) \
+	exit $$status
+
+signoff-b0: eco2
+	@status=0; \
+	$(call signoff_revision,b0,$(B0_BUILD),$(ECO_BUILD)/b0) \
 	exit $$status

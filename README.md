@@ -27,8 +27,9 @@ Revision B0, A0 with the two ECOs, is in progress and **not signed off**:
 `make eco1 eco2` patches both ECOs into the routed databases, but ECO 1
 adds more instances than its limit and misses setup, and ECO 2's match
 fails its own check on ECO 1's corrected layout (below). `signoff/pending`
-lists no open item; the ECO revisions' misses are listed here and in `runs/r11_eco_layouts.rst` and
-`runs/r12_e1_signoff.rst`.
+lists E1's four misses from run r12 (setup, two slew items, instances
+added); B0 has had no run to list. The misses are described below and in
+`runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
 
 | item | state |
 |---|---|
@@ -240,7 +241,7 @@ Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make own-checks` | scan shift, four-state reset, SLVT share, clock-path slew, clock gating and ECO room checks |
 | `make picture` | pictures of the placed and the final layout |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS and both ECOs, then for A0, E1 and B0 a whole sign-off run, the own checks and the floorplan check, and the ECO limits (outside CI); `SIGNOFF_OPTIONS=--record` records the runs |
+| `make signoff` | every stage to GDS, then for A0, E1 and B0 (each ECO built first) a whole sign-off run, the own checks, the floorplan check and the ECO limits; a revision whose layout cannot be built fails the target while the others are still judged (outside CI); `SIGNOFF_OPTIONS=--record` records the runs |
 | `make path-classes` | the worst setup and hold paths of the final layout by class |
 | `make eco-sources`, `make bench-e1`, `make bench-b0` | the ECO patches applied to a copy of the sources, and the bench on it |
 | `make model-b0` | the allocator model with ECO 1's stall term (outside CI) |
