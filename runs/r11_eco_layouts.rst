@@ -63,7 +63,9 @@ value (such as those enables) are built from their inputs instead of being
 matched to unrelated nets of the same value. That netlist passes sign-off's
 equivalence check against its synthesized netlist (6 of 6 items).
 
-ECO 1 layout (try 6, ``build/e1b``, the working tree of commit 58e2492)::
+ECO 1 layout (try 6, built by ``make eco1 E1_BUILD=build/e1b`` from the
+working tree of commit 58e2492, whose match the later commits keep for
+ECO 1)::
 
     check-eco: 398 instances added, 128 removed, 25 of 140779 placed cells moved, 1955 clock tree cells and 31936 clock sinks compared
     check-eco: FAIL, 398 instances added (at most 300)

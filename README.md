@@ -170,10 +170,10 @@ Still open for B0:
   RTL match, frozen, gatesim, mutants, power and IR in a partial run
   (r12), which left out routing, DRC, clocks, sdc, constrained and
   exceptions; it has had no whole run.
-- The equivalence checker's own run on the ECO netlists against their
-  patched RTL ended without an answer within its budget (the synthesis
-  stage hints do not reach the patched cones), so no ECO netlist is proved
-  equal to its RTL by it.
+- The equivalence checker's own run against the patched RTL (`make
+  equiv-eco`) ran only on the first, wrong ECO 1 netlist and ended without
+  an answer within its budget; it was not run on the corrected one, which
+  sign-off's equiv and rtl checks prove instead.
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
