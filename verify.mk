@@ -47,33 +47,36 @@ define signoff_revision
 	PLACED_DEF=$(2)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1;
 endef
 
-# a revision whose layout cannot be built fails the target and is not judged, and the others still are
+# each revision's layout and sources
+REVISION_LAYOUT_a0 = $(BUILD_DIR)
+REVISION_LAYOUT_e1 = $(E1_BUILD)
+REVISION_LAYOUT_b0 = $(B0_BUILD)
+REVISION_SOURCES_a0 = .
+REVISION_SOURCES_e1 = $(ECO_BUILD)/e1
+REVISION_SOURCES_b0 = $(ECO_BUILD)/b0
+
+# an ECO revision: built first, then judged with its ECO limits; one whose layout cannot be built fails the target
+# and is not judged, and the others still are
+define signoff_eco
+	if $(MAKE) --no-print-directory $(2); then \
+	  $(call signoff_revision,$(1),$(REVISION_LAYOUT_$(1)),$(REVISION_SOURCES_$(1))) \
+	  $(MAKE) --no-print-directory $(REVISION_LAYOUT_$(1))/check_eco.log || status=1; \
+	else status=1; fi;
+endef
+
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(call signoff_revision,a0,$(BUILD_DIR),.) \
-	if $(MAKE) --no-print-directory eco1; then \
-	  $(call signoff_revision,e1,$(E1_BUILD),$(ECO_BUILD)/e1) \
-	  $(MAKE) --no-print-directory $(E1_BUILD)/check_eco.log || status=1; \
-	else status=1; fi; \
-	if $(MAKE) --no-print-directory eco2; then \
-	  $(call signoff_revision,b0,$(B0_BUILD),$(ECO_BUILD)/b0) \
-	  $(MAKE) --no-print-directory $(B0_BUILD)/check_eco.log || status=1; \
-	else status=1; fi; \
+	$(call signoff_revision,a0,$(REVISION_LAYOUT_a0),$(REVISION_SOURCES_a0)) \
+	$(call signoff_eco,e1,eco1) \
+	$(call signoff_eco,b0,eco2) \
 	exit $$status
 
 # one revision's sign-off alone: make signoff-e1
 signoff-a0: gds
-	@status=0; \
-	$(call signoff_revision,a0,$(BUILD_DIR),.) \
-	exit $$status
-
 signoff-e1: eco1
-	@status=0; \
-	$(call signoff_revision,e1,$(E1_BUILD),$(ECO_BUILD)/e1) \
-	exit $$status
-
 signoff-b0: eco2
+signoff-a0 signoff-e1 signoff-b0: signoff-%:
 	@status=0; \
-	$(call signoff_revision,b0,$(B0_BUILD),$(ECO_BUILD)/b0) \
+	$(call signoff_revision,$*,$(REVISION_LAYOUT_$*),$(REVISION_SOURCES_$*)) \
 	exit $$status

@@ -451,7 +451,6 @@ def main():
     patched = set()
     pin_override = {}
     used_new = set()
-    nearest = {}
     while missing:
         wanted_units = {unit_of(key[0]) for key in missing}
         options_of = defaultdict(dict)
