@@ -48,7 +48,7 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
  
    output logic [LANES-1:0]      end_lane_valid,
  
-@@ -96,6 +96,18 @@
+@@ -96,6 +96,21 @@
    logic                      pick_load;
    logic                      pick_found;
    logic [LANE_BITS-1:0]      pick_winner;
@@ -63,11 +63,14 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +  logic [LANES-1:0]          parked;
 +  logic [LANES-1:0][6:0]     stall_count;
 +  logic                      refill_late;
++  logic                      refill_now;
++  logic                      urgent_next;
++  logic                      header_hold;
 +  logic                      fill_done_next;
  
    logic [LANE_BITS-1:0]      next_lane;
    logic                      lane_ready;
-@@ -177,10 +189,54 @@
+@@ -177,10 +192,61 @@
    assign clear_needed = |(sock_clear & (count_nonzero | head_nonzero));
    assign sock_count = count;
  
@@ -87,6 +90,9 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +    end
 +  end
 +
++  // a refill of the serviced request's socket counted in its service
++  assign refill_now = cont_service & fill_done_valid & (fill_done_socket == pick_socket);
++
 +  // the counter runs from the first refusal to the reply and stops at 64
 +  always_ff @(posedge gated_clk) begin
 +    if (!rst_n) begin
@@ -94,6 +100,7 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +      stall_late <= '0;
 +      parked <= '0;
 +      refill_late <= 1'b0;
++      header_hold <= 1'b0;
 +      refill_seen <= '0;
 +    end
 +    else begin
@@ -106,7 +113,10 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
 +        stall_late[i] <= ~cont_reply[i] & (stall_late[i] | (stall_count[i] == 7'd62));
 +        parked[i] <= (parked[i] | stall_more[i]) & ~woken[i] & ~cont_reply[i];
 +      end
-+      refill_late <= cont_service & fill_done_valid & (fill_done_socket == pick_socket);
++      refill_late <= refill_now;
++      // a refill counted in a refusing service belongs to the refused request, so headers wait a cycle; the
++      // hold is registered with the refill's own hold of the grants, so that the header decision reads one flag
++      header_hold <= urgent_next | (refill_now & ~cont_grant);
 +      // the socket compare is taken a cycle early, since the refill's socket and a waiting lane's socket
 +      // both hold from the cycle before the refill is counted
 +      for (int i = 0; i < LANES; i++)
@@ -123,29 +133,32 @@ diff -u a/rtl/rxe_alloc.sv b/rtl/rxe_alloc.sv
    end
  
    always_comb begin
-@@ -223,7 +279,8 @@
+@@ -223,7 +289,8 @@
    // all grants hold for a cycle while a refill takes every bank, either for its last writes
    // or once it has waited four cycles
    assign cont_service = pick_valid & ~refill_urgent;
 -  assign header_turn = hdr_valid & ~pick_valid & ~refill_urgent & decision_room;
-+  // a refill counted in a refusing service belongs to the refused request, so headers wait a cycle
-+  assign header_turn = hdr_valid & ~pick_valid & ~refill_urgent & decision_room & ~(refill_late & ~cont_ok);
++  // headers also wait in the cycle after a refusing service in which a refill was counted (header_hold)
++  assign header_turn = hdr_valid & ~pick_valid & ~header_hold & decision_room;
    assign lane_ready = lane_free[next_lane] & ~start_valid[next_lane];
    assign header_select = header_turn & lane_ready;
    assign header_grant = header_select & header_usable[hdr_socket];
-@@ -437,6 +494,7 @@
+@@ -437,6 +504,8 @@
    // a beat whose banks have one write left each finishes in the next cycle with the grants
    // held, and both the hold and the done pulse are registered from the bank counts
    assign last_after = (|bank_after) & ~(bank_after[0][1] | bank_after[1][1] | bank_after[2][1] | bank_after[3][1]);
 +  assign fill_done_next = last_after | (fill_start & ~(|bank_remaining));
++  assign urgent_next = last_after | (age_after[2] & (|bank_after));
  
    always_ff @(posedge gated_clk) begin
      if (!rst_n) begin
-@@ -449,7 +507,7 @@
+@@ -448,8 +517,8 @@
+     else begin
        bank_left <= bank_after;
        refill_age <= age_after;
-       refill_urgent <= last_after | (age_after[2] & (|bank_after));
+-      refill_urgent <= last_after | (age_after[2] & (|bank_after));
 -      fill_done_valid <= last_after | (fill_start & ~(|bank_remaining));
++      refill_urgent <= urgent_next;
 +      fill_done_valid <= fill_done_next;
      end
    end

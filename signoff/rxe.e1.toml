@@ -5,7 +5,7 @@
 start = "build/rxe/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "u_alloc.stall_count*", "u_alloc.stall_late*", "u_alloc.parked*", "u_alloc.refill_late*", "u_alloc.refill_seen*"
+  "u_alloc.stall_count*", "u_alloc.stall_late*", "u_alloc.parked*", "u_alloc.refill_late*", "u_alloc.refill_seen*", "u_alloc.header_hold*"
 ]
 reason = "the continuation stall is patched into the routed A0 layout, whose pins and clock tree stay; its new flops join the allocator's clock leaves"
 
