@@ -230,7 +230,6 @@ proc eco_chain_of {chains name} {
 
 proc eco_stitch {chains_in chains_out} {
   global block eco_registers scan_balance
-  set scan_enable [$block findNet scan_en]
   set channel [open $chains_in]
   set lines [split [read -nonewline $channel] \n]
   close $channel
@@ -246,7 +245,6 @@ proc eco_stitch {chains_in chains_out} {
   if {$start != [llength $names]} { eco_fail "$chains_in lists [llength $names] flops for $start chain places" }
 
   foreach inst $eco_registers {
-    [$inst findITerm SE] connect $scan_enable
     set clock [[$inst findITerm CLK] getNet]
     # the nearest flop whose chain can take one more and stay within the balance limit
     lassign [$inst getLocation] x y
@@ -270,6 +268,10 @@ proc eco_stitch {chains_in chains_out} {
       }
     }
     if {$best eq ""} { set best [lindex [lsort -real -index 0 $peers] 0 1] }
+    # the scan enable comes from the chosen flop's own branch of the scan enable's tree, not the port
+    set scan_enable [[$best findITerm SE] getNet]
+    if {$scan_enable eq "NULL"} { eco_fail "[$best getName] has no scan enable" }
+    [$inst findITerm SE] connect $scan_enable
 
     # the link from the chosen flop to its successor now passes through the new flop
     set link [[$best findITerm QN] getNet]

@@ -99,6 +99,13 @@ repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 0 {*}$repair_options
+# the new flops load the scan enable's nets, which show no transition under case analysis; as in the final
+# repair of the base, those are repaired once more with the case analysis lifted
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 
 set kept {}
 foreach inst [$block getInsts] {
