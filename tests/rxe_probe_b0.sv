@@ -15,24 +15,16 @@ module rxe_probe_b0;
   end
 
   // write masters
-  always @* begin
-    rxe_tb.probe_wr_rst_n[0] = rxe_tb.dut.g_wr[0].u_wr_master.rst_n;
-    rxe_tb.probe_aw_req[0] = 8'(rxe_tb.dut.g_wr[0].u_wr_master.aw_req);
-    rxe_tb.probe_aw_master[0] = 8'(rxe_tb.dut.g_wr[0].u_wr_master.aw_master);
-    rxe_tb.probe_cmp_aw_req[0] = rxe_tb.dut.g_wr[0].u_wr_master.cmp_aw_req;
-    rxe_tb.probe_cmp_aw_master[0] = rxe_tb.dut.g_wr[0].u_wr_master.cmp_aw_master;
-    rxe_tb.probe_grant[0] = 8'(rxe_tb.dut.g_wr[0].u_wr_master.grant);
-    rxe_tb.probe_cmp_run[0] = rxe_tb.dut.g_wr[0].u_wr_master.cmp_run;
-  end
-
-  always @* begin
-    rxe_tb.probe_wr_rst_n[1] = rxe_tb.dut.g_wr[1].u_wr_master.rst_n;
-    rxe_tb.probe_aw_req[1] = 8'(rxe_tb.dut.g_wr[1].u_wr_master.aw_req);
-    rxe_tb.probe_aw_master[1] = 8'(rxe_tb.dut.g_wr[1].u_wr_master.aw_master);
-    rxe_tb.probe_cmp_aw_req[1] = rxe_tb.dut.g_wr[1].u_wr_master.cmp_aw_req;
-    rxe_tb.probe_cmp_aw_master[1] = rxe_tb.dut.g_wr[1].u_wr_master.cmp_aw_master;
-    rxe_tb.probe_grant[1] = 8'(rxe_tb.dut.g_wr[1].u_wr_master.grant);
-    rxe_tb.probe_cmp_run[1] = rxe_tb.dut.g_wr[1].u_wr_master.cmp_run;
+  for (genvar m = 0; m < 2; m++) begin : g_master
+    always @* begin
+      rxe_tb.probe_wr_rst_n[m] = rxe_tb.dut.g_wr[m].u_wr_master.rst_n;
+      rxe_tb.probe_aw_req[m] = 8'(rxe_tb.dut.g_wr[m].u_wr_master.aw_req);
+      rxe_tb.probe_aw_master[m] = 8'(rxe_tb.dut.g_wr[m].u_wr_master.aw_master);
+      rxe_tb.probe_cmp_aw_req[m] = rxe_tb.dut.g_wr[m].u_wr_master.cmp_aw_req;
+      rxe_tb.probe_cmp_aw_master[m] = rxe_tb.dut.g_wr[m].u_wr_master.cmp_aw_master;
+      rxe_tb.probe_grant[m] = 8'(rxe_tb.dut.g_wr[m].u_wr_master.grant);
+      rxe_tb.probe_cmp_run[m] = rxe_tb.dut.g_wr[m].u_wr_master.cmp_run;
+    end
   end
 
 endmodule
