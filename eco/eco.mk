@@ -97,6 +97,7 @@ $(1)/equiv/passed: $(1)/6_final.odb $(ECO_BUILD)/$(2)/design.json scripts/remove
 	$$(call equivalence,$(1),$(1)/equiv,$$(shell jq -r '.files[]' $(ECO_BUILD)/$(2)/design.json))
 endef
 
-# ECO 2's few changed registers all hang on the priority flag, which 1,024 values a round did not settle
+# ECO 2's few changed registers all hang on the priority flag and the write grants, whose differences are rare:
+# with 4,096 values a round, the moves chosen in the first round failed in the other seven
 $(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,1024))
-$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,4096))
+$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,16384))

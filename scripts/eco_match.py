@@ -11,10 +11,14 @@ patched netlist must still be proved equal to the changed RTL.
 """
 
 import argparse
+import ast
 import gzip
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
@@ -302,10 +306,137 @@ class Overlay(dict):
         return merged
 
 
+def enable_copies(old, net, reached):
+    """The gates of an enable's cone whose values the moves reach, in topological order."""
+    copies = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen or current not in reached:
+            continue
+        seen.add(current)
+        driver = old.driver.get(current)
+        if driver is None or driver[0] not in old.gates:
+            continue
+        copies.add(driver[0])
+        stack.extend(n for p, n in old.gates[driver[0]][1].items()
+                     if not old.liberty.is_output(old.cells[driver[0]][0], p))
+    return sorted(copies, key=old.position.get)
+
+
 def data_pins(netlist, name):
     master, pins = netlist.cells[name]
     return {p: netlist.resolve(n) for p, n in pins.items()
             if not netlist.liberty.is_output(master, p) and p.upper() not in CLOCK_PINS}
+
+
+def smt_term(tree, name_of):
+    """A cell function, parsed as a Python expression, as an SMT-LIB term."""
+    if isinstance(tree, ast.Expression):
+        return smt_term(tree.body, name_of)
+    if isinstance(tree, ast.Name):
+        return name_of(tree.id)
+    if isinstance(tree, ast.UnaryOp) and isinstance(tree.op, ast.Invert):
+        return f"(not {smt_term(tree.operand, name_of)})"
+    if isinstance(tree, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}.get(type(tree.op))
+        if operator:
+            return f"({operator} {smt_term(tree.left, name_of)} {smt_term(tree.right, name_of)})"
+    if isinstance(tree, ast.Constant) and tree.value in (0, 1):
+        return "true" if tree.value else "false"
+    raise SystemExit(f"eco_match: no SMT form for {ast.dump(tree)}")
+
+
+class Miter:
+    """An SMT problem that two nets, each traced back to the registers, ports and macros, always differ."""
+
+    def __init__(self, liberty):
+        self.liberty = liberty
+        self.lines = []
+        self.named = {}
+        self.parsed = {}
+
+    def source(self, netlist, net):
+        constant = constant_bit(net)
+        if constant:
+            return "true" if constant == "1" else "false"
+        if net in netlist.inputs or net not in netlist.driver:
+            key = ("port", net)
+        else:
+            name, pin = netlist.driver[net]
+            master = netlist.cells[name][0]
+            key = ("register", register_name(name)) if master in self.liberty.sequential else ("cell", name, pin)
+        if key not in self.named:
+            self.named[key] = f"s{len(self.named)}"
+            self.lines.append(f"(declare-const {self.named[key]} Bool)")
+        term = self.named[key]
+        if key[0] == "register" and netlist.driver[net][1].endswith("N"):
+            term = f"(not {term})"
+        return term
+
+    def net(self, netlist, net, replace=lambda gate, pin, net: None):
+        """The term of a net; replace(gate, pin, net) may give a term for a gate's input instead of its net."""
+        net = netlist.resolve(net)
+        key = (id(netlist), net)
+        if key in self.named:
+            return self.named[key]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (id(netlist), current) in self.named:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None or driver[0] not in netlist.gates:
+                self.named[(id(netlist), current)] = self.source(netlist, current)
+                stack.pop()
+                continue
+            gate, out_pin = driver
+            outs, pins = netlist.gates[gate]
+            pending = []
+            inputs = {}
+            for pin, input_net in pins.items():
+                if self.liberty.is_output(netlist.cells[gate][0], pin):
+                    continue
+                term = replace(gate, pin, input_net)
+                if term is None:
+                    if (id(netlist), input_net) in self.named:
+                        term = self.named[(id(netlist), input_net)]
+                    else:
+                        pending.append(input_net)
+                inputs[pin] = term
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            master = netlist.cells[gate][0]
+            text = self.liberty.outputs[master][out_pin]
+            parse_key = (master, out_pin)
+            if parse_key not in self.parsed:
+                expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                self.parsed[parse_key] = ast.parse(expression, mode="eval")
+            variable = f"n{len(self.named)}"
+            body = smt_term(self.parsed[parse_key], lambda pin: inputs[pin])
+            self.lines.append(f"(declare-const {variable} Bool)")
+            self.lines.append(f"(assert (= {variable} {body}))")
+            self.named[(id(netlist), current)] = variable
+        return self.named[key]
+
+    def equal(self, first, second, seconds):
+        """The solver's answer on the two terms: unsat where they are equal, sat where they differ, else unknown."""
+        solver = shutil.which("z3")
+        if solver is None:
+            raise SystemExit("eco_match: the SMT solver z3 is not on PATH, so no clock gate enable can be proved")
+        text = "\n".join(self.lines + [f"(assert (not (= {first} {second})))", "(check-sat)"]) + "\n"
+        with tempfile.NamedTemporaryFile("w", suffix=".smt2") as handle:
+            handle.write(text)
+            handle.flush()
+            result = subprocess.run([solver, f"-T:{seconds}", "-smt2", handle.name], capture_output=True, text=True)
+        answer = (result.stdout.strip().splitlines() or ["no answer"])[0]
+        if answer not in ("sat", "unsat", "unknown", "timeout"):
+            raise SystemExit(f"eco_match: the SMT solver failed: {answer} {result.stderr.strip()}")
+        return answer
 
 
 def main():
@@ -320,6 +451,10 @@ def main():
     parser.add_argument("--list", help="file for the patch: substitutions, added cells and the old cells they join")
     parser.add_argument("--patch", help="file for the patch as cells, connections and rewired nets")
     parser.add_argument("--prefix", default="eco", help="prefix of the names of added gates and nets")
+    parser.add_argument("--attempts", type=int, default=4,
+                        help="times the moves are chosen, each with the values of the last failed rounds added")
+    parser.add_argument("--proof-seconds", type=int, default=300,
+                        help="time for the SMT solver to prove a reached clock gate enable equal")
     args = parser.parse_args()
     WIDTH = args.width
     MASK = (1 << WIDTH) - 1
@@ -330,219 +465,246 @@ def main():
     new = Netlist(args.new, liberty)
     old.prepare()
     new.prepare()
-    seeds = {}
-    old_values = old.evaluate({}, old.order, seeds)
-    new_values = new.evaluate({}, new.order, seeds)
+    # the moves are chosen on the first round's values; where a later round shows a register input that differs,
+    # the values of that difference join the first round's and the moves are chosen again
+    augmented = {}
+    for attempt in range(args.attempts):
+        seeds = dict(augmented)
+        old_values = old.evaluate({}, old.order, seeds)
+        new_values = new.evaluate({}, new.order, seeds)
 
-    # register inputs of the new netlist that the old one must reproduce
-    targets = {}
-    target_new = {}
-    added_registers = []
-    for base, name in sorted(new.registers.items()):
-        if base not in old.registers:
-            added_registers.append(name)
-            continue
-        old_pins = data_pins(old, old.registers[base])
-        for pin, net in data_pins(new, name).items():
-            if pin in old_pins:
-                targets[(old.registers[base], pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
-                target_new[(old.registers[base], pin)] = net
-    for name, (master, pins) in new.cells.items():
-        if master.startswith("fakeram") and name in old.cells:
-            old_pins = data_pins(old, name)
+        # register inputs of the new netlist that the old one must reproduce
+        targets = {}
+        target_new = {}
+        added_registers = []
+        for base, name in sorted(new.registers.items()):
+            if base not in old.registers:
+                added_registers.append(name)
+                continue
+            old_pins = data_pins(old, old.registers[base])
             for pin, net in data_pins(new, name).items():
-                targets[(name, pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
-                target_new[(name, pin)] = net
-    removed_registers = sorted(set(old.registers) - set(new.registers))
+                if pin in old_pins:
+                    targets[(old.registers[base], pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
+                    target_new[(old.registers[base], pin)] = net
+        for name, (master, pins) in new.cells.items():
+            if master.startswith("fakeram") and name in old.cells:
+                old_pins = data_pins(old, name)
+                for pin, net in data_pins(new, name).items():
+                    targets[(name, pin)] = (old_pins[pin], new_values.get(net, new.source_value(net, seeds)))
+                    target_new[(name, pin)] = net
+        removed_registers = sorted(set(old.registers) - set(new.registers))
 
-    def wrong(values, pin_override=None):
-        pin_override = pin_override or {}
-        result = set()
-        for key, (net, want) in targets.items():
-            net = pin_override.get(key, net)
-            if net not in values:
-                values[net] = old.source_value(net, seeds)
-            if values[net] != want:
-                result.add(key)
-        return result
+        def wrong(values, pin_override=None):
+            pin_override = pin_override or {}
+            result = set()
+            for key, (net, want) in targets.items():
+                net = pin_override.get(key, net)
+                if net not in values:
+                    values[net] = old.source_value(net, seeds)
+                if values[net] != want:
+                    result.add(key)
+            return result
 
-    values = dict(old_values)
-    missing = wrong(values)
-    changed_registers = sorted({key[0] for key in missing})
-    print(f"eco_match: register inputs to change {len(missing)} on {len(changed_registers)} registers and macros")
+        values = dict(old_values)
+        missing = wrong(values)
+        changed_registers = sorted({key[0] for key in missing})
+        print(f"eco_match: register inputs to change {len(missing)} on {len(changed_registers)} registers and macros")
 
-    # new nets that the old netlist lacks, as candidate values for old nets, in either polarity
-    old_by_value = {}
-    for net, bits in old_values.items():
-        old_by_value.setdefault(bits, net)
-    candidates = {}
-    for net, bits in new_values.items():
-        if bits not in old_by_value and (~bits & MASK) not in old_by_value and bits not in candidates:
-            candidates[bits] = net
-    candidate_items = list(candidates.items())
-    print(f"eco_match: new nets without an old match {len(candidate_items)}")
+        # new nets that the old netlist lacks, as candidate values for old nets, in either polarity
+        old_by_value = {}
+        for net, bits in old_values.items():
+            old_by_value.setdefault(bits, net)
+        candidates = {}
+        for net, bits in new_values.items():
+            if bits not in old_by_value and (~bits & MASK) not in old_by_value and bits not in candidates:
+                candidates[bits] = net
+        candidate_items = list(candidates.items())
+        print(f"eco_match: new nets without an old match {len(candidate_items)}")
 
-    candidate_nets = {new_net: bits for bits, new_net in candidate_items}
+        candidate_nets = {new_net: bits for bits, new_net in candidate_items}
 
-    def nearest_candidates(bits, nets, count):
-        """The new nets nearest to a value, as (distance, value to take, new net, inverted)."""
-        ranked = []
-        for new_net in nets:
-            target_bits = candidate_nets[new_net]
-            distance = (bits ^ target_bits).bit_count()
-            if distance == 0 or distance == WIDTH:
-                continue
-            if distance <= WIDTH // 2:
-                ranked.append((distance, target_bits, new_net, False))
-            else:
-                ranked.append((WIDTH - distance, ~target_bits & MASK, new_net, True))
-        ranked.sort(key=lambda entry: entry[0])
-        return ranked[:count]
-
-    # the new nets without an old match in the fan-in of each register input
-    new_cones = {}
-
-    def new_cone(key):
-        if key not in new_cones:
-            new_cones[key] = sorted(n for n in new.fanin_nets({new.resolve(target_new[key])}) if n in candidate_nets)
-        return new_cones[key]
-
-    # the units (top-level instances) whose registers each gate's output reaches
-    def unit_of(name):
-        parts = re.findall(r"(?:[^.\[]|\[[^\]]*\])+", register_name(name))
-        path = []
-        for part in parts[:-1]:
-            path.append(part)
-            if part.startswith("u_"):
-                break
-        return ".".join(path) or "top"
-
-    reach = {}
-    for name in reversed(old.order):
-        units = set()
-        for net, compiled in old.gates[name][0]:
-            for load, pin in old.fanout.get(net, ()):
-                if load in old.gates:
-                    units |= reach.get(load, frozenset(["mixed"]))
-                else:
-                    units.add(unit_of(load))
-            if net in old.inputs or not old.fanout.get(net):
-                units.add("top")
-        reach[name] = frozenset(units) if len(units) <= 3 else frozenset(["mixed"])
-
-    def load_unit(name):
-        return reach[name] if name in old.gates else frozenset([unit_of(name)])
-
-    # value classes of old nets: a net and its buffered or inverted copies
-    def class_key(bits):
-        return min(bits, ~bits & MASK)
-
-    members = defaultdict(list)
-    for net, bits in old_values.items():
-        if net in old.driver or net in old.inputs:
-            members[class_key(bits)].append(net)
-
-    gate_enables = [key for key in targets if "GCLK" in old.cells[key[0]][1]]
-
-    # greedy moves, each kept only if it breaks nothing: an old net takes a new function at all its loads, or the
-    # loads in one unit of a net and all its copies take a new net instead
-    substitutions = []
-    reconnections = []
-    patched = set()
-    pin_override = {}
-    used_new = set()
-    while missing:
-        wanted_units = {unit_of(key[0]) for key in missing}
-        options_of = defaultdict(dict)
-        for key in sorted(missing)[:64]:
-            cone = old.fanin_nets({pin_override.get(key, targets[key][0])})
-            cone = [net for net in cone if net in old.driver and net not in patched
-                    and (old.driver[net][0] in old.gates
-                         or (old.cells[old.driver[net][0]][0] in liberty.sequential
-                             and "CLK" in old.cells[old.driver[net][0]][1]
-                             and "GCLK" not in old.cells[old.driver[net][0]][1]))]
-            nets = new_cone(key)
-            for net in cone:
-                for option in nearest_candidates(values[net], nets, 3):
-                    options_of[net][option[2]] = option
-        moves = []
-        seen_classes = set()
-        for net, found in options_of.items():
-            bits = values[net]
-            options = sorted(found.values(), key=lambda entry: entry[0])[:4]
-            for distance, target_bits, new_net, inverted in options:
-                moves.append((distance, "net", net, target_bits, new_net, inverted, None))
-            key = class_key(old_values.get(net, bits))
-            if key in seen_classes or old_values.get(net) != bits:
-                continue
-            seen_classes.add(key)
-            loads = defaultdict(list)
-            for copy in members[key]:
-                if copy in patched:
+        def nearest_candidates(bits, nets, count):
+            """The new nets nearest to a value, as (distance, value to take, new net, inverted)."""
+            ranked = []
+            for new_net in nets:
+                target_bits = candidate_nets[new_net]
+                distance = (bits ^ target_bits).bit_count()
+                if distance == 0 or distance == WIDTH:
                     continue
-                for load, pin in old.fanout.get(copy, ()):
-                    if (load, pin) in pin_override or (load not in old.gates and (load, pin) not in targets):
-                        continue
-                    unit = load_unit(load)
-                    if unit & wanted_units:
-                        loads[unit].append((load, pin, old_values[copy] != old_values[net]))
-            for distance, target_bits, new_net, inverted in options:
-                for unit, pins in loads.items():
-                    moves.append((distance, "unit", net, target_bits, new_net, inverted, tuple(pins)))
-        moves.sort(key=lambda move: (move[0], move[1]))
-        choice = None
-        for move in moves[:600]:
-            distance, kind, net, target_bits, new_net, inverted, pins = move
-            trial = Overlay(values)
-            override = dict(pin_override)
-            if kind == "net":
-                trial[net] = target_bits
-                cone = old.fanout_gates([net])
-                fixed = {net} | patched
-            else:
-                starts = []
-                for load, pin, flipped in pins:
-                    virtual = ("pin", load, pin)
-                    trial[virtual] = ~target_bits & MASK if flipped else target_bits
-                    override[(load, pin)] = virtual
-                    if load in old.gates:
-                        starts.append(load)
-                cone = sorted(set(starts) | set(old.fanout_gates(
-                    [n for load in starts for n, c in old.gates[load][0]])), key=old.position.get)
-                fixed = patched
-            old.evaluate(trial, cone, seeds, fixed=fixed, override=override)
-            now = wrong(trial, override)
-            if now < missing:
-                score = (len(missing) - len(now), new_net in used_new, not inverted)
-                if choice is None or score > choice[0]:
-                    choice = (score, move, trial, override, now)
-        if choice is None:
-            print(f"eco_match: no move mends the last {len(missing)} register inputs")
-            break
-        score, move, trial, override, missing = choice
-        distance, kind, net, target_bits, new_net, inverted, pins = move
-        values = trial.flatten()
-        pin_override = override
-        used_new.add(new_net)
-        if kind == "net":
-            patched.add(net)
-            substitutions.append((net, new_net, inverted))
-            print(f"eco_match: old net {net} takes {'~' if inverted else ''}{new_net}, "
-                  f"{score[0]} register inputs mended, {len(missing)} left")
-        else:
-            for load, pin, flipped in pins:
-                reconnections.append((load, pin, new_net, inverted != flipped))
-            print(f"eco_match: {len(pins)} loads of {net} and its copies take {'~' if inverted else ''}{new_net}, "
-                  f"{score[0]} register inputs mended, {len(missing)} left")
+                if distance <= WIDTH // 2:
+                    ranked.append((distance, target_bits, new_net, False))
+                else:
+                    ranked.append((WIDTH - distance, ~target_bits & MASK, new_net, True))
+            ranked.sort(key=lambda entry: entry[0])
+            return ranked[:count]
 
-    # a clock gate's enable is a wide OR that random values hardly ever bring to 0, so a change that reaches
-    # one may look harmless; each enable that the moves reach takes the new netlist's enable instead
-    reached = set(patched)
-    starts = [load for load, pin, new_net, inverted in reconnections if load in old.gates]
-    reached.update(n for name in set(starts) | set(old.fanout_gates(list(patched) + [
-        n for load in starts for n, c in old.gates[load][0]])) for n, c in old.gates[name][0])
-    for key in gate_enables:
-        if key in pin_override or pin_override.get(key, targets[key][0]) in reached:
+        # the new nets without an old match in the fan-in of each register input
+        new_cones = {}
+
+        def new_cone(key):
+            if key not in new_cones:
+                new_cones[key] = sorted(n for n in new.fanin_nets({new.resolve(target_new[key])}) if n in candidate_nets)
+            return new_cones[key]
+
+        # the units (top-level instances) whose registers each gate's output reaches
+        def unit_of(name):
+            parts = re.findall(r"(?:[^.\[]|\[[^\]]*\])+", register_name(name))
+            path = []
+            for part in parts[:-1]:
+                path.append(part)
+                if part.startswith("u_"):
+                    break
+            return ".".join(path) or "top"
+
+        reach = {}
+        for name in reversed(old.order):
+            units = set()
+            for net, compiled in old.gates[name][0]:
+                for load, pin in old.fanout.get(net, ()):
+                    if load in old.gates:
+                        units |= reach.get(load, frozenset(["mixed"]))
+                    else:
+                        units.add(unit_of(load))
+                if net in old.inputs or not old.fanout.get(net):
+                    units.add("top")
+            reach[name] = frozenset(units) if len(units) <= 3 else frozenset(["mixed"])
+
+        def load_unit(name):
+            return reach[name] if name in old.gates else frozenset([unit_of(name)])
+
+        # value classes of old nets: a net and its buffered or inverted copies
+        def class_key(bits):
+            return min(bits, ~bits & MASK)
+
+        members = defaultdict(list)
+        for net, bits in old_values.items():
+            if net in old.driver or net in old.inputs:
+                members[class_key(bits)].append(net)
+
+        gate_enables = [key for key in targets if "GCLK" in old.cells[key[0]][1]]
+
+        # greedy moves, each kept only if it breaks nothing: an old net takes a new function at all its loads, or the
+        # loads in one unit of a net and all its copies take a new net instead
+        substitutions = []
+        reconnections = []
+        patched = set()
+        pin_override = {}
+        used_new = set()
+        while missing:
+            wanted_units = {unit_of(key[0]) for key in missing}
+            options_of = defaultdict(dict)
+            for key in sorted(missing)[:64]:
+                cone = old.fanin_nets({pin_override.get(key, targets[key][0])})
+                cone = [net for net in cone if net in old.driver and net not in patched
+                        and (old.driver[net][0] in old.gates
+                             or (old.cells[old.driver[net][0]][0] in liberty.sequential
+                                 and "CLK" in old.cells[old.driver[net][0]][1]
+                                 and "GCLK" not in old.cells[old.driver[net][0]][1]))]
+                nets = new_cone(key)
+                for net in cone:
+                    for option in nearest_candidates(values[net], nets, 3):
+                        options_of[net][option[2]] = option
+            moves = []
+            seen_classes = set()
+            for net, found in options_of.items():
+                bits = values[net]
+                options = sorted(found.values(), key=lambda entry: entry[0])[:4]
+                for distance, target_bits, new_net, inverted in options:
+                    moves.append((distance, "net", net, target_bits, new_net, inverted, None))
+                key = class_key(old_values.get(net, bits))
+                if key in seen_classes or old_values.get(net) != bits:
+                    continue
+                seen_classes.add(key)
+                loads = defaultdict(list)
+                for copy in members[key]:
+                    if copy in patched:
+                        continue
+                    for load, pin in old.fanout.get(copy, ()):
+                        if (load, pin) in pin_override or (load not in old.gates and (load, pin) not in targets):
+                            continue
+                        unit = load_unit(load)
+                        if unit & wanted_units:
+                            loads[unit].append((load, pin, old_values[copy] != old_values[net]))
+                for distance, target_bits, new_net, inverted in options:
+                    for unit, pins in loads.items():
+                        moves.append((distance, "unit", net, target_bits, new_net, inverted, tuple(pins)))
+            moves.sort(key=lambda move: (move[0], move[1]))
+            choice = None
+            for move in moves[:600]:
+                distance, kind, net, target_bits, new_net, inverted, pins = move
+                trial = Overlay(values)
+                override = dict(pin_override)
+                if kind == "net":
+                    trial[net] = target_bits
+                    cone = old.fanout_gates([net])
+                    fixed = {net} | patched
+                else:
+                    starts = []
+                    for load, pin, flipped in pins:
+                        virtual = ("pin", load, pin)
+                        trial[virtual] = ~target_bits & MASK if flipped else target_bits
+                        override[(load, pin)] = virtual
+                        if load in old.gates:
+                            starts.append(load)
+                    cone = sorted(set(starts) | set(old.fanout_gates(
+                        [n for load in starts for n, c in old.gates[load][0]])), key=old.position.get)
+                    fixed = patched
+                old.evaluate(trial, cone, seeds, fixed=fixed, override=override)
+                now = wrong(trial, override)
+                if now < missing:
+                    score = (len(missing) - len(now), new_net in used_new, not inverted)
+                    if choice is None or score > choice[0]:
+                        choice = (score, move, trial, override, now)
+            if choice is None:
+                print(f"eco_match: no move mends the last {len(missing)} register inputs")
+                break
+            score, move, trial, override, missing = choice
+            distance, kind, net, target_bits, new_net, inverted, pins = move
+            values = trial.flatten()
+            pin_override = override
+            used_new.add(new_net)
+            if kind == "net":
+                patched.add(net)
+                substitutions.append((net, new_net, inverted))
+                print(f"eco_match: old net {net} takes {'~' if inverted else ''}{new_net}, "
+                      f"{score[0]} register inputs mended, {len(missing)} left")
+            else:
+                for load, pin, flipped in pins:
+                    reconnections.append((load, pin, new_net, inverted != flipped))
+                print(f"eco_match: {len(pins)} loads of {net} and its copies take {'~' if inverted else ''}{new_net}, "
+                      f"{score[0]} register inputs mended, {len(missing)} left")
+
+        # a clock gate's enable is a wide OR that random values seldom bring to 0, so a move that reaches one can look
+        # harmless and still be wrong; each enable that the moves reach must be proved equal to the new netlist's
+        # enable by the SMT solver, and one that is not proved in time takes the new netlist's enable
+        reached = set(patched)
+        starts = [load for load, pin, new_net, inverted in reconnections if load in old.gates]
+        reached.update(n for name in set(starts) | set(old.fanout_gates(list(patched) + [
+            n for load in starts for n, c in old.gates[load][0]])) for n, c in old.gates[name][0])
+        reconnected = {(load, pin): (new_net, inverted) for load, pin, new_net, inverted in reconnections}
+        kept_enables = {}
+        substituted = {net: (new_net, inverted) for net, new_net, inverted in substitutions}
+        for key in gate_enables:
+            if key not in pin_override and pin_override.get(key, targets[key][0]) not in reached:
+                continue
+            miter = Miter(liberty)
+
+            def replace(gate, pin, net, miter=miter):
+                taken = reconnected.get((gate, pin)) or substituted.get(net)
+                if taken is None:
+                    return None
+                term = miter.net(new, taken[0])
+                return f"(not {term})" if taken[1] else term
+
+            patched_enable = replace(key[0], key[1], targets[key][0]) or miter.net(old, targets[key][0], replace)
+            answer = miter.equal(patched_enable, miter.net(new, target_new[key]), args.proof_seconds)
+            if answer == "unsat":
+                print(f"eco_match: clock gate enable {key[0]} {key[1]} proved equal after the moves")
+                continue
+            # an enable whose function the change leaves alone keeps its own gates: those that the moves reach are
+            # copied, reading the nets as they were
+            before = Miter(liberty)
+            kept = before.equal(before.net(old, targets[key][0]), before.net(new, target_new[key]), args.proof_seconds)
             virtual = ("pin", key[0], key[1])
             bits = new_values.get(new.resolve(target_new[key]))
             if bits is None:
@@ -550,41 +712,68 @@ def main():
             values[virtual] = bits
             pin_override[key] = virtual
             reconnections.append((key[0], key[1], target_new[key], False))
-            print(f"eco_match: clock gate enable {key[0]} {key[1]} takes {target_new[key]}")
+            state = "differs after the moves" if answer == "sat" else "is not proved equal after the moves in time"
+            if kept == "unsat":
+                kept_enables[key] = (enable_copies(old, targets[key][0], reached), targets[key][0])
+                print(f"eco_match: clock gate enable {key[0]} {key[1]} {state}; its function is unchanged, "
+                      f"so {len(kept_enables[key][0])} of its gates are copied on the nets as they were")
+            else:
+                print(f"eco_match: clock gate enable {key[0]} {key[1]} {state}, so it takes {target_new[key]}")
 
-    # further rounds of random values: the patch's register inputs must hold in each, and an old net joins the
-    # patch only where it equals the new net in every round, since rare values (a wide AND, an enable that is
-    # seldom true) can make unequal nets look equal in one round
-    checks = []
-    failed_rounds = 0
-    for index in range(1, args.rounds):
-        random.seed(args.seed * 7919 + index)
-        round_seeds = {}
-        round_new = new.evaluate({}, new.order, round_seeds)
+        # further rounds of random values: the patch's register inputs must hold in each, and an old net joins the
+        # patch only where it equals the new net in every round, since rare values (a wide AND, an enable that is
+        # seldom true) can make unequal nets look equal in one round
+        checks = []
+        failed_rounds = 0
+        counterexamples = []
+        for index in range(1, args.rounds):
+            random.seed(args.seed * 7919 + index)
+            round_seeds = {}
+            round_new = new.evaluate({}, new.order, round_seeds)
 
-        def new_value(net, round_new=round_new, round_seeds=round_seeds):
-            net = new.resolve(net)
-            return round_new[net] if net in round_new else new.source_value(net, round_seeds)
+            def new_value(net, round_new=round_new, round_seeds=round_seeds):
+                net = new.resolve(net)
+                return round_new[net] if net in round_new else new.source_value(net, round_seeds)
 
-        round_old = {}
-        for net, new_net, inverted in substitutions:
-            bits = new_value(new_net)
-            round_old[net] = ~bits & MASK if inverted else bits
-        for load, pin, new_net, inverted in reconnections:
-            bits = new_value(new_net)
-            round_old[("pin", load, pin)] = ~bits & MASK if inverted else bits
-        old.evaluate(round_old, old.order, round_seeds, fixed=patched, override=pin_override)
-        differ = 0
-        for key, (net, want) in targets.items():
-            net = pin_override.get(key, net)
-            have = round_old[net] if net in round_old else old.source_value(net, round_seeds)
-            if have != new_value(target_new[key]):
-                differ += 1
-        if differ:
-            failed_rounds += 1
-            print(f"eco_match: round {index + 1}: {differ} register inputs differ")
-        checks.append((round_old, round_new, round_seeds))
-    print(f"eco_match: {args.rounds} rounds of {WIDTH} random values, {failed_rounds} with register inputs that differ")
+            round_old = {}
+            for net, new_net, inverted in substitutions:
+                bits = new_value(new_net)
+                round_old[net] = ~bits & MASK if inverted else bits
+            for load, pin, new_net, inverted in reconnections:
+                bits = new_value(new_net)
+                round_old[("pin", load, pin)] = ~bits & MASK if inverted else bits
+            old.evaluate(round_old, old.order, round_seeds, fixed=patched, override=pin_override)
+            differ = []
+            columns = 0
+            for key, (net, want) in targets.items():
+                net = pin_override.get(key, net)
+                have = round_old[net] if net in round_old else old.source_value(net, round_seeds)
+                if have != new_value(target_new[key]):
+                    differ.append(key)
+                    columns |= have ^ new_value(target_new[key])
+            if differ:
+                failed_rounds += 1
+                counterexamples.append((round_seeds, columns))
+                print(f"eco_match: round {index + 1}: {len(differ)} register inputs differ, first "
+                      + ", ".join(f"{name} {pin}" for name, pin in sorted(differ)[:3]))
+            checks.append((round_old, round_new, round_seeds))
+        print(f"eco_match: {args.rounds} rounds of {WIDTH} random values, {failed_rounds} with register inputs that differ")
+        if not failed_rounds or attempt + 1 == args.attempts:
+            break
+        picked = []
+        for round_seeds, columns in counterexamples:
+            picked.extend((round_seeds, bit) for bit in [b for b in range(WIDTH) if columns >> b & 1][:64])
+        while len(picked) % 4:
+            picked.append(picked[-1])
+        augmented = {}
+        for key, value in seeds.items():
+            extra = 0
+            for index, (round_seeds, bit) in enumerate(picked):
+                extra |= (round_seeds.get(key, 0) >> bit & 1) << index
+            augmented[key] = value | extra << WIDTH
+        WIDTH += len(picked)
+        MASK = (1 << WIDTH) - 1
+        print(f"eco_match: attempt {attempt + 2} with {len(picked)} values of the failed rounds added")
 
     def old_signature(net):
         return (values[net],) + tuple(round_old[net] if net in round_old else old.source_value(net, round_seeds)
@@ -624,7 +813,7 @@ def main():
     inverters = set()
     joined = set()
     stack = [new_net for net, new_net, inverted in substitutions]
-    stack.extend(new_net for load, pin, new_net, inverted in reconnections)
+    stack.extend(new_net for load, pin, new_net, inverted in reconnections if (load, pin) not in kept_enables)
     for name in added_registers:
         stack.extend(data_pins(new, name).values())
     seen = set()
@@ -657,6 +846,7 @@ def main():
                      if not liberty.is_output(new.cells[name][0], p))
     flipped_nets = {new_net for net, new_net, inverted in substitutions if inverted}
     flipped_nets |= {new_net for load, pin, new_net, inverted in reconnections if inverted}
+    copies = sum(len(gates) for gates, root in kept_enables.values())
     near = set()
     for net in joined | patched:
         if net in old.driver:
@@ -667,10 +857,12 @@ def main():
     area = sum(liberty.area.get(m, 0.0) for m in added.values())
     area += sum(liberty.area.get(new.cells[n][0], 0.0) for n in added_registers)
     area += (len(inverters) + len(flipped_nets)) * liberty.area.get("INVx1_ASAP7_75t_L", 0.0)
-    count = len(added) + len(inverters) + len(flipped_nets) + len(added_registers)
+    area += sum(liberty.area.get(old.cells[g][0], 0.0) for gates, root in kept_enables.values() for g in gates)
+    count = len(added) + len(inverters) + len(flipped_nets) + len(added_registers) + copies
     print(f"eco_match: registers added {len(added_registers)}, removed {len(removed_registers)}, "
           f"old nets substituted {len(substitutions)}, loads reconnected {len(reconnections)}")
-    print(f"eco_match: gates added {len(added)}, inverters {len(inverters)}, old nets joined {len(joined)}")
+    print(f"eco_match: gates added {len(added)}, inverters {len(inverters)}, old nets joined {len(joined)}, "
+          f"enable gates copied {copies}")
     print(f"eco_match: instances added {count}, area {area:.1f} um2, register inputs left wrong {len(missing)}")
     if args.list:
         with open(args.list, "w") as handle:
@@ -684,17 +876,20 @@ def main():
                 handle.write(f"added {master} {name}\n")
             for name in sorted(near):
                 handle.write(f"near {name}\n")
+            for gates, root in kept_enables.values():
+                for name in gates:
+                    handle.write(f"copied {old.cells[name][0]} {name}\n")
             for key in sorted(missing):
                 handle.write(f"wrong {key[0]} {key[1]}\n")
     if args.patch:
         write_patch(args.patch, args.prefix, old, new, liberty, new_signature, usable, added, inverters,
-                    added_registers, substitutions, reconnections)
+                    added_registers, substitutions, reconnections, kept_enables)
     if missing or failed_rounds:
         sys.exit(1)
 
 
 def write_patch(path, prefix, old, new, liberty, new_signature, usable, added, inverters, added_registers,
-                substitutions, reconnections):
+                substitutions, reconnections, kept_enables):
     """The patch in terms of the old netlist's instances, which the layout keeps by name."""
     added_registers = set(added_registers)
     made = {}
@@ -742,6 +937,19 @@ def write_patch(path, prefix, old, new, liberty, new_signature, usable, added, i
                 lines.append(f"connect {prefix}_{name} {pin} new {made[net]}")
             else:
                 lines.append(f"connect {prefix}_{name} {pin} {reference(net)}")
+    # copies of kept enables' gates, on the nets as they were; the rewiring below leaves the patch's own cells on them
+    copy_net = {}
+    for gates, root in kept_enables.values():
+        for name in gates:
+            for net, compiled in old.gates[name][0]:
+                copy_net[net] = f"{prefix}_keep_{net}"
+    for gates, root in kept_enables.values():
+        for name in gates:
+            master, pins = old.cells[name][0], old.gates[name][1]
+            lines.append(f"cell {prefix}_keep_{name} {master}")
+            for pin, net in sorted(pins.items()):
+                source = f"new {copy_net[net]}" if net in copy_net else old_reference(net)
+                lines.append(f"connect {prefix}_keep_{name} {pin} {source}")
     for index, net in enumerate(sorted(inverters)):
         lines.append(f"cell {prefix}_inv{index} INVx1_ASAP7_75t_L")
         lines.append(f"connect {prefix}_inv{index} A {old_reference(usable[flip(new_signature(net))])}")
@@ -786,7 +994,11 @@ def write_patch(path, prefix, old, new, liberty, new_signature, usable, added, i
             raise SystemExit(f"eco_match: {old_net} would take the old net {source}")
         lines.append(f"rewire {inst} {pin} {source.split()[1]}")
     for load, pin, new_net, inverted in reconnections:
-        lines.append(f"reconnect {load} {pin} {taken(new_net, inverted)}")
+        if (load, pin) in kept_enables:
+            root = kept_enables[(load, pin)][1]
+            lines.append(f"reconnect {load} {pin} " + (f"new {copy_net[root]}" if root in copy_net else old_reference(root)))
+        else:
+            lines.append(f"reconnect {load} {pin} {taken(new_net, inverted)}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

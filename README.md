@@ -229,7 +229,9 @@ The build needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, with OpenROAD, Verilator,
 Yosys, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`. `make model` needs Debian's `rumur`.
+`$FLOW_HOME`. `make model` needs Debian's `rumur`, and `make eco1` and
+`make eco2` need the SMT solver `z3` (Debian's `z3`), with which the ECO
+match proves the clock gate enables that its moves reach.
 
 ## Commands
 
