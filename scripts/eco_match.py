@@ -451,9 +451,6 @@ def main():
     parser.add_argument("--list", help="file for the patch: substitutions, added cells and the old cells they join")
     parser.add_argument("--patch", help="file for the patch as cells, connections and rewired nets")
     parser.add_argument("--prefix", default="eco", help="prefix of the names of added gates and nets")
-    parser.add_argument("--pin-moves", action="store_true",
-                        help="also moves of one gate input, and among equal moves the earliest new value")
-    parser.add_argument("--trials", type=int, default=600, help="moves tried in each step, nearest first")
     parser.add_argument("--attempts", type=int, default=4,
                         help="times the moves are chosen, each with the values of the last failed rounds added")
     parser.add_argument("--proof-seconds", type=int, default=300,
@@ -468,13 +465,6 @@ def main():
     new = Netlist(args.new, liberty)
     old.prepare()
     new.prepare()
-    new_depth = {}
-    for name in new.order:
-        outs, pins = new.gates[name]
-        level = 1 + max((new_depth.get(net, 0) for pin, net in pins.items()
-                         if not liberty.is_output(new.cells[name][0], pin)), default=0)
-        for net, compiled in outs:
-            new_depth[net] = level
     # the moves are chosen on the first round's values; where a later round shows a register input that differs,
     # the values of that difference join the first round's and the moves are chosen again
     augmented = {}
@@ -621,12 +611,6 @@ def main():
                 options = sorted(found.values(), key=lambda entry: entry[0])[:4]
                 for distance, target_bits, new_net, inverted in options:
                     moves.append((distance, "net", net, target_bits, new_net, inverted, None))
-                # with --pin-moves, one gate input of the net takes a new net, for a change that enters there
-                for load, pin in old.fanout.get(net, ()) if args.pin_moves else ():
-                    if load not in old.gates or (load, pin) in pin_override or not load_unit(load) & wanted_units:
-                        continue
-                    for distance, target_bits, new_net, inverted in options[:2]:
-                        moves.append((distance, "pin", net, target_bits, new_net, inverted, ((load, pin, False),)))
                 key = class_key(old_values.get(net, bits))
                 if key in seen_classes or old_values.get(net) != bits:
                     continue
@@ -646,7 +630,7 @@ def main():
                         moves.append((distance, "unit", net, target_bits, new_net, inverted, tuple(pins)))
             moves.sort(key=lambda move: (move[0], move[1]))
             choice = None
-            for move in moves[:args.trials]:
+            for move in moves[:600]:
                 distance, kind, net, target_bits, new_net, inverted, pins = move
                 trial = Overlay(values)
                 override = dict(pin_override)
@@ -668,9 +652,7 @@ def main():
                 old.evaluate(trial, cone, seeds, fixed=fixed, override=override)
                 now = wrong(trial, override)
                 if now < missing:
-                    # among equal moves, with --pin-moves, the new value that comes earliest
-                    score = (len(missing) - len(now), new_net in used_new, not inverted,
-                             -new_depth.get(new.resolve(new_net), 0) if args.pin_moves else 0)
+                    score = (len(missing) - len(now), new_net in used_new, not inverted)
                     if choice is None or score > choice[0]:
                         choice = (score, move, trial, override, now)
             if choice is None:
@@ -689,8 +671,7 @@ def main():
             else:
                 for load, pin, flipped in pins:
                     reconnections.append((load, pin, new_net, inverted != flipped))
-                what = f"{pins[0][0]} {pins[0][1]}" if kind == "pin" else f"{len(pins)} loads of {net} and its copies"
-                print(f"eco_match: {what} take{'s' if kind == 'pin' else ''} {'~' if inverted else ''}{new_net}, "
+                print(f"eco_match: {len(pins)} loads of {net} and its copies take {'~' if inverted else ''}{new_net}, "
                       f"{score[0]} register inputs mended, {len(missing)} left")
 
         # a clock gate's enable is a wide OR that random values seldom bring to 0, so a move that reaches one can look
