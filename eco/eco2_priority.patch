@@ -38,7 +38,7 @@ diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
  
    output logic                       rs_cmp_req,
    output logic [5:0]                 rs_cmp_socket,
-@@ -175,6 +176,33 @@
+@@ -175,6 +176,42 @@
        end
      end
  
@@ -55,10 +55,19 @@ diff -u a/rtl/rxe_compl.sv b/rtl/rxe_compl.sv
 +      pending_added = pending_added + 2'(descriptor_push[i]);
 +  end
 +
-+  // one signed step, since the pushes and the credit come late in the cycle
++  // the pushes and the credit come late in the cycle, so they meet only the two low bits, whose carry or borrow
++  // chooses the upper bits among values taken from the register; the value below is written through the
++  // complement, or synthesis folds the three back into one adder after the step
 +  logic [2:0] pending_step;
++  logic [3:0] pending_low;
++  logic [7:0] pending_up;
++  logic [7:0] pending_down;
 +  assign pending_step = {1'b0, pending_added} - {2'd0, |dq_credit};
-+  assign pending_next = pending_count + {{7{pending_step[2]}}, pending_step};
++  assign pending_low = {2'b00, pending_count[1:0]} + {pending_step[2], pending_step};
++  assign pending_up = pending_count[9:2] + 8'd1;
++  assign pending_down = ~(~pending_count[9:2] + 8'd1);
++  assign pending_next = {pending_low[3] ? pending_down : (pending_low[2] ? pending_up : pending_count[9:2]),
++                         pending_low[1:0]};
 +
 +  always_ff @(posedge gated_clk)
 +    if (!rst_n)
