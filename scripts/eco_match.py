@@ -13,6 +13,7 @@ patched netlist must still be proved equal to the changed RTL.
 import argparse
 import ast
 import gzip
+import os
 import random
 import re
 import shutil
@@ -1004,4 +1005,8 @@ def write_patch(path, prefix, old, new, liberty, new_signature, usable, added, i
 
 
 if __name__ == "__main__":
+    # sets of names iterate in the order of their string hashes, which Python draws anew in each process, and the
+    # match breaks ties between equal moves in that order; the hashes are fixed so that runs repeat exactly
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED="0"))
     main()
