@@ -169,6 +169,82 @@ proc eco_sweep {} {
 # each new cell starts at the middle of the cells it connects to; the new cells' places are refined over a few
 # passes, since many of them connect mostly to one another (an adder's carry chain) and would otherwise all
 # start at the core's middle
+# the nets that buffers and inverters repeat from one root, each with its polarity against the root, and the
+# polarity of the given net
+proc eco_copies {net} {
+  set parity 0
+  set root $net
+  while 1 {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL"} break
+    set repeater [$driver getInst]
+    set master [[$repeater getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    set input "NULL"
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} break
+    if {[string match INV* $master]} { set parity [expr {1 - $parity}] }
+    set root $input
+  }
+  set copies [list [list $root 0]]
+  set found [list [list $root 0]]
+  while {[llength $found]} {
+    set next {}
+    foreach entry $found {
+      lassign $entry current polarity
+      foreach iterm [$current getITerms] {
+        set repeater [$iterm getInst]
+        set master [[$repeater getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master]} continue
+        set output [$repeater getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set entry [list [$output getNet] [expr {[string match INV* $master] ? 1 - $polarity : $polarity}]]
+        lappend next $entry
+        lappend copies $entry
+      }
+    }
+    set found $next
+  }
+  return [list $copies $parity]
+}
+
+# new cells read the nearest of the copies of each net they were given, so that they load no root of a buffer
+# tree from afar
+proc eco_nearest_copies {} {
+  global eco_added
+  set changed 0
+  foreach inst $eco_added {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lassign [eco_copies $net] copies parity
+      set best $net
+      set best_distance ""
+      foreach entry $copies {
+        lassign $entry copy polarity
+        set driver [$copy getFirstOutput]
+        if {$polarity != $parity || $driver eq "NULL" || [$driver getInst] in $eco_added} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+
 proc eco_place {} {
   global block eco_added
   set position {}

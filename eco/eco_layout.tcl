@@ -25,6 +25,11 @@ global_route -start_incremental
 eco_apply $patch
 eco_sweep
 eco_place
+# where a revision asks for it, new cells read the nearest copy of a buffered net, and are placed again
+if {[info exists ::env(NEAREST_COPIES)] && $::env(NEAREST_COPIES)} {
+  puts "eco: [eco_nearest_copies] inputs of new cells moved to the nearest copy of their net"
+  eco_place
+}
 eco_spread_clocks
 puts "eco: [llength $eco_added] instances added, [llength $eco_swept] removed, [llength $eco_rewired] nets rewired"
 
@@ -83,7 +88,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair of what the patch broke
-# only misses are repaired, with no hold margin, so that paths that the base signed off keep their cells
+# only paths near a miss are repaired, and hold with no margin, so that paths that the base signed off keep their cells
 set routed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} continue
@@ -96,7 +101,9 @@ if {[info exists ::env(OPT_CONFIG)] && $::env(OPT_CONFIG) ne ""} { set_opt_confi
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
+# setup is repaired to 10 ps above zero, since the routed wires came out up to 6 ps below the estimate that the
+# repair reads
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 0 {*}$repair_options
 # the new flops load the scan enable's nets, which show no transition under case analysis; as in the final
