@@ -140,3 +140,13 @@ area reported by the stage, in um2.
      - 
      - 0 (sampled DRC windows, first layout)
      - 
+   * - `r13 <r13_eco_layouts.rst>`_
+     - f8bd4df to a33193e (working trees)
+     - ECO 1 in five more tries and ECO 2 on them, to GDS
+     - ECO 1: 368 added to 140,779 routed; ECO 2: 128 more (``build/e1k``, ``build/b0k``)
+     - +7.1 (E1), +9.0 / +296 (B0) (flow, SS)
+     - 0
+     - +11.6 FF (flow)
+     - 0
+     - 0
+     - 

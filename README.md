@@ -9,13 +9,13 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10"> <img src="runs/r11_e1_final.png" width="280" alt="final layout of rxe with ECO 1, run r11">
+<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10"> <img src="runs/r13_b0_final.png" width="280" alt="final layout of rxe B0, run r13">
 
 *Final layout of A0, run r10 (commit 2100d6a), power nets hidden: staging
 wall on the west, fill cache in the north band, ring state macro below the
 north-east keep-out, completion macros in the south-east, lanes in the
-centre. Beside it, the layout with ECO 1 (run r11, try 6), drawn with its
-signal wires.*
+centre. Beside it, the layout of B0, A0 with both ECOs (run r13, commit
+a33193e), drawn with its signal wires.*
 
 ## Status
 
@@ -23,13 +23,14 @@ Revision A0 is **signed off**: run r10 built commit 2100d6a from a clean
 checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
 applicable) with `--record`, and every own check passed on the same build.
 Its netlist and routed database are **frozen** at that commit (below).
-Revision B0, A0 with the two ECOs, is in progress and **not signed off**:
-`make eco1 eco2` patches both ECOs into the routed databases, but ECO 1
-adds more instances than its limit and misses setup, and ECO 2's match
-fails its own check on ECO 1's corrected layout (below). `signoff/pending`
-lists E1's four misses from run r12 (setup, two slew items, instances
-added); B0 has had no run to list. The misses are described below and in
-`runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
+Revision B0, A0 with the two ECOs, is **not signed off** yet: `make eco1
+eco2` builds both ECOs on the routed databases, and on run r13's layouts
+(commit a33193e) both meet timing at the flow's extraction and B0 is
+within its limits, while ECO 1 alone adds 368 instances against its limit
+of 300, the one item in `signoff/pending`. A whole sign-off run of B0 on
+those layouts was started and has no verdict yet; E1 has had no whole run
+on them. The runs are described in `runs/r13_eco_layouts.rst` and, for
+earlier layouts, `runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
 
 | item | state |
 |---|---|
@@ -40,9 +41,9 @@ added); B0 has had no run to list. The misses are described below and in
 | mutants | 30 of 30 over all modules and 17 of 20 in control logic (r10); run in CI |
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; ECO 1's layout is proved equal to its netlist and RTL, routed clean, over its instance limit and 33.6 ps short of setup at sign-off (r11, r12); ECO 2 is not laid out on it |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); a whole run on a first ECO 1 layout, stopped once it was found wrong, and a partial run on the corrected one: 20 passed, failed slack, electrical and goals (r12); no run of B0; no release run |
-| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on this commit's A0 build); B0's are not built, since B0 has no layout |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r13): ECO 1 adds 368 instances (limit 300) and ECO 2 128, both meet timing at the flow's extraction and route clean |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on earlier ECO 1 layouts a whole run stopped once it was found wrong (r12) and partial runs (r12, r13); on r13's layouts a whole run of B0 started, no whole run of E1; no release run |
+| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on this commit's A0 build); B0's are built from r13's layout and checked (below) |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes at commit 022b581 (and at d2c2439 and ce306a0 before) |
 
 ## RTL and netlist freeze
@@ -117,68 +118,55 @@ calibrated at the ports, the grant order at the AW port) and says that the
 exact checks are off.
 
 `make eco1` and `make eco2` synthesize each revision with A0's settings,
-match it against its base's routed netlist (`scripts/eco_match.py`, random
-values at four densities in eight rounds), and patch the base's routed
-database (`eco/eco_layout.tcl`): new cells placed in the room that A0 kept
-free with every other cell locked, new flops on leaves of their unit's gated
-clock branch and in the nearest scan chain, the touched nets routed again,
-the patch's misses repaired, fill, DEF, netlist and GDS written.
+match it against its base's routed netlist (`scripts/eco_match.py`), and
+patch the base's routed database (`eco/eco_layout.tcl`): new cells placed
+in the room that A0 kept free with every other cell locked, new flops on
+leaves of their unit's gated clock branch and in the nearest scan chain
+(taking that flop's scan enable), the touched nets routed again, the
+patch's misses repaired to 10 ps above zero, the scan nets repaired with
+their case analysis lifted, and fill, DEF, netlist and GDS written. ECO 2's
+new cells also read the nearest copy of each buffered net, since its new
+registers had loaded the core reset's tree root from afar. The match
+simulates both netlists with random values at four densities in eight
+rounds, moves old nets and loads to new functions, and builds the rest
+from the new netlist; every clock gate enable that its moves reach is
+proved equal to the new netlist's enable by the SMT solver `z3`, and an
+enable that differs keeps copies of its own gates where its function is
+unchanged. Where a later round shows a register input that differs, that
+round's differing values join the first round's and the moves are chosen
+again. String hashes are fixed, so a build repeats its patch exactly.
 `make check-eco` measures the ECO limits against each base
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
-on each ECO netlist against its patched RTL. ECO 1's last layout (run r11,
-try 6, flow extraction; sign-off checks from run r12):
+on each ECO netlist against its patched RTL.
 
-| figure | limit | ECO 1 on A0 |
-|---|---|---|
-| instances added (patch + repair) | 300 | 398 (396 + 2) |
-| placed cells moved | 1% (1,407) | 25 |
-| setup at SS, func | 0 | -39.8 ps (482 endpoints, flow) |
-| hold at FF | 0 | +11.0 ps (flow) |
-| router violations | 0 | 0 |
-| scan chains | within 1% | 1,981 to 1,992 flops |
-| sign-off, partial run (r12): setup at SS | 0 | -33.6 ps (186 endpoints) |
-| sign-off, partial run (r12): equiv, rtl, frozen, gatesim, mutants, IR | pass | pass (mutants 30 of 30, 18 of 20 in control) |
-| sign-off, partial run (r12): electrical | pass | one pin at 352 ps of slew against 320, on a buffer of the ECO repair |
+The layouts of run r13, built by `make eco1 eco2` at commit a33193e (flow
+extraction; ECO limits by `scripts/check_eco.py`):
 
-ECO 2 has no layout on that ECO 1 layout: its match fails its own check
-there (register inputs differ in seven of eight rounds of random values),
-for a cause not yet found. Its substitutions in the write masters' grant
-select hold in the round that chose them and not in the others; telling
-copies apart in a second round and checking each move in a second round
-were tried on a scratch copy of the match and did not mend it. On the earlier ECO 1 layout, whose netlist was
-later found wrong, ECO 2 added 109 instances, moved 16 cells and missed
-setup by 22.8 ps on the pending count (r11).
+| figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
+|---|---|---|---|
+| instances added (patch + repair) | 300 each | 368 (368 + 0) | 128 (125 + 3) |
+| placed cells moved | 1% | 27 of 140,779 | 14 of 141,070 |
+| setup at SS, func (flow) | 0 | +7.1 ps | +9.0 ps |
+| hold at FF (flow) | 0 | +11.6 ps | +11.6 ps |
+| clock gate enables the moves reach | proved | 5 proved equal, the allocator's differs and keeps 13 copied gates | one proved equal |
+| router violations | 0 | 0 | 0 |
+| scan chains | within 1% | 1,981 to 1,991 flops | 1,981 to 1,991 flops |
 
 Still open for B0:
 
-- ECO 1 adds 398 instances against 300. Three different tries (r11, tries
-  4 to 6) gave 344, 352 and 398 with their repair, and only the last
-  netlist is proved equal; the count is the stall logic's own (41
-  registers, the rebuilt continuation pick and answer logic, the refill
-  bank logic behind the header hold, the six clock gate enables it
-  rebuilds), and registering the socket compare and the wake window,
-  which timing needed, cost about 50 of it.
-- Setup is missed on ECO 1's layout, on the header hold's path into the
-  stream input's clock gate, the socket counts and the continuation pick.
-  An earlier ECO 1 layout came to -7.5 ps, but its netlist was wrong
-  (below).
-- ECO 2 is not laid out on the corrected ECO 1 layout (above).
-- The whole sign-off run of ECO 1 (r12) ran on a layout whose patch moved
-  the allocator clock gate's read of the answer registers to the new answer,
-  which sign-off's equivalence check found (304 allocator registers) and the
-  match's random values had not. The corrected layout passed equivalence,
-  RTL match, frozen, gatesim, mutants, power and IR in a partial run
-  (r12), which left out routing, DRC, clocks, sdc, constrained and
-  exceptions; it has had no whole run.
+- ECO 1 adds 368 instances against 300 (`signoff/pending`). Its netlists
+  proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
+  the repeatable build of r13 368 again; the count is the stall logic's
+  own (42 registers with their next-state logic, the lanes' answers and
+  the continuation pick, the refill's socket compares, 13 copied enable
+  gates). B0 as a whole adds 496 instances to A0 and moves 40 cells.
 - The equivalence checker's own run against the patched RTL (`make
-  equiv-eco`) ran only on the first, wrong ECO 1 netlist and ended without
-  an answer within its budget; it was not run on the corrected one, which
-  sign-off's equiv and rtl checks prove instead.
+  equiv-eco`) ran only on the first, wrong ECO 1 netlist of r11 and ended
+  without an answer within its budget; sign-off's equiv and rtl checks
+  prove the later netlists instead.
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
-- No whole sign-off run of B0, no release run, and the `[frozen]`
-  exceptions, goals and records of E1 and B0 are untried in a passing run.
 
 ## Known weaknesses
 
