@@ -294,8 +294,8 @@ each set back in a fresh OpenROAD session, failing on any item. One layout
 alone is ``make check-layout-views VIEWS_LAYOUT=folder``. Each view is
 remade only when the content of its inputs changes. The place-and-route
 tool writes every view but the GDS from the final database
-(``6_final.odb``). The figures of this chapter are those of the A0 views;
-B0 is not signed off.
+(``6_final.odb``). The figures of this chapter are those of the A0 views.
+B0's views, built from run r13's layout, pass the same 33 items.
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,7 @@ earlier layouts, `runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r13): ECO 1 adds 368 instances (limit 300) and ECO 2 128, both meet timing at the flow's extraction and route clean |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on earlier ECO 1 layouts a whole run stopped once it was found wrong (r12) and partial runs (r12, r13); on r13's layouts a whole run of B0 started, no whole run of E1; no release run |
-| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on this commit's A0 build); B0's are built from r13's layout and checked (below) |
+| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r13's layout (`build/b0k`, commit a33193e) pass it too, 33 of 33 |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes at commit 022b581 (and at d2c2439 and ce306a0 before) |
 
 ## RTL and netlist freeze
