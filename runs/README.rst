@@ -150,3 +150,13 @@ area reported by the stage, in um2.
      - 0
      - 0
      - 
+   * - `r14 <r14_b0_signoff.rst>`_
+     - a33193e
+     - whole sign-off run of B0 on r13's layouts: FAIL on clock slew at TT (2 pins), every other check with a verdict passed
+     - as r13
+     - +15.3 / +297.8 (sign-off, SS)
+     - 0
+     - +29.3 SS, +11.5 FF
+     - 0
+     - 0 (sampled DRC windows)
+     - 

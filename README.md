@@ -23,14 +23,16 @@ Revision A0 is **signed off**: run r10 built commit 2100d6a from a clean
 checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
 applicable) with `--record`, and every own check passed on the same build.
 Its netlist and routed database are **frozen** at that commit (below).
-Revision B0, A0 with the two ECOs, is **not signed off** yet: `make eco1
-eco2` builds both ECOs on the routed databases, and on run r13's layouts
-(commit a33193e) both meet timing at the flow's extraction and B0 is
-within its limits, while ECO 1 alone adds 368 instances against its limit
-of 300, the one item in `signoff/pending`. A whole sign-off run of B0 on
-those layouts was started and has no verdict yet; E1 has had no whole run
-on them. The runs are described in `runs/r13_eco_layouts.rst` and, for
-earlier layouts, `runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
+Revision B0, A0 with the two ECOs, is **not signed off**: `make eco1
+eco2` builds both ECOs on the routed databases, and the whole sign-off run
+of B0 on run r13's layouts (run r14, commit a33193e) passed every check
+that has a verdict but one: clock slew at TT, 68.9 ps against 60 ps on two
+new ECO 1 flops that their layout step hung on a far clock leaf. ECO 1 alone
+adds 368 instances against its limit of 300. Both stand in
+`signoff/pending`. E1 has had no whole run on r13's layout, and no release
+run was made. The runs are described in `runs/r13_eco_layouts.rst` and
+`runs/r14_b0_signoff.rst`, and for earlier layouts in
+`runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
 
 | item | state |
 |---|---|
@@ -42,7 +44,7 @@ earlier layouts, `runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r13): ECO 1 adds 368 instances (limit 300) and ECO 2 128, both meet timing at the flow's extraction and route clean |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on earlier ECO 1 layouts a whole run stopped once it was found wrong (r12) and partial runs (r12, r13); on r13's layouts a whole run of B0 started, no whole run of E1; no release run |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on earlier ECO 1 layouts a whole run stopped once it was found wrong (r12) and partial runs (r12, r13); on r13's layouts the whole run of B0 (r14) failed clocks alone (clock slew on two new flops), no whole run of E1; no release run |
 | hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r13's layout (`build/b0k`, commit a33193e) pass it too, 33 of 33 |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 24 minutes at commit 022b581 (and at d2c2439 and ce306a0 before) |
 
@@ -152,6 +154,20 @@ extraction; ECO limits by `scripts/check_eco.py`):
 | router violations | 0 | 0 | 0 |
 | scan chains | within 1% | 1,981 to 1,991 flops | 1,981 to 1,991 flops |
 
+B0's whole sign-off run (r14, commit a33193e, layouts of r13), against A0's
+(r10):
+
+| target | limit | B0 (r14) | A0 (r10) |
+|---|---|---|---|
+| setup at SS, func | 0 | +15.3 ps | +15.2 ps |
+| hold at SS and FF | 0 | +29.3 ps, +11.5 ps | +29.3 ps, +11.6 ps |
+| clock slew at TT | 60 ps | 68.9 ps on 2 of 31,770 clock pins (FAIL) | met |
+| equivalence, RTL match | proved | pass | pass |
+| frozen layout (outline, pins, clock tree) | kept | pass, 56 new flops excepted | not applicable |
+| instances added to A0, cells moved | 600, 2,815 | 496, 40 (`scripts/check_eco.py`) | not applicable |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (one more equivalent), 18 of 20 | 30 of 30, 17 of 20 |
+| gatesim, DRC (150 of 748 windows), LVS, IR, power | pass | pass | pass |
+
 Still open for B0:
 
 - ECO 1 adds 368 instances against 300 (`signoff/pending`). Its netlists
@@ -193,6 +209,16 @@ Still open for B0:
   timing and length the interface leaves free.
 - The DRC deck ran on 150 of the die's 748 windows, as the sign-off command
   samples them; the other windows are not checked.
+- On B0, mutant 17 survives the sign-off command's bench: it holds ECO 1's
+  refill compare in `refill_now` at 1, so a refill of any socket counted in
+  a refusing service wakes the refused request a cycle later and holds the
+  headers for a cycle. That bench runs without the probes; read from the
+  RTL, the spurious wake shows at the ports only as a continuation served
+  again and refused and a header taken a cycle later, which its port-level
+  checks allow (not confirmed by a run of the mutant on that bench). The B0 bench with the
+  probes (`make bench-b0`) kills it: on a copy of B0's RTL with the mutant,
+  the stress run with seed 2 failed with "lane 0 served in cycle 47593
+  while parked" (11 of 12 runs passed).
 
 ## Layout of the repository
 
