@@ -170,6 +170,13 @@ B0's whole sign-off run (r14, commit a33193e, layouts of r13), against A0's
 
 Still open for B0:
 
+- Clock slew at TT on two new ECO 1 flops (68.9 ps against 60, r14): the
+  layout step chose their clock leaf by the distance to the leaf's nearest
+  sink, not to its buffer, which stands about 125 um away. Ranking leaves
+  by the buffer's distance with a bound on their slew is the planned fix;
+  it changes both layouts, so B0 needs another whole run after it.
+- No whole sign-off run of E1 on r13's layout, and no `--release` run of A0
+  or B0.
 - ECO 1 adds 368 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable build of r13 368 again; the count is the stall logic's
