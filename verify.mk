@@ -38,12 +38,13 @@ ci: ci-bench ci-flow
 SIGNOFF_JOBS := 4
 ECO_OWN_CHECKS := check-scan check-xprop check-vt check-clock-slew check-clock-gating
 
-# $(1) the revision, $(2) its layout folder, $(3) its sources' folder
+# $(1) the revision, $(2) its layout folder, $(3) its sources' folder; an ECO revision's own checks take its layout as
+# built, since with its sources as DESIGN_JSON the layout rules would rebuild A0 from that revision's RTL
 define signoff_revision
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) -D variant=$(1) -D layout=$(2) -D sources=$(3) \
 	  || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(2)/6_final CHECK_DIR=build/checks/$(1) \
-	  DESIGN_JSON=$(3)/design.json $(if $(filter a0,$(1)),,OWN_CHECKS="$(ECO_OWN_CHECKS)") || status=1; \
+	  DESIGN_JSON=$(3)/design.json $(if $(filter a0,$(1)),,OWN_CHECKS="$(ECO_OWN_CHECKS)" ECO_LAYOUT_RULES=no) || status=1; \
 	PLACED_DEF=$(2)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1;
 endef
 

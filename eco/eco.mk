@@ -100,7 +100,10 @@ endef
 # ECO 2's few changed registers all hang on the priority flag and the write grants, whose differences are rare:
 # with 4,096 values a round, the moves chosen in the first round failed in the other seven. ECO 2's new registers
 # read the core reset, whose tree root its patch would otherwise load from afar (21 loads, 40 ps on the allocator's
-# clock gate enable), so its new cells take the nearest copy of such nets; with ECO 1's six loads there setup met
-# at sign-off (+4.3 ps), and its layout stays as it was built without that step
+# clock gate enable), so its new cells take the nearest copy of such nets; with ECO 1's six loads there its layout met
+# setup (+7.1 ps at the flow's extraction), and it stays as it was built without that step
+# with ECO_LAYOUT_RULES=no the ECO layouts are taken as built, as the own checks of a revision do
+ifneq ($(ECO_LAYOUT_RULES),no)
 $(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,1024,))
 $(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,16384,NEAREST_COPIES=1))
+endif
