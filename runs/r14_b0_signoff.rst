@@ -27,7 +27,13 @@ leaf's sinks spread far from its buffer. Ranking by the buffer's distance,
 with a bound on the leaf's slew, is the fix for the next layout. The two rows stand in ``signoff/pending``. Every other
 check that has a verdict passed:
 
-VERDICT
+    SIGNOFF FAIL rxe-b0 (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote 29 figures to ``runs/signoff.csv``; they were not
+committed, since the run failed. The whole run took 2 hours 55 minutes on
+6 cores, most of it in the clock and constraint audits of both modes and
+the routing check.
+
 
 .. list-table::
    :header-rows: 1
@@ -60,5 +66,12 @@ was. Mutant 17 is new with ECO 1: it holds the refill compare in
 lets it live; the B0 bench with its probes kills it (README, Known
 weaknesses).
 
-Not run here: ``--release``, and ECO 1 alone (E1), whose instance count
-stays open.
+The own checks and the floorplan check that ``make signoff-b0`` runs after
+the command did not run: the own checks were given B0's sources as
+DESIGN_JSON, under which the ECO layout rules reached A0's flow with B0's
+RTL and began to rebuild ``build/rxe`` from it. That make was stopped,
+A0 was rebuilt from its own RTL, and the own checks now take an ECO
+layout as built (commit 8bb7465).
+
+Not run here: the own checks on B0, ``--release``, and ECO 1 alone (E1),
+whose instance count stays open.
