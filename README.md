@@ -175,8 +175,10 @@ Still open for B0:
   sink, not to its buffer, which stands about 125 um away. Ranking leaves
   by the buffer's distance with a bound on their slew is the planned fix;
   it changes both layouts, so B0 needs another whole run after it.
-- No whole sign-off run of E1 on r13's layout, and no `--release` run of A0
-  or B0.
+- No whole sign-off run of E1 on r13's layout, no `--release` run of A0
+  or B0, and the own checks (scan, four-state reset, SLVT share, clock
+  gating) have not run on B0's layout: after r14 they began to rebuild A0
+  from B0's RTL, a fault of `make signoff` that commit 8bb7465 mends.
 - ECO 1 adds 368 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable build of r13 368 again; the count is the stall logic's
