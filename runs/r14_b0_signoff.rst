@@ -73,5 +73,18 @@ RTL and began to rebuild ``build/rxe`` from it. That make was stopped,
 A0 was rebuilt from its own RTL, and the own checks now take an ECO
 layout as built (commit 8bb7465).
 
-Not run here: the own checks on B0, ``--release``, and ECO 1 alone (E1),
-whose instance count stays open.
+Run by hand afterwards with that command (``ECO_LAYOUT_RULES=no``), the
+own checks on B0's layout::
+
+    check-scan: FAIL, chain 2 of 1987 flops shows its pattern after 1985 cycles, 271 of 512 bits wrong; chain 3 of 1987 flops shows its pattern after 1986 cycles, opposite parity, 243 of 512 bits wrong; chain 4 of 1989 flops shows its pattern after 1987 cycles, 260 of 512 bits wrong; chain 7 of 1990 flops shows its pattern after 1988 cycles, 259 of 512 bits wrong; chain 9 of 1984 flops shows its pattern after 1983 cycles, opposite parity, 290 of 512 bits wrong
+    check-xprop: PASS, 29 control outputs known in all 1448 clock samples after both resets of minimum length
+    check-vt: PASS, SLVT 15378 of 141159 logic cells (10.9%, limit 25%), not counting 789965 tap and fill cells and 25 macros, in build/b0k/6_final.def
+    check-clock-slew: PASS, the SDC sets no clock-path slew limit (read constraints/rxe.sdc, constraints/rxe_shift.sdc)
+    check-clock-gating: PASS, 197 gated clocks toggled and stayed stopped through 245 idle windows of 200 cycles in 12 runs, and 9 unit clocks stopped within their settle time (29 s)
+
+The ECO layout step's scan stitching is wrong on five chains, which no
+earlier ECO run had shifted; the cause is not yet found. The floorplan
+check was not run on B0.
+
+Not run here: ``--release``, and ECO 1 alone (E1), whose instance count
+stays open.

@@ -175,10 +175,18 @@ Still open for B0:
   sink, not to its buffer, which stands about 125 um away. Ranking leaves
   by the buffer's distance with a bound on their slew is the planned fix;
   it changes both layouts, so B0 needs another whole run after it.
-- No whole sign-off run of E1 on r13's layout, no `--release` run of A0
-  or B0, and the own checks (scan, four-state reset, SLVT share, clock
-  gating) have not run on B0's layout: after r14 they began to rebuild A0
-  from B0's RTL, a fault of `make signoff` that commit 8bb7465 mends.
+- The scan check fails on B0's layout: 5 of its 16 chains (2, 3, 4, 7
+  and 9, where the ECOs put new flops) show their pattern one to two cycles
+  before their listed length, with about half the bits wrong, and two with
+  the opposite parity. The ECO layout step's stitching was never checked
+  by shifting before (r11 to r13 counted the chains from its list only);
+  its fault is not yet found. The other own checks pass on B0 (four-state
+  reset, SLVT share 10.9%, clock-path slew, clock gating), run by hand
+  after r14 with the command that commit 8bb7465 gives `make signoff`:
+  after r14 `make signoff-b0` had begun to rebuild A0 from B0's RTL for
+  them, and was stopped.
+- No whole sign-off run of E1 on r13's layout, and no `--release` run of A0
+  or B0.
 - ECO 1 adds 368 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable build of r13 368 again; the count is the stall logic's
