@@ -27,9 +27,10 @@ Revision B0, A0 with the two ECOs, is **not signed off**: `make eco1
 eco2` builds both ECOs on the routed databases, and the whole sign-off run
 of B0 on run r13's layouts (run r14, commit a33193e) passed every check
 that has a verdict but one: clock slew at TT, 68.9 ps against 60 ps on two
-new ECO 1 flops that their layout step hung on a far clock leaf. ECO 1 alone
-adds 368 instances against its limit of 300. Both stand in
-`signoff/pending`. E1 has had no whole run on r13's layout, and no release
+new ECO 1 flops that their layout step hung on a far clock leaf. The own
+scan check then failed on five chains that the ECOs stitched. ECO 1 alone
+adds 368 instances against its limit of 300. The clock slew and the
+instance count stand in `signoff/pending`. E1 has had no whole run on r13's layout, and no release
 run was made. The runs are described in `runs/r13_eco_layouts.rst` and
 `runs/r14_b0_signoff.rst`, and for earlier layouts in
 `runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
@@ -152,7 +153,7 @@ extraction; ECO limits by `scripts/check_eco.py`):
 | hold at FF (flow) | 0 | +11.6 ps | +11.6 ps |
 | clock gate enables the moves reach | proved | 5 proved equal, the allocator's differs and keeps 13 copied gates | one proved equal |
 | router violations | 0 | 0 | 0 |
-| scan chains | within 1% | 1,981 to 1,991 flops | 1,981 to 1,991 flops |
+| scan chains | within 1% | 1,981 to 1,991 flops (by the stitching's list) | 1,981 to 1,991 flops by the list; the shift check fails on 5 chains (r14) |
 
 B0's whole sign-off run (r14, commit a33193e, layouts of r13), against A0's
 (r10):
