@@ -47,7 +47,7 @@ run was made. The runs are described in `runs/r13_eco_layouts.rst` and
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r13): ECO 1 adds 368 instances (limit 300) and ECO 2 128, both meet timing at the flow's extraction and route clean |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on earlier ECO 1 layouts a whole run stopped once it was found wrong (r12) and partial runs (r12, r13); on r13's layouts the whole run of B0 (r14) failed clocks alone (clock slew on two new flops), no whole run of E1; no release run |
 | hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r13's layout (`build/b0k`, commit a33193e) pass it too, 33 of 33 |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 31 minutes at commit 35039e0 (and at 022b581, d2c2439 and ce306a0 before); later commits change only documents, run records and `signoff/pending` |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 31 minutes at commit 35039e0 (and at 022b581, d2c2439 and ce306a0 before); later commits change documents, run records, `signoff/pending`, and the sign-off and ECO make rules, which CI does not run |
 
 ## RTL and netlist freeze
 
