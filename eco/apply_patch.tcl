@@ -166,9 +166,6 @@ proc eco_sweep {} {
   }
 }
 
-# each new cell starts at the middle of the cells it connects to; the new cells' places are refined over a few
-# passes, since many of them connect mostly to one another (an adder's carry chain) and would otherwise all
-# start at the core's middle
 # the nets that buffers and inverters repeat from one root, each with its polarity against the root, and the
 # polarity of the given net
 proc eco_copies {net} {
@@ -245,6 +242,9 @@ proc eco_nearest_copies {} {
   return $changed
 }
 
+# each new cell starts at the middle of the cells it connects to; the new cells' places are refined over a few
+# passes, since many of them connect mostly to one another (an adder's carry chain) and would otherwise all
+# start at the core's middle
 proc eco_place {} {
   global block eco_added
   set position {}

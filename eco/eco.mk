@@ -55,7 +55,7 @@ equiv-eco: $(E1_BUILD)/equiv/passed $(B0_BUILD)/equiv/passed
 # $(4) the prefix of the names that its patch adds, $(5) the random values a round of its match, $(6) settings of its
 # layout step; like the flow's stages, each step reruns when the hash of its inputs changes
 define eco_revision
-$(1)/synth.inputs: $(RTL_FILES) $(wildcard eco/*.patch) $(SYNTH_SCRIPT) constraints/rxe.sdc tools/tools.mk FORCE
+$(1)/synth.inputs: $(RTL_FILES) $(if $(filter e1,$(2)),$(E1_PATCHES),$(B0_PATCHES)) $(SYNTH_SCRIPT) constraints/rxe.sdc tools/tools.mk FORCE
 	$$(inputs_hash)
 
 $(1)/synth.v: $(1)/synth.inputs | $(ECO_BUILD)/$(2)/design.json
