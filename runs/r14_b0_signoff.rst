@@ -6,7 +6,9 @@ SIGNOFF_OPTIONS=--record SIGNOFF_JOBS=6`` ran the whole sign-off command on
 run r13's B0 layout, A0 with ECO 1 and ECO 2 patched into its routed
 database, at commit a33193e (6 cores), followed by the own checks, the
 floorplan check and ECO 2's limits against ECO 1. The layouts were built by
-``make eco1 eco2`` at that commit.
+``make eco1 eco2`` at that commit. A later fresh ``make eco1 eco2`` into new folders, at commit
+3a9e8c7, which mends the ECO synthesis inputs, gave the same
+patches and final DEFs byte for byte.
 
 The run failed one check, clocks: the clock slew at TT is 68.9 ps against
 the limit of 60 ps on two of 31,770 clock pins, both on new ECO 1 flops
