@@ -108,8 +108,15 @@ proc eco_apply {path} {
         set old [$driver getNet]
         set new [eco_net new $net_name]
         foreach iterm [$old getITerms] {
-          # the scan chain keeps its links, and the patch's own cells read the old value
+          # the scan chain keeps its links, hold buffers on them included, and the patch's own cells read the old
+          # value
           if {$iterm eq $driver || [[$iterm getMTerm] getName] eq "SI" || [$iterm getInst] in $eco_added} continue
+          set repeater [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$repeater getMaster] getName]]} {
+            lassign [eco_scan_fanout [[$repeater findITerm Y] getNet]] scan other
+            if {[llength $scan] && $other} { eco_fail "[$repeater getName] on $inst_name/$pin feeds the scan chain and logic" }
+            if {[llength $scan]} continue
+          }
           $iterm disconnect
           $iterm connect $new
         }
@@ -166,8 +173,15 @@ proc eco_sweep {} {
   }
 }
 
+# 1 for an inverter, 0 for a buffer, empty for any other cell
+proc eco_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)} $master]} { return "" }
+  return [string match INV* $master]
+}
+
 # the nets that buffers and inverters repeat from one root, each with its polarity against the root, and the
-# polarity of the given net
+# polarity of the given net; each root's tree is walked once, since many new cells read one reset tree
 proc eco_copies {net} {
   set parity 0
   set root $net
@@ -175,35 +189,43 @@ proc eco_copies {net} {
     set driver [$root getFirstOutput]
     if {$driver eq "NULL"} break
     set repeater [$driver getInst]
-    set master [[$repeater getMaster] getName]
-    if {![regexp {^(BUF|INV)} $master]} break
+    set flip [eco_repeater $repeater]
+    if {$flip eq ""} break
     set input "NULL"
     foreach iterm [$repeater getITerms] {
       if {[$iterm isInputSignal]} { set input [$iterm getNet] }
     }
     if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} break
-    if {[string match INV* $master]} { set parity [expr {1 - $parity}] }
+    set parity [expr {$parity ^ $flip}]
     set root $input
   }
+  global eco_copies_of eco_added
+  if {[info exists eco_copies_of($root)]} { return [list $eco_copies_of($root) $parity] }
+  # the walk down passes only the base's repeaters: behind a new one, an old buffer that the patch rewired can
+  # repeat the new cell's own output, and a new cell moved onto such a copy would close a loop through itself
   set copies [list [list $root 0]]
   set found [list [list $root 0]]
+  set seen [dict create $root 1]
   while {[llength $found]} {
     set next {}
     foreach entry $found {
       lassign $entry current polarity
       foreach iterm [$current getITerms] {
         set repeater [$iterm getInst]
-        set master [[$repeater getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master]} continue
+        set flip [eco_repeater $repeater]
+        if {![$iterm isInputSignal] || $flip eq "" || $repeater in $eco_added} continue
         set output [$repeater getFirstOutput]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set entry [list [$output getNet] [expr {[string match INV* $master] ? 1 - $polarity : $polarity}]]
+        if {[dict exists $seen [$output getNet]]} { eco_fail "the repeaters of [$root getName] form a loop" }
+        dict set seen [$output getNet] 1
+        set entry [list [$output getNet] [expr {$polarity ^ $flip}]]
         lappend next $entry
         lappend copies $entry
       }
     }
     set found $next
   }
+  set eco_copies_of($root) $copies
   return [list $copies $parity]
 }
 
@@ -296,99 +318,166 @@ proc eco_place {} {
   }
 }
 
-# each new flop joins the chain of the nearest scan flop on its clock net, right after it
-proc eco_chain_of {chains name} {
-  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    if {[lsearch -exact [lindex $chains $chain] $name] >= 0} { return $chain }
+# the scan inputs that a net reaches through buffers and inverters: SI pins, the lockup latch's D and the
+# scan_out ports, and whether the net or its repeaters also feed anything else
+proc eco_scan_fanout {net} {
+  global lockup_cell
+  set scan {}
+  set other 0
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set further {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+          lappend scan [list port $bterm]
+        } elseif {[$bterm getIoType] ne "INPUT"} {
+          set other 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI"} {
+          lappend scan [list flop $inst]
+        } elseif {$pin eq "D" && $master eq $lockup_cell} {
+          lappend scan [list latch $inst]
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+          lappend further [[$inst findITerm Y] getNet]
+        } else {
+          set other 1
+        }
+      }
+    }
+    set frontier $further
   }
-  eco_fail "$name is in no chain"
+  if {[llength $frontier]} { set other 1 }
+  return [list $scan $other]
 }
 
-proc eco_stitch {chains_in chains_out} {
-  global block eco_registers scan_balance
-  set channel [open $chains_in]
-  set lines [split [read -nonewline $channel] \n]
-  close $channel
-  set headers [lsearch -all -inline -regexp $lines {^chain }]
-  set names [lrange $lines [llength $headers] end]
+# every chain as the layout wires it, from its scan_in port through flops and lockup latches to its scan_out
+# port; the chain file of the base lists the stitch order from before the clock tree step reordered the chains,
+# so only the database tells the order
+proc eco_scan_chains {} {
+  global block scan_chains
   set chains {}
-  set start 0
-  foreach header $headers {
-    if {![regexp {^chain\s+(\d+)\s+(\d+) flops} $header -> number length]} { eco_fail "unreadable chain line: $header" }
-    lappend chains [lrange $names $start [expr {$start + $length - 1}]]
-    incr start $length
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { eco_fail "no net on scan_in\[$chain\]" }
+    set net [$bterm getNet]
+    set members {}
+    set seen {}
+    while 1 {
+      set reached [lindex [eco_scan_fanout $net] 0]
+      if {[llength $reached] != 1} {
+        eco_fail "scan chain $chain reaches [llength $reached] scan inputs from net [$net getName]"
+      }
+      lassign [lindex $reached 0] kind target
+      if {$kind eq "port"} {
+        if {[$target getName] ne "scan_out\[$chain\]"} { eco_fail "scan chain $chain ends at [$target getName]" }
+        break
+      }
+      if {[dict exists $seen $target]} { eco_fail "scan chain $chain passes [$target getName] twice" }
+      dict set seen $target 1
+      lappend members $target
+      set net [[$target findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
+      if {$net eq "NULL"} { eco_fail "scan chain $chain stops at [$target getName]" }
+    }
+    lappend chains $members
   }
-  if {$start != [llength $names]} { eco_fail "$chains_in lists [llength $names] flops for $start chain places" }
+  return $chains
+}
+
+# the scan flops of a chain, without its lockup latches
+proc eco_chain_flops {members} {
+  lmap inst $members { expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]} }
+}
+
+# each new flop joins the chain of the nearest scan flop on its clock branch, right ahead of it: the new flop takes
+# that flop's scan input net, hold buffers included, and drives its SI
+proc eco_stitch {chains_out} {
+  global block eco_registers scan_balance
+  set chains [eco_scan_chains]
+  set chain_of {}
+  set on_chains 0
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    foreach inst [eco_chain_flops [lindex $chains $chain]] {
+      dict set chain_of $inst $chain
+      incr on_chains
+    }
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && $inst ni $eco_registers} { incr scan_flops }
+  }
+  if {$scan_flops != $on_chains} { eco_fail "$scan_flops scan flops before the patch, $on_chains on the chains" }
 
   foreach inst $eco_registers {
-    set clock [[$inst findITerm CLK] getNet]
-    # the nearest flop whose chain can take one more and stay within the balance limit
+    # the nearest flop of its clock branch whose chain can take one more and stay within the balance limit
     lassign [$inst getLocation] x y
     set peers {}
-    foreach iterm [$clock getITerms] {
-      set peer [$iterm getInst]
-      if {$peer in $eco_registers || [$peer findITerm SI] eq "NULL"} continue
-      lassign [$peer getLocation] px py
-      lappend peers [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+    foreach leaf [eco_branch_leaves [[$inst findITerm CLK] getNet]] {
+      foreach iterm [$leaf getITerms] {
+        set peer [$iterm getInst]
+        if {$peer in $eco_registers || ![dict exists $chain_of $peer] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        lassign [$peer getLocation] px py
+        lappend peers [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+      }
     }
-    if {[llength $peers] == 0} { eco_fail "no scan flop on the clock net of [$inst getName]" }
-    set lengths [lmap order $chains { llength $order }]
+    if {[llength $peers] == 0} { eco_fail "no scan flop on the clock branch of [$inst getName]" }
+    set lengths [lmap members $chains { llength [eco_chain_flops $members] }]
     set shortest [tcl::mathfunc::min {*}$lengths]
     set best ""
     foreach entry [lsort -real -index 0 $peers] {
       set peer [lindex $entry 1]
-      set chain [eco_chain_of $chains [$peer getName]]
-      if {[lindex $lengths $chain] + 1 - $shortest <= int($scan_balance * ($shortest + 1))} {
+      if {[lindex $lengths [dict get $chain_of $peer]] + 1 - $shortest <= int($scan_balance * ($shortest + 1))} {
         set best $peer
         break
       }
     }
-    if {$best eq ""} { set best [lindex [lsort -real -index 0 $peers] 0 1] }
+    if {$best eq ""} { eco_fail "no chain near [$inst getName] can take it within the balance limit" }
     # the scan enable comes from the chosen flop's own branch of the scan enable's tree, not the port
     set scan_enable [[$best findITerm SE] getNet]
     if {$scan_enable eq "NULL"} { eco_fail "[$best getName] has no scan enable" }
     [$inst findITerm SE] connect $scan_enable
 
-    # the link from the chosen flop to its successor now passes through the new flop
-    set link [[$best findITerm QN] getNet]
+    set best_si [$best findITerm SI]
+    set link [$best_si getNet]
+    if {$link eq "NULL"} { eco_fail "[$best getName] has no scan input" }
     set new_link [[$inst findITerm QN] getNet]
     if {$new_link eq "NULL"} {
       set new_link [odb::dbNet_create $block "eco_scan_[$inst getId]"]
       [$inst findITerm QN] connect $new_link
     }
-    foreach iterm [$link getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
-        $iterm connect $new_link
-      }
-    }
-    if {[llength [$link getBTerms]]} { eco_fail "[$best getName] ends a chain at a port" }
     [$inst findITerm SI] connect $link
+    $best_si disconnect
+    $best_si connect $new_link
 
-    set escaped [$best getName]
-    set found 0
-    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-      set order [lindex $chains $chain]
-      set position [lsearch -exact $order $escaped]
-      if {$position >= 0} {
-        lset chains $chain [linsert $order [expr {$position + 1}] [$inst getName]]
-        set found 1
-        break
-      }
-    }
-    if {!$found} { eco_fail "[$best getName] is in no chain" }
+    set chain [dict get $chain_of $best]
+    set members [lindex $chains $chain]
+    lset chains $chain [linsert $members [lsearch -exact $members $best] $inst]
+    dict set chain_of $inst $chain
   }
 
+  # the chains as wired now, each new flop in its place
+  set chains [eco_scan_chains]
+  set total 0
   set channel [open $chains_out w]
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set order [lindex $chains $chain]
+    set order [lmap inst [eco_chain_flops [lindex $chains $chain]] { $inst getName }]
+    incr total [llength $order]
     puts $channel [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $order] [lindex $order 0] [lindex $order end]]
   }
-  foreach order $chains {
-    puts $channel [join $order \n]
+  foreach members $chains {
+    foreach inst [eco_chain_flops $members] { puts $channel [$inst getName] }
   }
   close $channel
-  return [lmap order $chains { llength $order }]
+  if {$total != $scan_flops + [llength $eco_registers]} {
+    eco_fail "the chains hold $total flops after stitching, not [expr {$scan_flops + [llength $eco_registers]}]"
+  }
+  return [lmap members $chains { llength [eco_chain_flops $members] }]
 }
 
 # the nets of a clock branch that drive scan flops, found from one of them up through the tree's buffers to the
@@ -428,39 +517,52 @@ proc eco_branch_leaves {net} {
   return [dict values $leaves]
 }
 
-# each new flop goes on the leaf of its branch whose nearest flop is nearest to it, passing over leaves that
-# already took two new flops and, while a smaller one has room, leaves with more flops than the branch's mean,
-# so that no leaf's slew or arrival moves much
+# each new flop goes on a leaf of its branch whose buffer is near: first the leaves that took fewer than two new
+# flops, so that no leaf's load grows much (fourteen on one leaf raised its slew by half), then those that reach it
+# within the distance at which they already drive a sink, so that no wire from a leaf buffer grows longer than the
+# tree built it, then the nearest leaf buffer. The nearest sink is no guide: a leaf's far end can lie next to a new
+# flop while its buffer stands 125 um away, and a flop added there broke the clock slew limit
 proc eco_spread_clocks {} {
   global eco_registers
   set added {}
+  set beyond 0
+  set farthest 0
   foreach inst $eco_registers {
     set clock [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
     set leaves [eco_branch_leaves $clock]
-    set sinks {}
-    foreach leaf $leaves { dict set sinks [$leaf getName] [llength [$leaf getITerms]] }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / double([llength $leaves])}]
     set best ""
     foreach leaf $leaves {
       set name [$leaf getName]
-      set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-      set large [expr {[dict get $sinks $name] > $mean}]
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set reach 0
+      set flops 0
       foreach iterm [$leaf getITerms] {
         set peer [$iterm getInst]
-        if {$peer eq $inst || $peer in $eco_registers || [$iterm getIoType] ne "INPUT" || [$peer findITerm SI] eq "NULL"} continue
+        if {$peer eq $inst || $peer in $eco_registers || [$iterm getIoType] ne "INPUT"} continue
         lassign [$peer getLocation] px py
-        set rank [list [expr {$taken >= 2}] $large [expr {abs($px - $x) + abs($py - $y)}]]
-        if {$best eq "" || [eco_rank_less $rank [lindex $best 0]]} { set best [list $rank $leaf] }
+        set reach [expr {max($reach, abs($px - $dx) + abs($py - $dy))}]
+        if {[$peer findITerm SI] ne "NULL"} { incr flops }
       }
+      if {$flops == 0} continue
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+      set rank [list [expr {$taken >= 2}] [expr {$distance > $reach}] $distance]
+      if {$best eq "" || [eco_rank_less $rank [lindex $best 0]]} { set best [list $rank $leaf] }
     }
     if {$best eq ""} { eco_fail "no clock leaf for [$inst getName]" }
-    set leaf [lindex $best 1]
+    lassign $best rank leaf
+    if {[lindex $rank 1]} { incr beyond }
+    set farthest [expr {max($farthest, [lindex $rank 2])}]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $leaf
     dict incr added [$leaf getName]
   }
-  puts "eco: [llength $eco_registers] new flops on [dict size $added] clock leaves"
+  set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  puts [format "eco: %d new flops on %d clock leaves, %d beyond their leaf's reach, leaf buffers up to %.1f um away" \
+    [llength $eco_registers] [dict size $added] $beyond [expr {double($farthest) / $microns}]]
 }
 
 proc eco_rank_less {a b} {

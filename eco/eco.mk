@@ -52,8 +52,8 @@ check-eco: $(E1_BUILD)/check_eco.log $(B0_BUILD)/check_eco.log
 equiv-eco: $(E1_BUILD)/equiv/passed $(B0_BUILD)/equiv/passed
 
 # one revision: $(1) its layout's folder, $(2) its sources under ECO_BUILD, $(3) its base's layout folder,
-# $(4) the prefix of the names that its patch adds, $(5) the random values a round of its match, $(6) settings of its
-# layout step; like the flow's stages, each step reruns when the hash of its inputs changes
+# $(4) the prefix of the names that its patch adds, $(5) the random values a round of its match; like the flow's
+# stages, each step reruns when the hash of its inputs changes
 define eco_revision
 $(1)/synth.inputs: $(RTL_FILES) $(if $(filter e1,$(2)),$(E1_PATCHES),$(B0_PATCHES)) $(SYNTH_SCRIPT) constraints/rxe.sdc tools/tools.mk FORCE
 	$$(inputs_hash)
@@ -75,7 +75,7 @@ $(1)/6_final.inputs: $(1)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(FLO
 	$$(inputs_hash)
 
 $(1)/6_final.odb: $(1)/6_final.inputs
-	$(6) BUILD_DIR=$(1) BASE=$(3)/6_final PATCH=$(1)/patch.txt REPAIR_OPTIONS="$$(PNR_ECO_REPAIR_OPTIONS)" \
+	BUILD_DIR=$(1) BASE=$(3)/6_final PATCH=$(1)/patch.txt REPAIR_OPTIONS="$$(PNR_ECO_REPAIR_OPTIONS)" \
 	  OPT_CONFIG="$$(PNR_ECO_OPT_CONFIG)" DESIGN_REPAIR_OPTIONS="$$(PNR_DESIGN_REPAIR_OPTIONS)" $$(PNR_RUN) eco/eco_layout.tcl \
 	  2>&1 | tee $(1)/eco.log
 	$$(call final_reports,$(1))
@@ -98,12 +98,9 @@ $(1)/equiv/passed: $(1)/6_final.odb $(ECO_BUILD)/$(2)/design.json scripts/remove
 endef
 
 # ECO 2's few changed registers all hang on the priority flag and the write grants, whose differences are rare:
-# with 4,096 values a round, the moves chosen in the first round failed in the other seven. ECO 2's new registers
-# read the core reset, whose tree root its patch would otherwise load from afar (21 loads, 40 ps on the allocator's
-# clock gate enable), so its new cells take the nearest copy of such nets; with ECO 1's six loads there its layout met
-# setup (+7.1 ps at the flow's extraction), and it stays as it was built without that step
+# with 4,096 values a round, the moves chosen in the first round failed in the other seven
 # with ECO_LAYOUT_RULES=no the ECO layouts are taken as built, as the own checks of a revision do
 ifneq ($(ECO_LAYOUT_RULES),no)
-$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,1024,))
-$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,16384,NEAREST_COPIES=1))
+$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,1024))
+$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,16384))
 endif

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/../flow/load.tcl
+# progress lines reach the log as they are written
+fconfigure stdout -buffering line
 set build_dir $::env(BUILD_DIR)
 set base $::env(BASE)
 set patch $::env(PATCH)
@@ -25,11 +27,9 @@ global_route -start_incremental
 eco_apply $patch
 eco_sweep
 eco_place
-# where a revision asks for it, new cells read the nearest copy of a buffered net, and are placed again
-if {[info exists ::env(NEAREST_COPIES)] && $::env(NEAREST_COPIES)} {
-  puts "eco: [eco_nearest_copies] inputs of new cells moved to the nearest copy of their net"
-  eco_place
-}
+# new cells read the nearest copy of a buffered net, not its root, and are placed again
+puts "eco: [eco_nearest_copies] inputs of new cells moved to the nearest copy of their net"
+eco_place
 eco_spread_clocks
 puts "eco: [llength $eco_added] instances added, [llength $eco_swept] removed, [llength $eco_rewired] nets rewired"
 
@@ -46,7 +46,7 @@ foreach inst $kept { $inst setPlacementStatus PLACED }
 check_placement
 
 # new flops join their neighbours' chains
-set lengths [eco_stitch [file dirname $base]/scan_chains.txt $build_dir/scan_chains.txt]
+set lengths [eco_stitch $build_dir/scan_chains.txt]
 puts "eco: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 global_connect
 
