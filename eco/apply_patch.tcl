@@ -264,45 +264,59 @@ proc eco_nearest_copies {} {
   return $changed
 }
 
-# each new cell starts at the middle of the cells it connects to; the new cells' places are refined over a few
-# passes, since many of them connect mostly to one another (an adder's carry chain) and would otherwise all
-# start at the core's middle
+# each new cell starts where its nets pull it, one point a net: an input's driver, and the middle of an output's
+# loads. Counting every pin of every net let a wide net (28 loads of one buffer) pull a cell away from the cells
+# it works with, and stretched ECO 2's adder chain over 30 um. The new cells' places are refined over a few passes,
+# since many of them connect mostly to one another (an adder's carry chain) and would otherwise all start at the
+# core's middle
 proc eco_place {} {
   global block eco_added
   set position {}
-  set neighbours {}
+  set pulls {}
   foreach inst $eco_added {
-    set peers {}
+    set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      set others {}
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
+        # an input follows its driver alone, an output the loads
+        if {[$iterm isInputSignal] ? ![$other isOutputSignal] : [$other isOutputSignal]} continue
         if {[$peer getPlacementStatus] eq "NONE"} {
-          lappend peers $peer
+          lappend others $peer
         } else {
           set box [$peer getBBox]
-          lappend peers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          lappend others [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
       }
+      if {[llength $others]} { lappend points $others }
     }
-    dict set neighbours $inst $peers
+    dict set pulls $inst $points
   }
   for {set pass 0} {$pass < 12} {incr pass} {
     foreach inst $eco_added {
       set xs {}
       set ys {}
-      foreach peer [dict get $neighbours $inst] {
-        if {[llength $peer] == 2} {
-          lassign $peer x y
-        } elseif {[dict exists $position $peer]} {
-          lassign [dict get $position $peer] x y
-        } else {
-          continue
+      foreach others [dict get $pulls $inst] {
+        set net_xs {}
+        set net_ys {}
+        foreach peer $others {
+          if {[llength $peer] == 2} {
+            lassign $peer x y
+          } elseif {[dict exists $position $peer]} {
+            lassign [dict get $position $peer] x y
+          } else {
+            continue
+          }
+          lappend net_xs $x
+          lappend net_ys $y
         }
-        lappend xs $x
-        lappend ys $y
+        if {[llength $net_xs]} {
+          lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / double([llength $net_xs])}]
+          lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / double([llength $net_ys])}]
+        }
       }
       if {[llength $xs]} {
         dict set position $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
