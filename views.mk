@@ -12,7 +12,8 @@ VIEW := $(VIEWS_DIR)/$(VIEWS_TOP)
 VIEWS_RUN = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEW_FILE=$@ $(PNR_RUN) $(VIEWS_SCRIPT)
 
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW).spef \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEW)_$(corner).lib) $(foreach mode,$(VIEWS_MODES),$(VIEW)_$(mode).sdc)
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEW)_$(corner).lib) $(foreach mode,$(VIEWS_MODES),$(VIEW)_$(mode).sdc) \
+	$(VIEW)_scan_chains.txt
 
 .PHONY: views check-views layout-views check-layout-views
 .SECONDARY: $(VIEW_FILES:=.inputs)
@@ -69,6 +70,13 @@ $(VIEW)_%.sdc: $(VIEW)_%.sdc.inputs
 
 $(VIEW)_%.lib: $(VIEW)_%.lib.inputs
 	VIEW=liberty CORNER=$* SPEF=$(VIEW).spef $(VIEWS_RUN) 2>&1 | tee $@.log
+
+# scan chains in shift order, traced in the final database
+$(VIEW)_scan_chains.txt.inputs: $(VIEWS_DB) scripts/write_scan_chains.tcl eco/apply_patch.tcl flow/settings.tcl tools/tools.mk FORCE
+	$(inputs_hash)
+
+$(VIEW)_scan_chains.txt: $(VIEW)_scan_chains.txt.inputs
+	VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEW_FILE=$@ $(PNR_RUN) scripts/write_scan_chains.tcl 2>&1 | tee $@.log
 
 # the views read back in a fresh OpenROAD session
 VIEWS_CHECK_THREADS := 4

@@ -295,7 +295,9 @@ alone is ``make check-layout-views VIEWS_LAYOUT=folder``. Each view is
 remade only when the content of its inputs changes. The place-and-route
 tool writes every view but the GDS from the final database
 (``6_final.odb``). The figures of this chapter are those of the A0 views.
-B0's views, built from run r13's layout, pass the same 33 items.
+B0's views, built from run r15's layout (``build/b0q``), pass the same 33
+items; the chain view was added after that check ran on A0's and B0's
+views, and was written for both (r15).
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +339,14 @@ B0's views, built from run r13's layout, pass the same 33 items.
      - read with no warning, a pin for each port of ``rxe.v``, and an arc to
        ``core_clk`` or ``pclk`` for every port that ``rxe_func.sdc`` times
        against that clock and that reaches or leaves a register
+   * - ``rxe_scan_chains.txt``
+     - the 16 chains traced in the final database from each ``scan_in``
+       port through SI pins, repeaters and the lockup latch to its
+       ``scan_out`` port: a header line a chain, then each chain's flops in
+       shift order (``scripts/write_scan_chains.tcl``)
+     - its writer stops on a forked chain, a loop, a chain that ends at
+       another port, or a scan flop off the chains; not read back by the
+       views' check. The flow's own ``scan_chains.txt`` beside A0's layout
+       has the same members and lengths in the order of the first stitch,
+       from before the clock tree step reordered the chains, so this view,
+       not that file, gives the shift order
