@@ -160,3 +160,23 @@ area reported by the stage, in um2.
      - 0
      - 0 (sampled DRC windows)
      - 
+   * - `r15 <r15_eco_layouts.rst>`_
+     - bc33147, 0afe4dc
+     - ECO scan stitching, clock leaves and placement mended; ECO 1 and ECO 2 again, to GDS
+     - ECO 1: 369 added to 140,779 routed; ECO 2: 129 more (``build/e1p``, ``build/b0q``)
+     - +8.1 (E1), +10.2 / +296.9 (B0) (flow, SS)
+     - 0
+     - +9.8 FF (flow)
+     - 0
+     - 0
+     - 
+   * - `r16 <r16_b0_signoff.rst>`_
+     - 0afe4dc
+     - whole sign-off run of B0 on r15's layouts: FAIL on clocks alone, two pending rows under which nothing failed (clock slew 41.4 ps, met); parts of E1's
+     - as r15
+     - +15.2 / +298.0 (sign-off, SS; E1 +15.2)
+     - 0
+     - +29.3 SS, +9.4 FF (E1 +9.4 FF)
+     - 0
+     - 0 (sampled DRC windows)
+     - 

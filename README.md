@@ -9,13 +9,13 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10"> <img src="runs/r13_b0_final.png" width="280" alt="final layout of rxe B0, run r13">
+<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10"> <img src="runs/r15_b0_final.png" width="280" alt="final layout of rxe B0, run r15">
 
 *Final layout of A0, run r10 (commit 2100d6a), power nets hidden: staging
 wall on the west, fill cache in the north band, ring state macro below the
 north-east keep-out, completion macros in the south-east, lanes in the
-centre. Beside it, the layout of B0, A0 with both ECOs (run r13, commit
-a33193e), drawn with its signal wires.*
+centre. Beside it, the layout of B0, A0 with both ECOs (run r15, commit
+0afe4dc), drawn with its signal wires.*
 
 ## Status
 
@@ -23,17 +23,22 @@ Revision A0 is **signed off**: run r10 built commit 2100d6a from a clean
 checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
 applicable) with `--record`, and every own check passed on the same build.
 Its netlist and routed database are **frozen** at that commit (below).
-Revision B0, A0 with the two ECOs, is **not signed off**: `make eco1
-eco2` builds both ECOs on the routed databases, and the whole sign-off run
-of B0 on run r13's layouts (run r14, commit a33193e) passed every check
-that has a verdict but one: clock slew at TT, 68.9 ps against 60 ps on two
-new ECO 1 flops that their layout step hung on a far clock leaf. The own
-scan check then failed on five chains that the ECOs stitched. ECO 1 alone
-adds 368 instances against its limit of 300. The clock slew and the
-instance count stand in `signoff/pending`. E1 has had no whole run on r13's layout, and no release
-run was made. The runs are described in `runs/r13_eco_layouts.rst` and
-`runs/r14_b0_signoff.rst`, and for earlier layouts in
-`runs/r11_eco_layouts.rst` and `runs/r12_e1_signoff.rst`.
+Revision B0, A0 with the two ECOs, is **not signed off**. `make eco1 eco2`
+builds both ECOs on the routed databases; at commit 0afe4dc (run r15) the
+ECO layout step traces and stitches the scan chains as the database wires
+them, hangs new flops on near leaf buffers and places new cells by their
+nets, which mended r14's scan and clock slew faults. The whole sign-off run
+of B0 on those layouts (run r16, commit 0afe4dc) passed every check that
+has a verdict but clocks, and clocks failed only because `signoff/pending`
+still held the two rows of r14's slew miss, which now meets its limit
+(41.4 ps against 60); the rows were removed after the run, and B0 needs
+one more whole run for SIGNOFF PASS. All own checks passed on B0's layout.
+E1 had parts of a run (r16): slack, electrical and the checks listed
+there; no whole run. ECO 1 alone adds 369 instances against its limit of
+300 (`signoff/pending`). No release run was made. The runs are described
+in `runs/r15_eco_layouts.rst` and `runs/r16_b0_signoff.rst`, and for
+earlier layouts in `runs/r11_eco_layouts.rst` to
+`runs/r14_b0_signoff.rst`.
 
 | item | state |
 |---|---|
@@ -44,10 +49,10 @@ run was made. The runs are described in `runs/r13_eco_layouts.rst` and
 | mutants | 30 of 30 over all modules and 17 of 20 in control logic (r10); run in CI |
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r13): ECO 1 adds 368 instances (limit 300) and ECO 2 128, both meet timing at the flow's extraction and route clean |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on earlier ECO 1 layouts a whole run stopped once it was found wrong (r12) and partial runs (r12, r13); on r13's layouts the whole run of B0 (r14) failed clocks alone (clock slew on two new flops), no whole run of E1; no release run |
-| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r13's layout (`build/b0k`, commit a33193e) pass it too, 33 of 33 |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 31 minutes at commit 35039e0 (and at 022b581, d2c2439 and ce306a0 before); later commits change documents, run records, `signoff/pending`, and the sign-off and ECO make rules, which CI does not run |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on r15's layouts the whole run of B0 (r16) failed clocks alone, on two stale pending rows (clock slew met); E1 had parts of a run (r16), no whole run; no release run |
+| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r15's layout (`build/b0q`, commit 0afe4dc) pass it too, 33 of 33; the scan chain view (shift order, traced) was added after those checks and written for both |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 26 minutes at commit 1e74ef3 (and at 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents, run records, `signoff/pending` and the layout picture |
 
 ## RTL and netlist freeze
 
@@ -123,13 +128,19 @@ exact checks are off.
 `make eco1` and `make eco2` synthesize each revision with A0's settings,
 match it against its base's routed netlist (`scripts/eco_match.py`), and
 patch the base's routed database (`eco/eco_layout.tcl`): new cells placed
-in the room that A0 kept free with every other cell locked, new flops on
-leaves of their unit's gated clock branch and in the nearest scan chain
-(taking that flop's scan enable), the touched nets routed again, the
-patch's misses repaired to 10 ps above zero, the scan nets repaired with
-their case analysis lifted, and fill, DEF, netlist and GDS written. ECO 2's
-new cells also read the nearest copy of each buffered net, since its new
-registers had loaded the core reset's tree root from afar. The match
+in the room that A0 kept free with every other cell locked, each started
+where its nets pull it (an input net from its driver, an output net from
+its loads), reading the nearest copy of each buffered net; new flops on
+leaves of their unit's gated clock branch, at most two to a leaf while
+another has room and within the leaf's reach where one is, then by the
+nearest leaf buffer; each new flop stitched into the chains as the
+database wires them (traced from `scan_in` to `scan_out`), right ahead of
+the nearest flop of its branch whose chain has room under the 1% balance,
+taking that flop's scan input and scan enable; the touched nets routed
+again, the patch's misses repaired to 10 ps above zero, the scan nets
+repaired with their case analysis lifted, and fill, DEF, netlist and GDS
+written. A forked or unbalanced chain, a flop off the chains, or a loop of
+repeaters stops the step. The match
 simulates both netlists with random values at four densities in eight
 rounds, moves old nets and loads to new functions, and builds the rest
 from the new netlist; every clock gate enable that its moves reach is
@@ -142,62 +153,52 @@ again. String hashes are fixed, so a build repeats its patch exactly.
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
 on each ECO netlist against its patched RTL.
 
-The layouts of run r13, built by `make eco1 eco2` at commit a33193e (flow
-extraction; ECO limits by `scripts/check_eco.py`):
+The layouts of run r15, built by `make eco1 eco2` at commit 0afe4dc (flow
+extraction; ECO limits by `scripts/check_eco.py`; equivalence by `make
+equiv-eco`):
 
 | figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
 |---|---|---|---|
-| instances added (patch + repair) | 300 each | 368 (368 + 0) | 128 (125 + 3) |
-| placed cells moved | 1% | 27 of 140,779 | 14 of 141,070 |
-| setup at SS, func (flow) | 0 | +7.1 ps | +9.0 ps |
-| hold at FF (flow) | 0 | +11.6 ps | +11.6 ps |
-| clock gate enables the moves reach | proved | 5 proved equal, the allocator's differs and keeps 13 copied gates | one proved equal |
+| instances added (patch + repair) | 300 each | 369 (368 + 1) | 129 (125 + 4) |
+| placed cells moved | 1% | 9 of 140,779 | 4 of 141,071 |
+| setup at SS, func (flow) | 0 | +8.1 ps | +10.2 ps |
+| hold at FF (flow) | 0 | +9.8 ps | +9.8 ps |
+| clock gate enables the moves reach | proved | 5 proved equal, the allocator's differs and keeps 13 copied gates (r13; same patch) | one proved equal |
+| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, farthest leaf buffer 58.1 um | 14 on 7 leaves, farthest 45.1 um |
 | router violations | 0 | 0 | 0 |
-| scan chains | within 1% | 1,981 to 1,991 flops (by the stitching's list) | 1,981 to 1,991 flops by the list; the shift check fails on 5 chains (r14) |
+| scan chains | within 1% | 1,981 to 2,000 flops; own shift check PASS | 1,981 to 2,000 flops |
+| equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT (30 s) | EQUIVALENT (33 s) |
 
-B0's whole sign-off run (r14, commit a33193e, layouts of r13), against A0's
-(r10):
+B0's whole sign-off run (r16, commit 0afe4dc, layouts of r15), against
+A0's (r10):
 
-| target | limit | B0 (r14) | A0 (r10) |
+| target | limit | B0 (r16) | A0 (r10) |
 |---|---|---|---|
-| setup at SS, func | 0 | +15.3 ps | +15.2 ps |
-| hold at SS and FF | 0 | +29.3 ps, +11.5 ps | +29.3 ps, +11.6 ps |
-| clock slew at TT | 60 ps | 68.9 ps on 2 of 31,770 clock pins (FAIL) | met |
+| setup at SS, func | 0 | +15.2 ps | +15.2 ps |
+| hold at SS and FF | 0 | +29.3 ps, +9.4 ps | +29.3 ps, +11.6 ps |
+| clock slew at TT | 60 ps | 41.4 ps (r14: 68.9 ps, FAIL) | met |
 | equivalence, RTL match | proved | pass | pass |
-| frozen layout (outline, pins, clock tree) | kept | pass, 56 new flops excepted | not applicable |
-| instances added to A0, cells moved | 600, 2,815 | 496, 40 (`scripts/check_eco.py`) | not applicable |
+| frozen layout (outline, pins, clock tree) | kept | pass | not applicable |
+| instances added to A0, cells moved | 600, 2,815 | 486, 13 | not applicable |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (one more equivalent), 18 of 20 | 30 of 30, 17 of 20 |
-| gatesim, DRC (150 of 748 windows), LVS, IR, power | pass | pass | pass |
+| gatesim, DRC (150 of 748 windows), LVS, routing, IR, power | pass | pass (IR 1.77% VDD, 2.31% VSS; 218.2 mW) | pass |
+| own checks: scan shift, four-state reset, SLVT share, clock gating | pass | pass (SLVT 10.9%) | pass |
+| verdict | SIGNOFF PASS | FAIL on clocks alone: two pending rows under which nothing failed | PASS |
 
-Still open for B0:
+Still open for B0 and E1:
 
-- Clock slew at TT on two new ECO 1 flops (68.9 ps against 60, r14): the
-  layout step chose their clock leaf by the distance to the leaf's nearest
-  sink, not to its buffer, which stands about 125 um away. Ranking leaves
-  by the buffer's distance with a bound on their slew is the planned fix;
-  it changes both layouts, so B0 needs another whole run after it.
-- The scan check fails on B0's layout: 5 of its 16 chains (2, 3, 4, 7
-  and 9, where the ECOs put new flops) show their pattern one to two cycles
-  before their listed length, with about half the bits wrong, and two with
-  the opposite parity. The ECO layout step's stitching was never checked
-  by shifting before (r11 to r13 counted the chains from its list only);
-  its fault is not yet found. The other own checks pass on B0 (four-state
-  reset, SLVT share 10.9%, clock-path slew, clock gating), run by hand
-  after r14 with the command that commit 8bb7465 gives `make signoff`:
-  after r14 `make signoff-b0` had begun to rebuild A0 from B0's RTL for
-  them, and was stopped.
-- No whole sign-off run of E1 on r13's layout, and no `--release` run of A0
-  or B0.
-- ECO 1 adds 368 instances against 300 (`signoff/pending`). Its netlists
+- B0 needs one more whole run, now that the two stale rows are gone from
+  `signoff/pending`, for SIGNOFF PASS; E1 needs a whole run on r15's
+  layout (r16 ran slack, electrical and the checks it lists; not routing,
+  IR, sdc, constrained or exceptions).
+- No `--release` run of A0 or B0.
+- ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
-  the repeatable build of r13 368 again; the count is the stall logic's
-  own (42 registers with their next-state logic, the lanes' answers and
-  the continuation pick, the refill's socket compares, 13 copied enable
-  gates). B0 as a whole adds 496 instances to A0 and moves 40 cells.
-- The equivalence checker's own run against the patched RTL (`make
-  equiv-eco`) ran only on the first, wrong ECO 1 netlist of r11 and ended
-  without an answer within its budget; sign-off's equiv and rtl checks
-  prove the later netlists instead.
+  the repeatable builds of r13 and r15 368 by the patch (r15's repair adds
+  one more); the count is the stall logic's own (42 registers with their
+  next-state logic, the lanes' answers and the continuation pick, the
+  refill's socket compares, 13 copied enable gates). B0 as a whole adds 486
+  instances to A0 and moves 13 cells.
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
@@ -225,6 +226,16 @@ Still open for B0:
   the handshake are all in the bench and pass with it. Mutant 106 (lane 1's
   beat-complete flag inverted) delays and splits lane 1's bursts, whose
   timing and length the interface leaves free.
+- A0's chain file (`scan_chains.txt` beside its layout) lists each chain's
+  members and length correctly but in the order of the first stitch, from
+  before the clock tree step reordered each chain by clock leaf (found by
+  tracing the routed netlist in r15). The own scan check shifts through the
+  netlist and reads only the lengths, so it passes; a tester that took the
+  order from that file would load the wrong bits. The ECO layouts write
+  their chain files from a trace of the database, and `make views` writes
+  `rxe_scan_chains.txt` for A0 and B0 from such a trace (same members and
+  lengths as A0's file, in shift order); A0's flow is frozen and its own
+  file stays as it was.
 - The DRC deck ran on 150 of the die's 748 windows, as the sign-off command
   samples them; the other windows are not checked.
 - On B0, mutant 17 survives the sign-off command's bench: it holds ECO 1's
