@@ -85,12 +85,28 @@ run holds about 15 GB in the command's own process. Parts of it ran on
 ``build/e1p`` at commit 0afe4dc, each with its own ``--out``:
 
 - ``--only slack,electrical,clocks -j 3`` (``build/signoff/e1p_part``):
-  slack passed (setup +15.2 ps at SS, hold +9.4 ps at FF, +17.3 ps at TT),
-  electrical passed; clocks: see below.
+  slack passed (setup +15.2 ps at SS, hold +9.4 ps at FF, +17.3 ps at
+  TT), electrical passed. Clocks, whose constraint audits ran one at a time
+  on the three jobs beside B0's run, had not ended after 3 hours 40
+  minutes and was stopped at the session's end: no verdict.
 - A first ``--only design,bench,coverage,crossings,equiv,rtl,lvs,drc,gatesim,mutants
   -j 3`` beside B0's run was stopped by a memory guard after 7 minutes, at
   3.5 GB free; design, equiv and crossings had passed.
 - ``--only size,structure,design,bench,coverage,crossings,equiv,rtl,frozen,placement,grid,macros,power,lvs,drc,gatesim,mutants,goals
-  -j 8`` (``build/signoff/e1p_part2``) after B0's run: see below.
+  -j 8`` (``build/signoff/e1p_part2``, 51 minutes) after B0's run::
 
-Not run on E1's layout: routing, IR, sdc, constrained and exceptions.
+      SIGNOFF PARTIAL rxe-e1 (not signed off): 17 passed; open: goals; not run: lock, routing, antenna, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+      OPEN  goals        4 of 5 items passed, 0 s
+              fail cells_added: 369 (at most 300) [open: ...]
+
+  frozen passed (ports, pins, pin order, outline, clock tree), mutants 29
+  of 30 (one more equivalent) and 18 of 20 in control logic (survivors 17,
+  95 and 104, as on B0), DRC 0 on the sampled windows, LVS, gatesim,
+  power (218.1 mW), placement, grid, macros, coverage (99.88% of lines,
+  99.45% of branches), bench, equiv and rtl passed; goals are open on
+  ECO 1's instance count alone (369 against 300, its pending row; 9 cells
+  moved against 1,407). That run read the pending row's r13 text, which
+  was brought to r15's figure while it started.
+
+Not run on E1's layout in any part: routing, IR, sdc, constrained and
+exceptions; clocks ran without an end.

@@ -33,8 +33,9 @@ has a verdict but clocks, and clocks failed only because `signoff/pending`
 still held the two rows of r14's slew miss, which now meets its limit
 (41.4 ps against 60); the rows were removed after the run, and B0 needs
 one more whole run for SIGNOFF PASS. All own checks passed on B0's layout.
-E1 had parts of a run (r16): slack, electrical and the checks listed
-there; no whole run. ECO 1 alone adds 369 instances against its limit of
+E1 had parts of a run (r16): 19 checks passed, slack and frozen among
+them, goals are open on ECO 1's instance count alone, and routing, IR,
+clocks and the constraint audits have no verdict; no whole run. ECO 1 alone adds 369 instances against its limit of
 300 (`signoff/pending`). No release run was made. The runs are described
 in `runs/r15_eco_layouts.rst` and `runs/r16_b0_signoff.rst`, and for
 earlier layouts in `runs/r11_eco_layouts.rst` to
@@ -189,8 +190,9 @@ Still open for B0 and E1:
 
 - B0 needs one more whole run, now that the two stale rows are gone from
   `signoff/pending`, for SIGNOFF PASS; E1 needs a whole run on r15's
-  layout (r16 ran slack, electrical and the checks it lists; not routing,
-  IR, sdc, constrained or exceptions).
+  layout (r16's parts passed 19 checks, with goals open on the instance
+  count; routing, IR, clocks, sdc, constrained and exceptions have no
+  verdict on it).
 - No `--release` run of A0 or B0.
 - ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
