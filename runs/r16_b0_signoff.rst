@@ -86,9 +86,10 @@ run holds about 15 GB in the command's own process. Parts of it ran on
 
 - ``--only slack,electrical,clocks -j 3`` (``build/signoff/e1p_part``):
   slack passed (setup +15.2 ps at SS, hold +9.4 ps at FF, +17.3 ps at
-  TT), electrical passed. Clocks, whose constraint audits ran one at a time
-  on the three jobs beside B0's run, had not ended after 3 hours 40
-  minutes and was stopped at the session's end: no verdict.
+  TT), electrical passed. Clocks, whose constraint audits ran one after
+  the other (the functional one took 1 hour 52 minutes), had not ended
+  after 3 hours 23 minutes and was stopped, its shift audit still running:
+  no verdict.
 - A first ``--only design,bench,coverage,crossings,equiv,rtl,lvs,drc,gatesim,mutants
   -j 3`` beside B0's run was stopped by a memory guard after 7 minutes, at
   3.5 GB free; design, equiv and crossings had passed.
