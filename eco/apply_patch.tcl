@@ -409,6 +409,24 @@ proc eco_chain_flops {members} {
   lmap inst $members { expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]} }
 }
 
+# writes traced chains in the chain file's format, one header line a chain and then every chain's flops in shift
+# order, scan_in first, after checking that they hold the given number of scan flops; returns the chains' lengths
+proc eco_write_chains {chains path scan_flops} {
+  set lengths [lmap members $chains { llength [eco_chain_flops $members] }]
+  set total [tcl::mathop::+ {*}$lengths]
+  if {$total != $scan_flops} { eco_fail "$scan_flops scan flops, $total on the chains" }
+  set channel [open $path w]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set order [lmap inst [eco_chain_flops [lindex $chains $chain]] { $inst getName }]
+    puts $channel [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $order] [lindex $order 0] [lindex $order end]]
+  }
+  foreach members $chains {
+    foreach inst [eco_chain_flops $members] { puts $channel [$inst getName] }
+  }
+  close $channel
+  return $lengths
+}
+
 # each new flop joins the chain of the nearest scan flop on its clock branch, right ahead of it: the new flop takes
 # that flop's scan input net, hold buffers included, and drives its SI
 proc eco_stitch {chains_out} {
@@ -476,22 +494,7 @@ proc eco_stitch {chains_out} {
   }
 
   # the chains as wired now, each new flop in its place
-  set chains [eco_scan_chains]
-  set total 0
-  set channel [open $chains_out w]
-  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    set order [lmap inst [eco_chain_flops [lindex $chains $chain]] { $inst getName }]
-    incr total [llength $order]
-    puts $channel [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $order] [lindex $order 0] [lindex $order end]]
-  }
-  foreach members $chains {
-    foreach inst [eco_chain_flops $members] { puts $channel [$inst getName] }
-  }
-  close $channel
-  if {$total != $scan_flops + [llength $eco_registers]} {
-    eco_fail "the chains hold $total flops after stitching, not [expr {$scan_flops + [llength $eco_registers]}]"
-  }
-  return [lmap members $chains { llength [eco_chain_flops $members] }]
+  return [eco_write_chains [eco_scan_chains] $chains_out [expr {$scan_flops + [llength $eco_registers]}]]
 }
 
 # the nets of a clock branch that drive scan flops, found from one of them up through the tree's buffers to the
@@ -532,7 +535,8 @@ proc eco_branch_leaves {net} {
 }
 
 # each new flop goes on a leaf of its branch whose buffer is near: first the leaves that took fewer than two new
-# flops, so that no leaf's load grows much (fourteen on one leaf raised its slew by half), then those that reach it
+# flops, so that no leaf's load grows much (fourteen on one leaf gave its pins 42.7 ps of slew, where no clock pin had
+# more than 29.7 ps before), then those that reach it
 # within the distance at which they already drive a sink, so that no wire from a leaf buffer grows longer than the
 # tree built it, then the nearest leaf buffer. The nearest sink is no guide: a leaf's far end can lie next to a new
 # flop while its buffer stands 125 um away, and a flop added there broke the clock slew limit

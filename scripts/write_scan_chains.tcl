@@ -8,22 +8,10 @@ set block [ord::get_db_block]
 # the ECO step's tracer, which stops on a forked chain, a loop or a chain that ends at another port
 source [file dirname [info script]]/../eco/apply_patch.tcl
 
-set chains [eco_scan_chains]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} { incr scan_flops }
 }
-set lengths [lmap members $chains { llength [eco_chain_flops $members] }]
-set traced [tcl::mathop::+ {*}$lengths]
-if {$traced != $scan_flops} { error "write_scan_chains: $scan_flops scan flops, $traced on the chains" }
-
-set channel [open $::env(VIEW_FILE) w]
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set order [lmap inst [eco_chain_flops [lindex $chains $chain]] { $inst getName }]
-  puts $channel [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $order] [lindex $order 0] [lindex $order end]]
-}
-foreach members $chains {
-  foreach inst [eco_chain_flops $members] { puts $channel [$inst getName] }
-}
-close $channel
+set chains [eco_scan_chains]
+set lengths [eco_write_chains $chains $::env(VIEW_FILE) $scan_flops]
 puts "write_scan_chains: $scan_flops flops on [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
