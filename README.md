@@ -36,8 +36,11 @@ one more whole run for SIGNOFF PASS. All own checks passed on B0's layout.
 E1 had parts of a run (r16): 19 checks passed, slack and frozen among
 them, goals are open on ECO 1's instance count alone, and routing, IR,
 clocks and the constraint audits have no verdict; no whole run. ECO 1 alone adds 369 instances against its limit of
-300 (`signoff/pending`). No release run was made. The runs are described
-in `runs/r15_eco_layouts.rst` and `runs/r16_b0_signoff.rst`, and for
+300 (`signoff/pending`). A0's release run (r17, commit bf78a1f) gave
+`SIGNOFF PASS rxe-a0` with `--release`, every figure within 2% of r10's
+record; B0 has had no release run. The runs are described in
+`runs/r15_eco_layouts.rst`, `runs/r16_b0_signoff.rst` and
+`runs/r17_release_a0.rst`, and for
 earlier layouts in `runs/r11_eco_layouts.rst` to
 `runs/r14_b0_signoff.rst`.
 
@@ -49,7 +52,7 @@ earlier layouts in `runs/r11_eco_layouts.rst` to
 | testbench | 12 runs, all pass on the RTL and on both netlists from random starts (r10); coverage 99.88% of lines, 99.45% of branches |
 | mutants | 30 of 30 over all modules and 17 of 20 in control logic (r10); run in CI |
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
-| sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv` |
+| sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`; release run r17 (commit bf78a1f): SIGNOFF PASS with `--release`, record 31 of 31 figures within 2% |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on r15's layouts the whole run of B0 (r16) failed clocks alone, on two stale pending rows (clock slew met); E1 had parts of a run (r16), no whole run; no release run |
 | hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r15's layout (`build/b0q`, commit 0afe4dc) pass it too, 33 of 33; the scan chain view (shift order, traced) was added after those checks and written for both |
@@ -193,7 +196,9 @@ Still open for B0 and E1:
   layout (r16's parts passed 19 checks, with goals open on the instance
   count; routing, IR, clocks, sdc, constrained and exceptions have no
   verdict on it).
-- No `--release` run of A0 or B0.
+- No `--release` run of B0 (A0's passed in r17). A release run cannot
+  record, so B0 needs a whole run with `--record` first and then one with
+  `--release`.
 - ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable builds of r13 and r15 368 by the patch (r15's repair adds
