@@ -182,7 +182,7 @@ area reported by the stage, in um2.
      - 
    * - `r17 <r17_release_a0.rst>`_
      - bf78a1f, 06ab820
-     - release run of A0: SIGNOFF PASS with ``--release``; ECO layouts rebuilt with one chain writer, byte for byte r15's
+     - release run of A0: SIGNOFF PASS with ``--release``; ECO layouts rebuilt with one chain writer, byte for byte r15's; whole run of B0 with ``--record``: SIGNOFF PASS
      - as r10 (A0); as r15 (``build/e1q``, ``build/b0r``)
      - +15.2 / +298.2 (sign-off, SS)
      - 0

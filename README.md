@@ -23,26 +23,23 @@ Revision A0 is **signed off**: run r10 built commit 2100d6a from a clean
 checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
 applicable) with `--record`, and every own check passed on the same build.
 Its netlist and routed database are **frozen** at that commit (below).
-Revision B0, A0 with the two ECOs, is **not signed off**. `make eco1 eco2`
-builds both ECOs on the routed databases; at commit 0afe4dc (run r15) the
-ECO layout step traces and stitches the scan chains as the database wires
-them, hangs new flops on near leaf buffers and places new cells by their
-nets, which mended r14's scan and clock slew faults. The whole sign-off run
-of B0 on those layouts (run r16, commit 0afe4dc) passed every check that
-has a verdict but clocks, and clocks failed only because `signoff/pending`
-still held the two rows of r14's slew miss, which now meets its limit
-(41.4 ps against 60); the rows were removed after the run, and B0 needs
-one more whole run for SIGNOFF PASS. All own checks passed on B0's layout.
-E1 had parts of a run (r16): 19 checks passed, slack and frozen among
-them, goals are open on ECO 1's instance count alone, and routing, IR,
-clocks and the constraint audits have no verdict; no whole run. ECO 1 alone adds 369 instances against its limit of
-300 (`signoff/pending`). A0's release run (r17, commit bf78a1f) gave
-`SIGNOFF PASS rxe-a0` with `--release`, every figure within 2% of r10's
-record; B0 has had no release run. The runs are described in
+A0's release run (r17, commit bf78a1f) gave `SIGNOFF PASS rxe-a0` with
+`--release`, every figure within 2% of r10's record.
+
+Revision B0, A0 with the two ECOs, is **signed off**: the whole run of
+r17 on the layouts that `make eco1 eco2` builds at commit 06ab820 gave
+`SIGNOFF PASS rxe-b0` with `--record` (29 checks passed, 5 not applicable),
+and every own check and the floorplan check passed on B0's layout. Those
+layouts are byte for byte r15's (commit 0afe4dc), in which the ECO layout
+step traces and stitches the scan chains as the database wires them, hangs
+new flops on near leaf buffers and places new cells by their nets. B0 has
+had no `--release` run. E1 is **not signed off**: it has had no whole run,
+its parts (r16, r17) passed 23 checks, goals are open on ECO 1's instance
+count alone (369 against 300, `signoff/pending`), and routing and clocks
+have no verdict on its layout. The runs are described in
 `runs/r15_eco_layouts.rst`, `runs/r16_b0_signoff.rst` and
-`runs/r17_release_a0.rst`, and for
-earlier layouts in `runs/r11_eco_layouts.rst` to
-`runs/r14_b0_signoff.rst`.
+`runs/r17_release_a0.rst`, and for earlier layouts in
+`runs/r11_eco_layouts.rst` to `runs/r14_b0_signoff.rst`.
 
 | item | state |
 |---|---|
@@ -54,9 +51,9 @@ earlier layouts in `runs/r11_eco_layouts.rst` to
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`; release run r17 (commit bf78a1f): SIGNOFF PASS with `--release`, record 31 of 31 figures within 2% |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); on r15's layouts the whole run of B0 (r16) failed clocks alone, on two stale pending rows (clock slew met); E1 had parts of a run (r16), no whole run; no release run |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820), no release run yet; E1: parts of runs (r16, r17), 23 checks passed, goals open on the instance count, routing and clocks not run, no whole run |
 | hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r15's layout (`build/b0q`, commit 0afe4dc) pass it too, 33 of 33; the scan chain view (shift order, traced) was added after those checks and written for both |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 26 minutes at commit 1e74ef3 (and at 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents, run records, `signoff/pending` and the layout picture |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 051aba7 (and at 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents and run records |
 
 ## RTL and netlist freeze
 
@@ -173,10 +170,10 @@ equiv-eco`):
 | scan chains | within 1% | 1,981 to 2,000 flops; own shift check PASS | 1,981 to 2,000 flops |
 | equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT (30 s) | EQUIVALENT (33 s) |
 
-B0's whole sign-off run (r16, commit 0afe4dc, layouts of r15), against
-A0's (r10):
+B0's whole sign-off run (r17, commit 06ab820, layouts byte for byte
+r15's), against A0's (r10):
 
-| target | limit | B0 (r16) | A0 (r10) |
+| target | limit | B0 (r17) | A0 (r10) |
 |---|---|---|---|
 | setup at SS, func | 0 | +15.2 ps | +15.2 ps |
 | hold at SS and FF | 0 | +29.3 ps, +9.4 ps | +29.3 ps, +11.6 ps |
@@ -187,18 +184,19 @@ A0's (r10):
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (one more equivalent), 18 of 20 | 30 of 30, 17 of 20 |
 | gatesim, DRC (150 of 748 windows), LVS, routing, IR, power | pass | pass (IR 1.77% VDD, 2.31% VSS; 218.2 mW) | pass |
 | own checks: scan shift, four-state reset, SLVT share, clock gating | pass | pass (SLVT 10.9%) | pass |
-| verdict | SIGNOFF PASS | FAIL on clocks alone: two pending rows under which nothing failed | PASS |
+| verdict | SIGNOFF PASS | PASS (r16 had failed only on two stale pending rows) | PASS |
 
 Still open for B0 and E1:
 
-- B0 needs one more whole run, now that the two stale rows are gone from
-  `signoff/pending`, for SIGNOFF PASS; E1 needs a whole run on r15's
-  layout (r16's parts passed 19 checks, with goals open on the instance
-  count; routing, IR, clocks, sdc, constrained and exceptions have no
-  verdict on it).
+- E1 needs a whole run on its layout (the parts of r16 and r17 passed 23
+  checks, with goals open on the instance count; routing and clocks have
+  no verdict on it).
 - No `--release` run of B0 (A0's passed in r17). A release run cannot
-  record, so B0 needs a whole run with `--record` first and then one with
-  `--release`.
+  record, so it had to follow B0's record run of r17.
+- A clean checkout's `make signoff` runs three whole sign-off runs of
+  about 2 hours 50 minutes each after the builds, and has not been run in
+  one piece; each revision's run was made with `make signoff-a0`,
+  `make signoff-b0` or parts of `make signoff-e1`.
 - ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable builds of r13 and r15 368 by the patch (r15's repair adds
