@@ -184,9 +184,9 @@ area reported by the stage, in um2.
      - bf78a1f, 06ab820
      - release run of A0: SIGNOFF PASS with ``--release``; ECO layouts rebuilt with one chain writer, byte for byte r15's; whole run of B0 with ``--record``: SIGNOFF PASS
      - as r10 (A0); as r15 (``build/e1q``, ``build/b0r``)
-     - +15.2 / +298.2 (sign-off, SS)
+     - +15.2 / +298.2 (A0), +15.2 / +298.0 (B0) (sign-off, SS)
      - 0
-     - +29.3 SS, +11.6 FF
+     - +29.3 SS, +11.6 FF (A0); +29.3 SS, +9.4 FF (B0)
      - 0
      - 0 (sampled DRC windows)
      - 
