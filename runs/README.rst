@@ -190,3 +190,13 @@ area reported by the stage, in um2.
      - 0
      - 0 (sampled DRC windows)
      - 
+   * - `r18 <r18_release_b0.rst>`_
+     - 0311b41
+     - release run of B0 on r17's layouts: SIGNOFF PASS with ``--release``, record 31 of 31 within 2%; release 1.0
+     - as r15 (``build/b0r``)
+     - +15.2 / +298.0 (B0) (sign-off, SS)
+     - 0
+     - +29.3 SS, +9.4 FF (B0)
+     - 0
+     - 0 (sampled DRC windows)
+     - 

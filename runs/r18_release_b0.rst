@@ -1,0 +1,44 @@
+r18: B0's release run, E1's whole run
+=====================================
+
+Release run of B0
+-----------------
+
+``make signoff-b0 E1_BUILD=build/e1q B0_BUILD=build/b0r ECO_BUILD=build/eco_o
+SIGNOFF_OPTIONS=--release SIGNOFF_JOBS=6`` ran the whole sign-off command
+with ``--release`` on B0 at commit 0311b41, on the layouts that r17 built
+at commit 06ab820 (the commits between change only documents and run
+records), then B0's own checks and the floorplan check: 2 hours 32
+minutes on 6 cores for the whole target. Nothing was open, and every
+figure lay within 2% of the record that r17 wrote::
+
+    PASS  clocks       16 of 16 items passed, 8044 s
+    PASS  sdc          21 of 21 items passed, 8046 s
+    PASS  routing      5 of 5 items passed, 8822 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS rxe-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures are r17's: setup +15.2 ps at SS (shift +298.0 ps), hold
++29.3 ps at SS and +9.4 ps at FF, clock slew 41.4 ps at TT against 60,
+port skew 14.2 ps at SS against 37.0, IR drop 2.31% at most, 218.2 mW on
+the workload at TT, 486 instances added to A0 (at most 600) and 13 cells
+moved (at most 2,815), the frozen ports, pins, outline and clock tree
+unchanged, 0 open nets, shorts or router rule violations in 145,052 signal
+nets, 0 DRC markers on the sampled windows, mutants 29 of 30 (one more
+proved equivalent) and 18 of 20 in control logic. The own checks passed
+again (scan shift on 16 chains of 1,981 to 2,000 flops, four-state reset,
+SLVT 10.9%, clock gating) and so did the floorplan check (17 of 17).
+
+With A0's release run of r17 this is the sign-off of release 1.0.
+
+E1
+--
+
+An E1 whole run (``--record``, 4 jobs, at a lower priority for the
+memory) was started beside B0's release run; a memory guard stopped it
+after 5 minutes, at 3.7 GB available, with mutants and frozen killed
+in their tools and nine checks passed. Its report was not used. E1's
+whole run followed B0's release run, alone (below).

@@ -32,13 +32,15 @@ r17 on the layouts that `make eco1 eco2` builds at commit 06ab820 gave
 and every own check and the floorplan check passed on B0's layout. Those
 layouts are byte for byte r15's (commit 0afe4dc), in which the ECO layout
 step traces and stitches the scan chains as the database wires them, hangs
-new flops on near leaf buffers and places new cells by their nets. B0 has
-had no `--release` run. E1 is **not signed off**: it has had no whole run,
+new flops on near leaf buffers and places new cells by their nets. B0's
+release run (r18, commit 0311b41, the same layouts) gave `SIGNOFF PASS
+rxe-b0` with `--release` (30 checks passed, 4 not applicable), every
+figure within 2% of r17's record. E1 is **not signed off**: it has had no whole run,
 its parts (r16, r17) passed 23 checks, goals are open on ECO 1's instance
 count alone (369 against 300, `signoff/pending`), and routing and clocks
 have no verdict on its layout. The runs are described in
 `runs/r15_eco_layouts.rst`, `runs/r16_b0_signoff.rst` and
-`runs/r17_release_a0.rst`, and for earlier layouts in
+`runs/r17_release_a0.rst` and `runs/r18_release_b0.rst`, and for earlier layouts in
 `runs/r11_eco_layouts.rst` to `runs/r14_b0_signoff.rst`.
 
 | item | state |
@@ -51,9 +53,39 @@ have no verdict on its layout. The runs are described in
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`; release run r17 (commit bf78a1f): SIGNOFF PASS with `--release`, record 31 of 31 figures within 2% |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820), no release run yet; E1: parts of runs (r16, r17), 23 checks passed, goals open on the instance count, routing and clocks not run, no whole run |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820) and with `--release` (r18, commit 0311b41); E1: parts of runs (r16, r17), 23 checks passed, goals open on the instance count, routing and clocks not run, no whole run |
 | hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r15's layout (`build/b0q`, commit 0afe4dc) pass it too, 33 of 33; the scan chain view (shift order, traced) was added after those checks and written for both |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 051aba7 (and at 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents and run records |
+
+## Release 1.0
+
+Release 1.0 is the design, flow and ECO scripts at commit 0311b41 (the
+commits after it change only documents and run records): revision A0 as
+frozen at commit 2100d6a, and revision B0, A0 with both ECOs, as
+`make eco1 eco2` builds it on A0's routed database (its layouts are byte
+for byte those built at 06ab820 and at 0afe4dc). It is signed off by:
+
+| revision | record run | release run |
+|---|---|---|
+| A0 | r10, commit 2100d6a: SIGNOFF PASS with `--record` | r17, commit bf78a1f: SIGNOFF PASS with `--release`, 31 of 31 figures within 2% |
+| B0 | r17, commit 06ab820: SIGNOFF PASS with `--record` | r18, commit 0311b41: SIGNOFF PASS with `--release`, 31 of 31 figures within 2% |
+
+B0 matches its RTL: the sign-off command's equiv and rtl checks passed on
+B0's final netlist in r17 and r18, and the equivalence checker proves it
+equal to B0's patched RTL with scan held off (`make equiv-eco`, r15).
+
+Not signed off in release 1.0:
+
+- E1, A0 with ECO 1 alone (the stepping that would ship without ECO 2):
+  its goals are open on ECO 1's 369 added instances against 300
+  (`signoff/pending`), so it cannot pass; see the status above.
+- A clean checkout's `make signoff` has not been run in one piece: it is
+  three whole sign-off runs of about 2.5 to 2.8 hours each after the
+  builds. A0 and B0 were judged by `make signoff-a0` and `make signoff-b0`
+  on the layouts that make builds.
+- The hand-off views of B0 were built and checked on run r15's layout
+  (`build/b0q`), which is byte for byte the released one; they were not
+  built again on `build/b0r`.
 
 ## RTL and netlist freeze
 
@@ -191,8 +223,6 @@ Still open for B0 and E1:
 - E1 needs a whole run on its layout (the parts of r16 and r17 passed 23
   checks, with goals open on the instance count; routing and clocks have
   no verdict on it).
-- No `--release` run of B0 (A0's passed in r17). A release run cannot
-  record, so it had to follow B0's record run of r17.
 - A clean checkout's `make signoff` runs three whole sign-off runs of
   about 2 hours 50 minutes each after the builds, and has not been run in
   one piece; each revision's run was made with `make signoff-a0`,
