@@ -42,3 +42,14 @@ memory) was started beside B0's release run; a memory guard stopped it
 after 5 minutes, at 3.7 GB available, with mutants and frozen killed
 in their tools and nine checks passed. Its report was not used. E1's
 whole run followed B0's release run, alone (below).
+
+Hand-off views
+--------------
+
+``make views E1_BUILD=build/e1q B0_BUILD=build/b0r ECO_BUILD=build/eco_o``
+at commit 4d511f8, beside E1's run (7 minutes), wrote B0's views from the
+released layout ``build/b0r`` and A0's scan chain view again, and read both
+sets back: ``check_views: 33 passed, 0 failed`` for A0 and for B0. B0's
+GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of both modes and
+scan chain view are byte for byte those written from r15's layout
+(``build/b0q``).

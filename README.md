@@ -54,7 +54,7 @@ have no verdict on its layout. The runs are described in
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`; release run r17 (commit bf78a1f): SIGNOFF PASS with `--release`, record 31 of 31 figures within 2% |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820) and with `--release` (r18, commit 0311b41); E1: parts of runs (r16, r17), 23 checks passed, goals open on the instance count, routing and clocks not run, no whole run |
-| hand-off views | `make views` writes and checks the views of A0 and B0; A0's pass their check, 33 of 33 (on the A0 build, which is frozen), and B0's built from run r15's layout (`build/b0q`, commit 0afe4dc) pass it too, 33 of 33; the scan chain view (shift order, traced) was added after those checks and written for both |
+| hand-off views | `make views` writes and checks the views of A0 and B0; in r18 (commit 4d511f8) it built B0's from the released layout (`build/b0r`), equal byte for byte to those of r15's layout, and both sets passed their check, 33 of 33 (A0's on the frozen A0 build); the check does not read the scan chain view, which is written for both |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 051aba7 (and at 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents and run records |
 
 ## Release 1.0
@@ -83,9 +83,6 @@ Not signed off in release 1.0:
   three whole sign-off runs of about 2.5 to 2.8 hours each after the
   builds. A0 and B0 were judged by `make signoff-a0` and `make signoff-b0`
   on the layouts that make builds.
-- The hand-off views of B0 were built and checked on run r15's layout
-  (`build/b0q`), which is byte for byte the released one; they were not
-  built again on `build/b0r`.
 
 ## RTL and netlist freeze
 
