@@ -192,11 +192,11 @@ area reported by the stage, in um2.
      - 
    * - `r18 <r18_release_b0.rst>`_
      - 0311b41
-     - release run of B0 on r17's layouts: SIGNOFF PASS with ``--release``, record 31 of 31 within 2%; release 1.0
-     - as r15 (``build/b0r``)
-     - +15.2 / +298.0 (B0) (sign-off, SS)
+     - release run of B0 on r17's layouts: SIGNOFF PASS with ``--release``, record 31 of 31 within 2%; release 1.0; whole run of E1 with ``--record``: SIGNOFF OPEN on the instance count alone
+     - as r15 (``build/e1q``, ``build/b0r``)
+     - +15.2 / +298.0 (B0 and E1) (sign-off, SS)
      - 0
-     - +29.3 SS, +9.4 FF (B0)
+     - +29.3 SS, +9.4 FF (B0 and E1)
      - 0
      - 0 (sampled DRC windows)
      - 

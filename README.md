@@ -35,10 +35,12 @@ step traces and stitches the scan chains as the database wires them, hangs
 new flops on near leaf buffers and places new cells by their nets. B0's
 release run (r18, commit 0311b41, the same layouts) gave `SIGNOFF PASS
 rxe-b0` with `--release` (30 checks passed, 4 not applicable), every
-figure within 2% of r17's record. E1 is **not signed off**: it has had no whole run,
-its parts (r16, r17) passed 23 checks, goals are open on ECO 1's instance
-count alone (369 against 300, `signoff/pending`), and routing and clocks
-have no verdict on its layout. The runs are described in
+figure within 2% of r17's record. E1 is **not signed off**: its whole run with `--record` (r18, commit
+0311b41, on the layout built at 06ab820) gave `SIGNOFF OPEN rxe-e1`, 28
+checks passed, routing and clocks among them, and goals open on ECO 1's
+instance count alone (369 against 300, `signoff/pending`); its 29 figures
+are recorded in `runs/signoff.csv`, and its own checks and the floorplan
+check passed. The runs are described in
 `runs/r15_eco_layouts.rst`, `runs/r16_b0_signoff.rst` and
 `runs/r17_release_a0.rst` and `runs/r18_release_b0.rst`, and for earlier layouts in
 `runs/r11_eco_layouts.rst` to `runs/r14_b0_signoff.rst`.
@@ -53,7 +55,7 @@ have no verdict on its layout. The runs are described in
 | flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
 | sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`; release run r17 (commit bf78a1f): SIGNOFF PASS with `--release`, record 31 of 31 figures within 2% |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820) and with `--release` (r18, commit 0311b41); E1: parts of runs (r16, r17), 23 checks passed, goals open on the instance count, routing and clocks not run, no whole run |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820) and with `--release` (r18, commit 0311b41); E1: whole run with `--record` (r18, commit 0311b41): SIGNOFF OPEN, 28 passed, goals open on the instance count alone (369 against 300) |
 | hand-off views | `make views` writes and checks the views of A0 and B0; in r18 (commit 4d511f8) it built B0's from the released layout (`build/b0r`), equal byte for byte to those of r15's layout, and both sets passed their check, 33 of 33 (A0's on the frozen A0 build); the check does not read the scan chain view, which is written for both |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 051aba7 (and at 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents and run records |
 
@@ -77,8 +79,9 @@ equal to B0's patched RTL with scan held off (`make equiv-eco`, r15).
 Not signed off in release 1.0:
 
 - E1, A0 with ECO 1 alone (the stepping that would ship without ECO 2):
-  its goals are open on ECO 1's 369 added instances against 300
-  (`signoff/pending`), so it cannot pass; see the status above.
+  its whole run (r18) passed 28 checks and is open on ECO 1's 369 added
+  instances against 300 (`signoff/pending`) alone, so it is not signed
+  off.
 - A clean checkout's `make signoff` has not been run in one piece: it is
   three whole sign-off runs of about 2.5 to 2.8 hours each after the
   builds. A0 and B0 were judged by `make signoff-a0` and `make signoff-b0`
@@ -215,15 +218,23 @@ r15's), against A0's (r10):
 | own checks: scan shift, four-state reset, SLVT share, clock gating | pass | pass (SLVT 10.9%) | pass |
 | verdict | SIGNOFF PASS | PASS (r16 had failed only on two stale pending rows) | PASS |
 
+E1's whole run (r18, commit 0311b41, layout `build/e1q` built at
+06ab820) gave setup +15.2 ps at SS (shift +298.0 ps), hold +29.3 ps at SS
+and +9.4 ps at FF, clock slew 41.4 ps at TT, IR drop 1.77% on VDD and
+2.31% on VSS, 218.1 mW, 0 router violations, 0 DRC markers on the sampled
+windows, the frozen layout kept, 9 cells moved (at most 1,407), mutants 29
+of 30 and 18 of 20 in control logic, and 369 instances added against 300
+(open). Its own checks passed (scan shift on 16 chains of 1,981 to 2,000
+flops, four-state reset, SLVT 10.9%, clock gating), and so did the
+floorplan check.
+
 Still open for B0 and E1:
 
-- E1 needs a whole run on its layout (the parts of r16 and r17 passed 23
-  checks, with goals open on the instance count; routing and clocks have
-  no verdict on it).
 - A clean checkout's `make signoff` runs three whole sign-off runs of
   about 2 hours 50 minutes each after the builds, and has not been run in
   one piece; each revision's run was made with `make signoff-a0`,
-  `make signoff-b0` or parts of `make signoff-e1`.
+  `make signoff-b0` or `make signoff-e1` (about 2 hours 32 to 2 hours 48
+  minutes each on 6 cores in r17 and r18).
 - ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable builds of r13 and r15 368 by the patch (r15's repair adds
