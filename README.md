@@ -230,11 +230,11 @@ floorplan check.
 
 Still open for B0 and E1:
 
-- A clean checkout's `make signoff` runs three whole sign-off runs of
-  about 2 hours 50 minutes each after the builds, and has not been run in
-  one piece; each revision's run was made with `make signoff-a0`,
-  `make signoff-b0` or `make signoff-e1` (about 2 hours 32 to 2 hours 48
-  minutes each on 6 cores in r17 and r18).
+- A clean checkout's `make signoff` runs three whole sign-off runs after
+  the builds and has not been run in one piece; each revision's run was
+  made with `make signoff-a0`, `make signoff-b0` or `make signoff-e1`,
+  which took 2 hours 32 minutes to 2 hours 48 minutes each on 6 cores in
+  r17 and r18, own checks included.
 - ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
   proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
   the repeatable builds of r13 and r15 368 by the patch (r15's repair adds
