@@ -57,7 +57,7 @@ check passed. The runs are described in
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820) and with `--release` (r18, commit 0311b41); E1: whole run with `--record` (r18, commit 0311b41): SIGNOFF OPEN, 28 passed, goals open on the instance count alone (369 against 300) |
 | hand-off views | `make views` writes and checks the views of A0 and B0; in r18 (commit 4d511f8) it built B0's from the released layout (`build/b0r`), equal byte for byte to those of r15's layout, and both sets passed their check, 33 of 33 (A0's on the frozen A0 build); the check does not read the scan chain view, which is written for both |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 051aba7 (and at 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); later commits change documents and run records |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 81b6bb8 (and at 051aba7, 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); the commit after it changes only this row |
 
 ## Release 1.0
 
