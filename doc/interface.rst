@@ -162,8 +162,9 @@ is accepted and discarded up to TLAST, the truncated bit is set in its
 descriptors, and ``TRUNCATED`` counts it.
 
 When the block takes a packet's first beat from its queue (in arrival
-order, at most a few cycles after the beat is accepted), the packet is
-dropped if its socket is disabled or the socket's fill cache is empty. A
+order, once the lane next in the rotation is free, which under write
+back-pressure can be any number of cycles after the beat is accepted), the
+packet is dropped if its socket is disabled or the socket's fill cache is empty. A
 dropped packet is accepted on the stream and discarded, produces no write
 and no descriptor, and ``DROPPED`` counts it. Which packets are dropped in a
 race between a refill and a packet's first beat is not specified, but every
@@ -359,7 +360,9 @@ Socket life cycle
 A socket is busy while it has packets whose first beat was granted a frame
 and whose descriptors are not yet all posted, a refill read in flight or
 not yet written to its cache, or a completion write without its write
-response. Software disables a socket by clearing its enable bit, which
+response. A packet still in the queue does not make its socket busy, and is
+judged by the enable and configuration of the moment its first beat is
+taken. Software disables a socket by clearing its enable bit, which
 stops new packets (they are dropped) and refill reads, and polls ``BUSY``
 until the bit is 0. Packets already in progress complete, and may still take
 frames from the socket's cache for their later frames. While a socket is

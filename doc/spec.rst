@@ -923,8 +923,8 @@ transfers in consecutive cycles. In a window in which every burst it sees
 was requested before the window began (for example, after the testbench
 raises ``awready`` on a master with work queued behind it), a lane whose AW
 transfer comes later in the window waited throughout. The testbench then
-checks the order at the AW port as follows, with C the count from the
-previous section.
+checks the order at the AW port from the window's third AW transfer on, as
+follows, with C the count from the previous section.
 
 .. list-table::
    :header-rows: 1
@@ -942,8 +942,10 @@ previous section.
      - at most 3
      - 4 x LANES
 
-After a cycle without an AW transfer, the first transfer is a completion
-write whenever one is pending, in both modes.
+After a cycle without an AW transfer, the first two transfers can be bursts
+granted before it (the AW port register and the registered grant). From the
+third on, a completion write goes first whenever one is pending, in both
+modes.
 
 Registers
 ~~~~~~~~~
