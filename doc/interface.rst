@@ -159,7 +159,8 @@ is set in its descriptors, and ``KEEP_ERRORS`` counts it once.
 
 A packet longer than 9,600 bytes is truncated to 9,600 bytes. The rest of it
 is accepted and discarded up to TLAST, the truncated bit is set in its
-descriptors, and ``TRUNCATED`` counts it.
+descriptors, and ``TRUNCATED`` counts it. A TKEEP error in the beats
+discarded after the first 9,600 bytes is neither flagged nor counted.
 
 When the block takes a packet's first beat from its queue (in arrival
 order, once the lane next in the rotation is free, which under write
@@ -204,9 +205,11 @@ Completion writes
 ~~~~~~~~~~~~~~~~~
 
 A packet's descriptors are written once every data burst of the packet has
-received its write response. Packets are posted in arrival order (the order
-of their first beats on the stream, dropped packets excluded). A packet's
-descriptors go to consecutive entries of its socket's completion ring. Each
+received its write response. Packets are posted in arrival order on each
+master (the order of their first beats on the stream, dropped packets
+excluded). Between the two masters the order of completion writes at the
+ports is free. A packet's descriptors go to consecutive entries of its
+socket's completion ring. Each
 completion write is a single beat (``awlen`` 0, ``awsize`` 6, ``awburst``
 1, ``awid`` 7) within one aligned 64-byte group of the ring, with strobes
 set for the 16-byte entries written, up to four descriptors a write. Which
@@ -235,7 +238,10 @@ index entry. ``arlen`` is 0, ``arsize`` 6, ``arburst`` 1 and ``arid`` 0, so
 a read never crosses the ring end or a 4 KB boundary. The read takes the
 entries from the consumer index to the end of its group of eight, or to the
 producer index if that comes first, and the consumer index advances by that
-number when the read is issued. At most 64 reads are in flight. ``rready``
+number when the read is issued. A read is issued when the block commits to
+it, which can be any number of cycles before its AR transfer while
+``arready`` is low. A doorbell accepted in cycle c counts for reads issued
+from cycle c + 3 on. At most 64 reads are in flight. ``rready``
 is high whenever the core is out of reset and the R beat can be stored.
 
 When a read returns with an error response (SLVERR or DECERR), no entry of
@@ -257,9 +263,11 @@ Registers
 ---------
 
 Registers are 32 bits wide and word aligned; ``apb_paddr[1:0]`` are
-ignored. Write strobes apply byte by byte to RW and W1C registers. An
-access to an unmapped address, or to any register but ``ID`` and ``STATUS``
-while the core is in reset, ends with PSLVERR and has no effect.
+ignored. Write strobes apply byte by byte to RW and W1C registers, and a
+``COMMAND`` write ignores ``apb_pstrb``. A write to an RO register completes
+with OKAY and has no effect. An access to an unmapped address, or to any
+register but ``ID`` and ``STATUS`` while the core is in reset, ends with
+PSLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +295,7 @@ while the core is in reset, ends with PSLVERR and has no effect.
    * - 0x010
      - ``KEEP_ERRORS``
      - RO
-     - packets with a TKEEP error, modulo 2^32
+     - packets with a TKEEP error, dropped packets included, modulo 2^32
    * - 0x014
      - ``ERROR_STATUS``
      - W1C
@@ -352,7 +360,8 @@ configuration. The commit is refused with PSLVERR, and nothing changes, if
 the socket is enabled or busy, or if a field is outside its valid values. A
 write with bit 8 clear loads the socket's configuration into the window.
 Before the first commit after a core reset a socket's configuration is
-undefined, and the socket must not be enabled.
+undefined, and the socket must not be enabled. A load returns the word last
+committed, which a core reset keeps.
 
 Socket life cycle
 ~~~~~~~~~~~~~~~~~
@@ -370,7 +379,9 @@ disabled and not busy, its fill cache is empty and its fill producer, fill
 consumer and completion producer indices are held at 0, so a newly
 committed ring starts at entry 0 with phase 1. Frames that were still in the
 fill cache when it was emptied, or that were lost to a read error, return to
-software at that point, since the block never uses them.
+software at that point, since the block never uses them. A socket enabled
+again before ``BUSY`` reads 0 goes on with both rings if it was still busy,
+and starts them at entry 0 if it had become idle.
 
 Software commits a socket only after every doorbell that it rang for the
 socket has been accepted on the doorbell port. The block cannot tell a late
@@ -394,6 +405,8 @@ these outcomes:
   other socket.
 * A W1C write to ``READ_ERROR`` in the same cycle as a new read error of the
   same socket: the bit stays set.
+* A W1C write to ``ERROR_STATUS`` in the same cycle as a new lost error
+  response: the bit stays set.
 * A doorbell for a socket in the same cycle as the socket's enable changes:
   the doorbell is judged by the enable before the change.
 * A commit, a refill and a completion post all read or write the
@@ -414,6 +427,8 @@ transfer while the core is in reset: ``s_axis_tready``, ``db_ready``,
 ``bready`` and ``rready`` are low and no valid is raised. An APB access that
 is not yet acknowledged by the core when a core reset begins ends with
 PSLVERR, and so does every access made while the core is in reset. An access
+cut off by a core reset ends with PSLVERR even if the core carried it out,
+so such a commit may have reached the configuration memory. An access
 already acknowledged completes with OKAY and its read data. After a core
 reset the core ignores any request raised before it.
 

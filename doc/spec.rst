@@ -130,6 +130,9 @@ latency budget allots at most 7 cycles.
    * - 6
      - AW valid at the port
 
+Cycle 0 is the cycle in which the first beat's ``s_axis_tvalid`` and
+``s_axis_tready`` are both high.
+
 Stream input
 ~~~~~~~~~~~~
 
