@@ -50,7 +50,10 @@ tree must be balanced against it.
 Port timing
 -----------
 
-Every port is registered inside the block. The budgets below are the input
+Every input is registered inside the block. The ready and valid outputs of
+the stream, doorbell and AXI ports come from a flip-flop through one AND
+gate with the synchronized core reset, and every other output comes straight
+from a flip-flop. The budgets below are the input
 and output delays outside the block, counted from the mean clock arrival at
 the block's port registers. The top level must meet them with its own
 registers and wires.

@@ -8,9 +8,12 @@ is described in the Websterite-RXE specification.
 Ports
 -----
 
-Every input is captured in a flip-flop at the port and every output comes
-from a flip-flop. All AXI and stream ports belong to ``core_clk``, the APB
-port to ``pclk``.
+Every input is captured in a flip-flop at the port. Ten outputs
+(``s_axis_tready``, ``db_ready``, both ``bready``, ``rready``, both
+``awvalid``, both ``wvalid`` and ``arvalid``) come from a flip-flop through
+one AND gate with the synchronized core reset, and every other output comes
+straight from a flip-flop. All AXI and stream ports belong to ``core_clk``,
+the APB port to ``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +427,10 @@ indices, enables (every socket disabled), counters, status bits and the
 configuration window. The configuration memory keeps its contents, but each
 socket must be committed again before it is enabled. No core port accepts a
 transfer while the core is in reset: ``s_axis_tready``, ``db_ready``,
-``bready`` and ``rready`` are low and no valid is raised. An APB access that
+``bready`` and ``rready`` are low and no valid is raised. These outputs and
+every ``awvalid``, ``wvalid`` and ``arvalid`` are low from the assertion of
+``core_rst_n``, without waiting for a ``core_clk`` edge, because the
+synchronized core reset that gates them falls with it. An APB access that
 is not yet acknowledged by the core when a core reset begins ends with
 PSLVERR, and so does every access made while the core is in reset. An access
 cut off by a core reset ends with PSLVERR even if the core carried it out,
