@@ -362,9 +362,9 @@ A write of ``COMMAND`` with bit 8 set commits the window to the socket's
 configuration. The commit is refused with PSLVERR, and nothing changes, if
 the socket is enabled or busy, or if a field is outside its valid values. A
 write with bit 8 clear loads the socket's configuration into the window.
-Before the first commit after a core reset a socket's configuration is
-undefined, and the socket must not be enabled. A load returns the word last
-committed, which a core reset keeps.
+Before the first commit after a core reset the configuration that the block
+uses for a socket is undefined, and the socket must not be enabled. A load
+returns the word last committed, which a core reset keeps.
 
 Socket life cycle
 ~~~~~~~~~~~~~~~~~
