@@ -42,16 +42,20 @@ ECO_OWN_CHECKS := check-scan check-xprop check-vt check-clock-slew check-clock-g
 # built, since with its sources as DESIGN_JSON the layout rules would rebuild A0 from that revision's RTL
 define signoff_revision
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) -D variant=$(1) -D layout=$(2) -D sources=$(3) \
+	  -D base=$(REVISION_BASE_$(1)) \
 	  || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(2)/6_final CHECK_DIR=build/checks/$(1) \
 	  DESIGN_JSON=$(3)/design.json $(if $(filter a0,$(1)),,OWN_CHECKS="$(ECO_OWN_CHECKS)" ECO_LAYOUT_RULES=no) || status=1; \
 	PLACED_DEF=$(2)/6_final.def $(MAKE) --no-print-directory check-floorplan || status=1;
 endef
 
-# each revision's layout and sources
+# each revision's layout, the base its ECO is judged against, and its sources
 REVISION_LAYOUT_a0 = $(BUILD_DIR)
 REVISION_LAYOUT_e1 = $(E1_BUILD)
 REVISION_LAYOUT_b0 = $(B0_BUILD)
+REVISION_BASE_a0 = $(BUILD_DIR)
+REVISION_BASE_e1 = $(BUILD_DIR)
+REVISION_BASE_b0 = $(E1_BUILD)
 REVISION_SOURCES_a0 = .
 REVISION_SOURCES_e1 = $(ECO_BUILD)/e1
 REVISION_SOURCES_b0 = $(ECO_BUILD)/b0

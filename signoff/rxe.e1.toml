@@ -2,7 +2,7 @@
 # the placement of the start's cells is bounded by the ECO limits (cells moved), since the ECO removes the gates
 # that its patch leaves without loads
 [frozen]
-start = "build/rxe/final.def"
+start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   "u_alloc.stall_count*", "u_alloc.stall_late*", "u_alloc.parked*", "u_alloc.refill_late*", "u_alloc.refill_seen*", "u_alloc.header_hold*"

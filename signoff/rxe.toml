@@ -8,6 +8,7 @@ patience = 3
 variant = "a0"
 layout = "build/rxe"
 sources = "."
+base = "build/rxe"
 
 [files]
 synth = "$layout/synth.v"
