@@ -93,6 +93,17 @@ module rxe #(
   // tied low until the chains are stitched after placement
   assign scan_out = '0;
 
+  // handshake outputs fall with the reset itself, ahead of the first edge that clears their flops
+  logic stream_tready;
+  logic refill_arvalid;
+  logic refill_rready;
+  logic doorbell_ready;
+
+  assign s_axis_tready = stream_tready & core_rst_n_sync;
+  assign m_axi_rd_arvalid = refill_arvalid & core_rst_n_sync;
+  assign m_axi_rd_rready = refill_rready & core_rst_n_sync;
+  assign db_ready = doorbell_ready & core_rst_n_sync;
+
   // stream input to staging, allocator and lanes
 
   logic         stage_wr_valid;
@@ -247,7 +258,7 @@ module rxe #(
     .s_axis_tlast     (s_axis_tlast),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tvalid    (s_axis_tvalid),
-    .s_axis_tready    (s_axis_tready),
+    .s_axis_tready    (stream_tready),
     .stage_wr_valid   (stage_wr_valid),
     .stage_wr_addr    (stage_wr_addr),
     .stage_wr_data    (stage_wr_data),
@@ -375,14 +386,14 @@ module rxe #(
     .m_axi_rd_arlen    (m_axi_rd_arlen),
     .m_axi_rd_arsize   (m_axi_rd_arsize),
     .m_axi_rd_arburst  (m_axi_rd_arburst),
-    .m_axi_rd_arvalid  (m_axi_rd_arvalid),
+    .m_axi_rd_arvalid  (refill_arvalid),
     .m_axi_rd_arready  (m_axi_rd_arready),
     .m_axi_rd_rid      (m_axi_rd_rid),
     .m_axi_rd_rdata    (m_axi_rd_rdata),
     .m_axi_rd_rresp    (m_axi_rd_rresp),
     .m_axi_rd_rlast    (m_axi_rd_rlast),
     .m_axi_rd_rvalid   (m_axi_rd_rvalid),
-    .m_axi_rd_rready   (m_axi_rd_rready),
+    .m_axi_rd_rready   (refill_rready),
     .fill_valid        (fill_valid),
     .fill_ready        (fill_ready),
     .fill_socket       (fill_socket),
@@ -413,7 +424,7 @@ module rxe #(
     .scan_en       (scan_en),
     .db_data       (db_data),
     .db_valid      (db_valid),
-    .db_ready      (db_ready),
+    .db_ready      (doorbell_ready),
     .sock_enable   (sock_enable),
     .sock_clear    (sock_clear),
     .fill_producer (fill_producer)
@@ -506,24 +517,24 @@ module rxe #(
   assign m_axi_wr0_awlen = master_awlen[0];
   assign m_axi_wr0_awsize = master_awsize[0];
   assign m_axi_wr0_awburst = master_awburst[0];
-  assign m_axi_wr0_awvalid = master_awvalid[0];
+  assign m_axi_wr0_awvalid = master_awvalid[0] & core_rst_n_sync;
   assign m_axi_wr0_wdata = master_wdata[0];
   assign m_axi_wr0_wstrb = master_wstrb[0];
   assign m_axi_wr0_wlast = master_wlast[0];
-  assign m_axi_wr0_wvalid = master_wvalid[0];
-  assign m_axi_wr0_bready = master_bready[0];
+  assign m_axi_wr0_wvalid = master_wvalid[0] & core_rst_n_sync;
+  assign m_axi_wr0_bready = master_bready[0] & core_rst_n_sync;
 
   assign m_axi_wr1_awid = master_awid[1];
   assign m_axi_wr1_awaddr = master_awaddr[1];
   assign m_axi_wr1_awlen = master_awlen[1];
   assign m_axi_wr1_awsize = master_awsize[1];
   assign m_axi_wr1_awburst = master_awburst[1];
-  assign m_axi_wr1_awvalid = master_awvalid[1];
+  assign m_axi_wr1_awvalid = master_awvalid[1] & core_rst_n_sync;
   assign m_axi_wr1_wdata = master_wdata[1];
   assign m_axi_wr1_wstrb = master_wstrb[1];
   assign m_axi_wr1_wlast = master_wlast[1];
-  assign m_axi_wr1_wvalid = master_wvalid[1];
-  assign m_axi_wr1_bready = master_bready[1];
+  assign m_axi_wr1_wvalid = master_wvalid[1] & core_rst_n_sync;
+  assign m_axi_wr1_bready = master_bready[1] & core_rst_n_sync;
 
   for (genvar j = 0; j < 2; j++) begin : g_wr
     rxe_wr_master #(
