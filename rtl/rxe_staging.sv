@@ -25,8 +25,10 @@ module rxe_staging #(
 
   input  logic                  drop_valid,
   output logic                  drop_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]            drop_first,
   input  logic [9:0]            drop_last
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
@@ -55,11 +57,16 @@ module rxe_staging #(
   logic                       first_ready;
   logic                       second_ready;
 
-  logic                       walk_busy;
-  logic                       walk_at_last;
-  logic [9:0]                 walk_pointer;
-  logic [9:0]                 walk_last;
-  logic                       drop_accept;
+  logic                       drop_pending;
+  logic [8:0]                 drop_start;
+  logic [8:0]                 drop_end;
+  logic [15:0]                drop_start_group;
+  logic [15:0]                drop_end_group;
+  logic [15:0]                drop_inner_group;
+  logic [31:0]                drop_start_tail;
+  logic [31:0]                drop_end_head;
+  logic                       drop_one_group;
+  logic [511:0]               drop_range;
 
   rxe_clock_gate u_clock_gate (
     .clk         (clk),
@@ -161,8 +168,6 @@ module rxe_staging #(
       if (discard_valid[i])
         consumed_set[discard_addr[i][8:0]] = 1'b1;
     end
-    if (walk_busy)
-      consumed_set[walk_pointer[8:0]] = 1'b1;
   end
 
   // release, two beats a cycle in order
@@ -180,37 +185,50 @@ module rxe_staging #(
       stage_rel_ptr <= '0;
     end
     else begin
-      consumed <= (consumed & ~clear_first & ~clear_second) | consumed_set;
+      consumed <= (consumed & ~clear_first & ~clear_second) | consumed_set | drop_range;
       stage_rel_ptr <= stage_rel_ptr + 10'(first_ready) + 10'(second_ready);
     end
   end
 
-  // drop walker
-  assign drop_ready = ~walk_busy | walk_at_last;
-  assign drop_accept = drop_valid & drop_ready;
+  // dropped packets
+  // the whole packet is marked in the cycle after its end record, so that the end records behind it never
+  // wait; the group terms are exact for ranges below 482 beats, and a packet has at most 150
+  assign drop_ready = 1'b1;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      walk_busy <= 1'b0;
-      walk_at_last <= 1'b0;
-      walk_pointer <= '0;
-      walk_last <= '0;
-    end
-    else if (drop_accept) begin
-      walk_busy <= 1'b1;
-      walk_at_last <= drop_first == drop_last;
-      walk_pointer <= drop_first;
-      walk_last <= drop_last;
-    end
-    else if (walk_busy & walk_at_last) begin
-      walk_busy <= 1'b0;
-    end
-    else if (walk_busy) begin
-      walk_pointer <= walk_pointer + 10'd1;
-      walk_at_last <= walk_pointer + 10'd1 == walk_last;
+    if (!rst_n)
+      drop_pending <= 1'b0;
+    else
+      drop_pending <= drop_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (drop_valid) begin
+      drop_start <= drop_first[8:0];
+      drop_end <= drop_last[8:0];
     end
   end
 
-  assign gate_enable = ~rst_n | (|rd_req) | (|rd_valid) | (|read_done) | (|discard_valid) | drop_valid | walk_busy | first_ready;
+  // 32-beat groups: inner ones whole, the first from its start, the last up to its end
+  assign drop_one_group = drop_start[8:5] == drop_end[8:5];
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      drop_start_group[g] = drop_pending & (drop_start[8:5] == 4'(g));
+      drop_end_group[g] = drop_pending & ~drop_one_group & (drop_end[8:5] == 4'(g));
+      drop_inner_group[g] = drop_pending & (4'(g) != drop_start[8:5])
+                          & (4'(4'(g) - drop_start[8:5]) < 4'(drop_end[8:5] - drop_start[8:5]));
+    end
+    for (int b = 0; b < 32; b++) begin
+      drop_start_tail[b] = (5'(b) >= drop_start[4:0]) & (~drop_one_group | (5'(b) <= drop_end[4:0]));
+      drop_end_head[b] = 5'(b) <= drop_end[4:0];
+    end
+    for (int g = 0; g < 16; g++)
+      for (int b = 0; b < 32; b++)
+        drop_range[32 * g + b] = drop_inner_group[g] | (drop_start_group[g] & drop_start_tail[b])
+                               | (drop_end_group[g] & drop_end_head[b]);
+  end
+
+  assign gate_enable = ~rst_n | (|rd_req) | (|rd_valid) | (|read_done) | (|discard_valid) | drop_valid | drop_pending | first_ready;
 
 endmodule
