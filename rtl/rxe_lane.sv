@@ -436,6 +436,7 @@ module rxe_lane #(
   // frame fate, continuation and descriptors
 
   logic        more_beyond;
+  logic        first_overflow;
   logic        ends_here;
   logic        ask;
   logic        produce;
@@ -467,7 +468,16 @@ module rxe_lane #(
   logic [12:0] skid_length;
   logic [63:0] skid_address;
 
-  assign more_beyond = current.last_known ? (current.out_beats > frame_end) : (in_ready >= frame_end);
+  // a packet of two or more beats always overflows a first frame of one output beat, so the lane asks
+  // before it writes that beat, without waiting for the end record
+  always_ff @(posedge gated_clk) begin
+    if (fresh)
+      first_overflow <= ~current.single & (headroom_beats == frame_last_beat);
+    else if (switch_frame)
+      first_overflow <= 1'b0;
+  end
+
+  assign more_beyond = first_overflow | (current.last_known ? (current.out_beats > frame_end) : (in_ready >= frame_end));
   assign ends_here = current.last_known & (current.out_beats <= frame_end);
   assign ask = current_valid & ~fresh & (fate == FATE_OPEN) & ~cont_req & ~cont_answer & ~ends_here & more_beyond;
 
