@@ -160,9 +160,10 @@ gives the bank not being written (or both when the stream idles) to a lane
 whose next beat lies in it, round robin among the lanes. Read data returns
 one cycle after the grant. Each beat is read exactly once. A lane that
 discards the rest of its packet marks beats as consumed without reading
-them, and a dropped packet's beats are marked one a cycle by a walker from
-its first to its last pointer. The release pointer passes up to two consumed
-beats a cycle, in order.
+them. The beats of a dropped packet, from its first to its last pointer, are
+all marked in the cycle after its end record arrives, so the staging buffer
+takes an end record in every cycle. The release pointer passes up to two
+consumed beats a cycle, in order.
 
 Frame allocator
 ~~~~~~~~~~~~~~~
@@ -172,9 +173,10 @@ bits) in flops and makes one grant a cycle. Continuation requests from
 lanes come first, round robin, then the next header. A header is granted
 only when the lane that is next in the rotation is free. If the socket is
 disabled or its count is 0 the packet is dropped, ``DROPPED`` counts it and
-its beats go to the walker. A grant reads the fill cache entry at the head
-and writes back head + 1 and count - 1 in the same cycle, so a second packet
-of the same socket in the next cycle sees the first one's update.
+its beats are released without being read. A grant reads the fill cache
+entry at the head and writes back head + 1 and count - 1 in the same cycle,
+so a second packet of the same socket in the next cycle sees the first
+one's update.
 
 Refill writes arrive from the refill fetcher one R beat at a time, up to
 eight entries. The allocator writes them at the socket's tail, a 4-bit
@@ -195,8 +197,9 @@ how quickly a round of refills for all 64 sockets returns.
 Packets are assigned to lanes in strict rotation over the packets that are
 not dropped, starting at lane 0 after a core reset. The allocator routes
 each end record, in packet order, to the lane that took the packet, or to
-the staging walker for a dropped packet, after the packet's start has
-reached its lane.
+the staging buffer for a dropped packet, after the packet's start has
+reached its lane. Neither holds a record back. An end record therefore
+waits only for its own packet's start, never behind another packet.
 
 Fill cache
 ~~~~~~~~~~
@@ -265,12 +268,33 @@ A burst covers up to eight output beats whose input beats are written, and
 never crosses a frame end. A lane has one AW request pending at a time and
 issues the next as soon as it is granted. When a frame fills and the packet
 has more bytes, the lane asks the allocator for a continuation frame. If
-none is granted it discards the rest of its packet. It writes one descriptor
-a frame into its queue in the completion writer, once the frame's fate is
-known (packet end, continuation granted or refused), and holds a credit for
-each free entry of its queue. After the packet's last descriptor, it
-rewrites the upper half of the packet's first entry with the packet record
-(master, burst count target, frame count, truncated and error flags).
+none is granted it discards the rest of its packet.
+
+Let F be the number of output beats that the packet's frames up to the
+current one hold. The lane raises its request (``cont_req``) at most four
+cycles after the later of its start of the packet (for a later frame, its
+move into that frame) and the first of these events:
+
+* the packet's end record reaches the lane,
+* the stream writes beat F of the packet and it is not the packet's last,
+* for a packet of two or more beats whose first frame holds one output beat,
+  the start itself.
+
+The lane reads the staging beat that completes the frame's last output
+beat only once it knows whether the packet goes on. The request is thus up
+before that output beat leaves the rotator, and before it is written on
+the write master. The allocator serves a request that is up in cycle t
+before any header granted after cycle t. A continuation therefore takes its
+socket's next cached frame ahead of every packet whose first beat the
+stream accepts in cycle t - 1 or later, and in every case ahead of a packet
+accepted after the frame's last data beat is written.
+
+The lane writes one descriptor a frame into its queue in the completion
+writer, once the frame's fate is known (packet end, continuation granted or
+refused), and holds a credit for each free entry of its queue. After the
+packet's last descriptor, it rewrites the upper half of the packet's first
+entry with the packet record (master, burst count target, frame count,
+truncated and error flags).
 
 Each lane counts the bursts it has issued on each master, modulo 256, and
 stalls a new burst while 127 of them lack a write response.
