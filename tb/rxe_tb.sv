@@ -1965,10 +1965,93 @@ module rxe_tb;
       end
     $display("core reset during an access: %0d ended OKAY, %0d with PSLVERR", okay, refused);
 
+    case_reset_entry();
     setup_reset_traffic();
     wait_cycles(1500);
     traffic_on = 1'b0;
     finish_test(32'h0);
+  endtask
+
+  // readies and valids at the assertion of core reset
+
+  function automatic string ports_not_low();
+    string high = "";
+    if (s_axis_tready !== 1'b0)
+      high = {high, $sformatf(" s_axis_tready=%b", s_axis_tready)};
+    if (db_ready !== 1'b0)
+      high = {high, $sformatf(" db_ready=%b", db_ready)};
+    if (rready !== 1'b0)
+      high = {high, $sformatf(" rready=%b", rready)};
+    if (arvalid !== 1'b0)
+      high = {high, $sformatf(" arvalid=%b", arvalid)};
+    for (int m = 0; m < 2; m++) begin
+      if (bready[m] !== 1'b0)
+        high = {high, $sformatf(" bready%0d=%b", m, bready[m])};
+      if (awvalid[m] !== 1'b0)
+        high = {high, $sformatf(" awvalid%0d=%b", m, awvalid[m])};
+      if (wvalid[m] !== 1'b0)
+        high = {high, $sformatf(" wvalid%0d=%b", m, wvalid[m])};
+    end
+    return high;
+  endfunction
+
+  // core_rst_n falls between two edges while AW, W and AR transfers wait at the ports. The ports are sampled just
+  // after the fall and just before the first edge after it, which is the value a peer takes at that edge
+  task automatic case_reset_entry();
+    int address_waits = 0;
+    int read_waits = 0;
+    int late = 0;
+    for (int k = 0; k < 12; k++) begin
+      real fall = core_period * (0.15 + 0.05 * real'(k));
+      string after_fall;
+      string at_edge;
+      string after_edge;
+
+      setup_reset_traffic();
+      wait_cycles(500);
+      for (int m = 0; m < 2; m++) begin
+        writes[m].aw_ready_permille = 0;
+        writes[m].w_ready_permille = 0;
+      end
+      reads.ar_ready_permille = 0;
+      wait_cycles(60 + 5 * k);
+
+      @(posedge core_clk);
+      #(fall);
+      if (awvalid[0] === 1'b1 || awvalid[1] === 1'b1)
+        address_waits++;
+      if (arvalid === 1'b1)
+        read_waits++;
+      traffic_on = 1'b0;
+      core_rst_n = 1'b0;
+      #(0.01);
+      after_fall = ports_not_low();
+      #(core_period - fall - 0.03);
+      at_edge = ports_not_low();
+      @(posedge core_clk);
+      #(0.01);
+      after_edge = ports_not_low();
+      if (after_fall != "" || at_edge != "" || after_edge != "")
+        late++;
+      if (after_fall != "")
+        model.fail($sformatf("reset entry %0d: not low just after core_rst_n fell:%s", k, after_fall));
+      if (at_edge != "")
+        model.fail($sformatf("reset entry %0d: not low at the first core_clk edge after core_rst_n fell:%s", k,
+                             at_edge));
+      if (after_edge != "")
+        model.fail($sformatf("reset entry %0d: not low after the first core_clk edge in reset:%s", k, after_edge));
+      #(RESET_LENGTH);
+      core_rst_n = 1'b1;
+      set_slaves(900, 5, 80, 20, 60);
+      wait_core_ready(20);
+      wait_cycles(40);
+      model.resolve_waiting();
+    end
+    $display("reset entry: %0d of 12 resets with a port not low, %0d with an AW waiting, %0d with an AR waiting", late,
+             address_waits, read_waits);
+    if (address_waits < 3 || read_waits < 3)
+      model.fail($sformatf("reset entry: AW waiting in %0d and AR waiting in %0d of 12 resets, 3 of each needed",
+                           address_waits, read_waits));
   endtask
 
   // test selection
