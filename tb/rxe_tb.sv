@@ -819,6 +819,8 @@ module rxe_tb;
     real per_packet;
     real per_beat_long;
     real per_beat_mixed;
+    real per_beat_lane;
+    real per_beat;
     real share;
 
     set_slaves(1000, 60, 160, 150, 250);
@@ -849,7 +851,6 @@ module rxe_tb;
     per_beat_long = rate(long_packets, 40, long_packets.size() - 1, 1'b1);
     per_beat_mixed = rate(mixed_packets, 80, mixed_packets.size() - 1, 1'b1);
     $display("FIGURE cycles_per_packet %0.3f", per_packet);
-    $display("FIGURE cycles_per_beat %0.3f", per_beat_long > per_beat_mixed ? per_beat_long : per_beat_mixed);
     $display("FIGURE cycles_per_beat_1500 %0.3f", per_beat_long);
     $display("FIGURE cycles_per_beat_mix %0.3f", per_beat_mixed);
     $display("FIGURE traffic_start_ns %0.1f", real'(short_packets[0].arrival_cycle) * core_period);
@@ -866,6 +867,14 @@ module rxe_tb;
       model.fail($sformatf("master 0 took %0d and master 1 %0d packet data beats", writes[0].lane_beats,
                            writes[1].lane_beats));
 
+    case_one_lane_long(per_beat_lane);
+    per_beat = per_beat_long > per_beat_mixed ? per_beat_long : per_beat_mixed;
+    per_beat = per_beat_lane > per_beat ? per_beat_lane : per_beat;
+    $display("FIGURE cycles_per_beat_lane0 %0.3f", per_beat_lane);
+    $display("FIGURE cycles_per_beat %0.3f", per_beat);
+    if (per_beat > 1.0005)
+      model.fail($sformatf("%0.3f cycles a stream beat, one beat a cycle expected", per_beat));
+
     // each socket in turn takes the last packet, then must read idle once disabled
     for (int s = 0; s < SOCKETS; s++) begin
       send(make(s, 64));
@@ -874,6 +883,35 @@ module rxe_tb;
       retire_socket(s);
     end
     finish_test(32'h0);
+  endtask
+
+  // one 1,500-byte packet then LANES - 1 of 64 bytes, so that strict rotation gives lane 0 every long packet
+  task automatic case_one_lane_long(output real per_beat);
+    rxe_packet packets[$];
+
+    set_slaves(1000, 40, 40, 150, 250);
+    for (int s = 0; s < 16; s++) begin
+      retire_socket(s);
+      configure(s, model.random_config(2, 0, 8, 8, 16));
+      enable_socket(s);
+    end
+    wait_cycles(1500);
+    checkpoint("one lane long, setup");
+    for (int s = 0; s < 16; s++)
+      model.sockets[s].strict = 1'b1;
+
+    for (int i = 0; i < (model.lanes - model.rotation_count % model.lanes) % model.lanes; i++)
+      send(make(model.rng.below(16), 64));
+    for (int i = 0; i < 800; i++) begin
+      packets.push_back(make(model.rng.below(16), i % model.lanes == 0 ? 1500 : 64));
+      send(packets[i]);
+    end
+    wait_stream(20000);
+    per_beat = rate(packets, 80, packets.size() - 1, 1'b1);
+    checkpoint("one lane long");
+    foreach (packets[i])
+      if (i % model.lanes == 0 && packets[i].lane != 0)
+        model.fail($sformatf("%s placed by lane %0d, lane 0 intended", model.describe(packets[i]), packets[i].lane));
   endtask
 
   task automatic wait_cycles(int count);
