@@ -1179,7 +1179,6 @@ module rxe_tb;
     rxe_packet cut;
     rxe_packet starved[$];
     rxe_packet refed;
-    rxe_packet three[$];
     real per_packet;
     int dropped_before;
 
@@ -1273,16 +1272,49 @@ module rxe_tb;
     if (refed.state != PACKET_POSTED || refed.frames_used != 2)
       model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
 
-    // three-beat packets
-    set_slaves(1000, 20, 60, 10, 30);
-    for (int i = 0; i < 600; i++) begin
-      three.push_back(make(24 + i % 8, model.rng.range(66, 128)));
-      send(three[i]);
-    end
-    wait_stream(20000);
-    per_packet = rate(three, 100, three.size() - 1, 1'b0);
+    case_three_beats(per_packet);
     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
+    if (per_packet > 2.0005)
+      model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
     finish_test(32'h0);
+  endtask
+
+  // three-beat packets with no write stall, at the full rate of one packet every two cycles
+  task automatic case_three_beats(output real worst);
+    int lengths[3] = '{66, 90, 128};
+    rxe_packet packets[$];
+
+    worst = 0.0;
+    set_slaves(1000, 40, 40, 10, 30);
+    for (int s = 48; s < 64; s++)
+      configure(s, model.random_config(0, 63, 6, 6, 16));
+    set_enables(model.enable_bits | 64'hFFFF << 48);
+    wait_cycles(800);
+    for (int s = 48; s < 64; s++)
+      model.sockets[s].strict = 1'b1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (lengths[l]) begin
+        real per_packet;
+        packets.delete();
+        for (int i = 0; i < 1200; i++) begin
+          packets.push_back(make(48 + i % 16, lengths[l]));
+          send(packets[i]);
+        end
+        wait_stream(20000);
+        per_packet = rate(packets, 100, packets.size() - 1, 1'b0);
+        $display("three-beat packets of %0d bytes, pass %0d: %0.3f cycles a packet", lengths[l], pass, per_packet);
+        if (per_packet > worst)
+          worst = per_packet;
+      end
+      if (pass == 0) begin
+        wait_quiet(20000);
+        wait_cycles(1000);
+      end
+    end
+    checkpoint("three-beat packets");
+    for (int s = 48; s < 64; s++)
+      model.sockets[s].strict = 1'b0;
   endtask
 
   // registers and socket life cycle
