@@ -178,6 +178,11 @@ module rxe_tb;
   int latency_checked;
   int latency_worst;
 
+  // frames of each master's AW transfers in order, for the W beats that follow them
+  rxe_frame write_order[2][$];
+  longint early_last[2][$];
+  longint frame_last_w[bit [63:0]];
+
   longint doorbell_cycle[SOCKETS];
   longint commit_cycle[SOCKETS];
   int read_requests;
@@ -242,6 +247,10 @@ module rxe_tb;
       model.core_reset();
     end
     latency_armed = 1'b0;
+    for (int m = 0; m < 2; m++) begin
+      write_order[m].delete();
+      early_last[m].delete();
+    end
     drive_host_idle();
   end
 
@@ -368,6 +377,31 @@ module rxe_tb;
       beat_open = 1'b1;
       beat_cycle = cycle;
       beat_socket = reads.reads[0].rings != null ? reads.reads[0].rings.socket : -1;
+    end
+    write_records();
+  endfunction
+
+  // the cycle of each frame's last W beat, matched to its AW transfer by the master's order
+  function automatic void write_records();
+    for (int m = 0; m < 2; m++) begin
+      if (awvalid[m] === 1'b1 && awready[m] === 1'b1) begin
+        rxe_frame frame = awid[m] == 3'd7 ? null : model.find_frame(awaddr[m]);
+        if (early_last[m].size() != 0) begin
+          longint done = early_last[m].pop_front();
+          if (frame != null)
+            frame_last_w[frame.base] = done;
+        end else
+          write_order[m].push_back(frame);
+      end
+      if (wvalid[m] === 1'b1 && wready[m] === 1'b1 && wlast[m] === 1'b1) begin
+        if (write_order[m].size() == 0)
+          early_last[m].push_back(cycle);
+        else begin
+          rxe_frame frame = write_order[m].pop_front();
+          if (frame != null)
+            frame_last_w[frame.base] = cycle;
+        end
+      end
     end
   endfunction
 
@@ -1276,6 +1310,7 @@ module rxe_tb;
     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
     if (per_packet > 2.0005)
       model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
+    case_late_continuation();
     finish_test(32'h0);
   endtask
 
@@ -1315,6 +1350,105 @@ module rxe_tb;
     checkpoint("three-beat packets");
     for (int s = 48; s < 64; s++)
       model.sockets[s].strict = 1'b0;
+  endtask
+
+  // continuation behind a long dropped packet
+
+  // a frame written by this bench, found by its socket and fill entry
+  function automatic rxe_frame written_frame(int socket, int fill_seq);
+    foreach (model.sockets[socket].rings.frames[i]) begin
+      rxe_frame frame = model.sockets[socket].rings.frames[i];
+      if (frame.fill_seq == fill_seq && frame_last_w.exists(frame.base))
+        return frame;
+    end
+    return null;
+  endfunction
+
+  // A of socket R is closed before its lane starts it, and its end record waits behind a dropped 9,600-byte packet.
+  // The check takes the rule that a lane asks for its continuation in the cycle it starts a packet that it knows to
+  // be longer than the first frame, and that such a request is served before later headers, so A must take fill
+  // entry 2 or 3 ahead of the headers of C and D. With the request served within LANES cycles and the lane's next
+  // AW raised as soon as its previous one is granted, A's second frame's AW is due by the time the single beat of
+  // its first frame is written, and CONTINUE_LIMIT allows the master's round robin and the AW register on top.
+  localparam int CONTINUE_LIMIT = 8;
+
+  task automatic case_late_continuation();
+    int starved_socket = 40;
+    int header_socket = 41;
+    int long_socket = 42;
+    int bulk_socket = 43;
+    rxe_packet x;
+    rxe_packet a;
+    rxe_packet dropped;
+    rxe_frame first;
+    rxe_frame second;
+    int gap;
+
+    set_slaves(1000, 5, 20, 10, 30);
+    configure(starved_socket, model.random_config(0, 0, 6, 6, 16));
+    configure(header_socket, model.random_config(0, 480, 6, 6, 16));
+    configure(long_socket, model.random_config(2, 2033, 6, 6, 16));
+    configure(bulk_socket, model.random_config(1, 0, 6, 6, 16));
+    model.sockets[starved_socket].give_budget = 2;
+    model.sockets[header_socket].give_budget = 2;
+    model.sockets[long_socket].give_budget = 6;
+    set_enables(model.enable_bits | 64'hF << 40);
+    wait_cycles(600);
+    checkpoint("late continuation, setup");
+
+    x = make(starved_socket, 1367);
+    send(x);
+    for (int i = 0; i < 3; i++)
+      send(make(bulk_socket, 900));
+    send(make(header_socket, 108));
+    for (int i = 0; i < 3; i++)
+      send(make(bulk_socket, 64));
+    send(make(starved_socket, 33));
+    dropped = make(starved_socket, 9600);
+    send(dropped);
+    send(make(starved_socket, 33));
+    a = make(long_socket, 197);
+    send(a);
+    send(make(starved_socket, 33));
+    send(make(long_socket, 1979));
+    for (int i = 0; i < 2; i++)
+      send(make(bulk_socket, 64));
+    send(make(long_socket, 64));
+    send(make(long_socket, 64));
+
+    while (x.arrival < 0)
+      @(posedge core_clk);
+    for (int m = 0; m < 2; m++)
+      writes[m].w_ready_permille = 0;
+    wait_cycles(200);
+    for (int m = 0; m < 2; m++)
+      writes[m].w_ready_permille = 1000;
+    checkpoint("late continuation");
+
+    if (x.state != PACKET_POSTED || x.frames_used != 2 || dropped.state != PACKET_DROPPED)
+      model.fail($sformatf("late continuation: %s posted in %0d frames and %s %s, 2 frames and a drop intended",
+                           model.describe(x), x.frames_used, model.describe(dropped),
+                           dropped.state == PACKET_DROPPED ? "dropped" : "not dropped"));
+    if (a.state != PACKET_POSTED || a.frames_used != 2) begin
+      model.fail($sformatf("late continuation: %s posted in %0d frames, 2 expected", model.describe(a), a.frames_used));
+      return;
+    end
+    first = written_frame(long_socket, a.fill_seqs[0]);
+    second = written_frame(long_socket, a.fill_seqs[1]);
+    gap = first == null || second == null ? 1 << 20 : int'(second.first_aw_cycle - frame_last_w[first.base]);
+    $display("late continuation: %s in fill entries %0d and %0d, second frame's first AW %0d cycles after the first frame's last W beat",
+             model.describe(a), a.fill_seqs[0], a.fill_seqs[1], gap);
+    if (a.fill_seqs[0] != 0)
+      model.fail($sformatf("late continuation: %s started in fill entry %0d, 0 intended", model.describe(a),
+                           a.fill_seqs[0]));
+    if (a.fill_seqs[1] < 2 || a.fill_seqs[1] > 3)
+      model.fail($sformatf("late continuation: %s continued in fill entry %0d, 2 or 3 expected ahead of later headers",
+                           model.describe(a), a.fill_seqs[1]));
+    if (gap > CONTINUE_LIMIT)
+      model.fail($sformatf("late continuation: second frame of %s addressed %0d cycles after its first frame's last W beat, at most %0d expected",
+                           model.describe(a), gap, CONTINUE_LIMIT));
+    for (int s = starved_socket; s <= bulk_socket; s++)
+      retire_socket(s);
   endtask
 
   // registers and socket life cycle
