@@ -919,7 +919,8 @@ module rxe_tb;
     finish_test(32'h0);
   endtask
 
-  // one 1,500-byte packet then LANES - 1 of 64 bytes, so that strict rotation gives lane 0 every long packet
+  // one 1,500-byte packet then LANES - 1 of 64 bytes, so that strict rotation gives lane 0 every long packet. At
+  // LANES = 2 this is the alternating 1,500/64 mix, but the bench is built at the default of four lanes only
   task automatic case_one_lane_long(output real per_beat);
     rxe_packet packets[$];
 
