@@ -273,7 +273,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
  
    logic core_clk;
    logic pclk;
-@@ -193,6 +197,10 @@
+@@ -198,6 +202,10 @@
    bit [63:0] grant_addrs[$];
    int grant_beats[$];
  
@@ -284,7 +284,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    bit traffic_on;
    int traffic_sockets[$];
    int traffic_max_length;
-@@ -400,6 +408,213 @@
+@@ -434,6 +442,213 @@
      end
    end
  
@@ -498,7 +498,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // apb domain monitor
  
    always @(posedge pclk) begin
-@@ -798,6 +1013,12 @@
+@@ -832,6 +1047,12 @@
               model.frames_posted, model.dropped, latency_checked);
      $display("lane rotation judged on %0d packets, least start spacing margin %0d cycles", model.rotation_checked,
               model.spacing_margin);
@@ -511,7 +511,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      if (model.rotation_checked == 0)
        model.fail("no packet was judged for its lane");
      if (model.errors == 0)
-@@ -873,6 +1094,7 @@
+@@ -916,6 +1137,7 @@
        wait_quiet(20000);
        retire_socket(s);
      end
@@ -519,7 +519,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      finish_test(32'h0);
    endtask
  
-@@ -1073,6 +1295,528 @@
+@@ -1146,6 +1368,528 @@
      checkpoint("grant order");
    endtask
  
@@ -1048,7 +1048,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // ring placement and wrap
  
    task automatic test_rings();
-@@ -1235,6 +1979,21 @@
+@@ -1307,6 +2051,21 @@
      if (refed.state != PACKET_POSTED || refed.frames_used != 2)
        model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
  
@@ -1067,18 +1067,19 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    stall_recover(32);
 +    case_stall_disabled(32);
 +
-     // three-beat packets
-     set_slaves(1000, 20, 60, 10, 30);
-     for (int i = 0; i < 600; i++) begin
-@@ -1965,12 +2724,51 @@
+     case_three_beats(per_packet);
+     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
+     if (per_packet > 2.0005)
+@@ -2170,6 +2929,8 @@
        end
      $display("core reset during an access: %0d ended OKAY, %0d with PSLVERR", okay, refused);
  
 +    case_stall_reset(40);
 +    set_slaves(900, 5, 80, 20, 60);
+     case_reset_entry();
      setup_reset_traffic();
      wait_cycles(1500);
-     traffic_on = 1'b0;
+@@ -2177,6 +2938,43 @@
      finish_test(32'h0);
    endtask
  
@@ -1119,6 +1120,6 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    retire_socket(socket);
 +  endtask
 +
-   // test selection
+   // readies and valids at the assertion of core reset
  
-   initial begin
+   function automatic string ports_not_low();
