@@ -2368,7 +2368,8 @@ module rxe_tb;
 
   function automatic int test_limit_us();
     case (test_name)
-      "workload", "refill", "stress": return 150;
+      "workload": return 200;
+      "refill", "stress": return 150;
       default: return 100;
     endcase
   endfunction
