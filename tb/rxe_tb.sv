@@ -178,6 +178,11 @@ module rxe_tb;
   int latency_checked;
   int latency_worst;
 
+  // frames of each master's AW transfers in order, for the W beats that follow them
+  rxe_frame write_order[2][$];
+  longint early_last[2][$];
+  longint frame_last_w[bit [63:0]];
+
   longint doorbell_cycle[SOCKETS];
   longint commit_cycle[SOCKETS];
   int read_requests;
@@ -242,6 +247,10 @@ module rxe_tb;
       model.core_reset();
     end
     latency_armed = 1'b0;
+    for (int m = 0; m < 2; m++) begin
+      write_order[m].delete();
+      early_last[m].delete();
+    end
     drive_host_idle();
   end
 
@@ -368,6 +377,31 @@ module rxe_tb;
       beat_open = 1'b1;
       beat_cycle = cycle;
       beat_socket = reads.reads[0].rings != null ? reads.reads[0].rings.socket : -1;
+    end
+    write_records();
+  endfunction
+
+  // the cycle of each frame's last W beat, matched to its AW transfer by the master's order
+  function automatic void write_records();
+    for (int m = 0; m < 2; m++) begin
+      if (awvalid[m] === 1'b1 && awready[m] === 1'b1) begin
+        rxe_frame frame = awid[m] == 3'd7 ? null : model.find_frame(awaddr[m]);
+        if (early_last[m].size() != 0) begin
+          longint done = early_last[m].pop_front();
+          if (frame != null)
+            frame_last_w[frame.base] = done;
+        end else
+          write_order[m].push_back(frame);
+      end
+      if (wvalid[m] === 1'b1 && wready[m] === 1'b1 && wlast[m] === 1'b1) begin
+        if (write_order[m].size() == 0)
+          early_last[m].push_back(cycle);
+        else begin
+          rxe_frame frame = write_order[m].pop_front();
+          if (frame != null)
+            frame_last_w[frame.base] = cycle;
+        end
+      end
     end
   endfunction
 
@@ -819,6 +853,8 @@ module rxe_tb;
     real per_packet;
     real per_beat_long;
     real per_beat_mixed;
+    real per_beat_lane;
+    real per_beat;
     real share;
 
     set_slaves(1000, 60, 160, 150, 250);
@@ -849,7 +885,6 @@ module rxe_tb;
     per_beat_long = rate(long_packets, 40, long_packets.size() - 1, 1'b1);
     per_beat_mixed = rate(mixed_packets, 80, mixed_packets.size() - 1, 1'b1);
     $display("FIGURE cycles_per_packet %0.3f", per_packet);
-    $display("FIGURE cycles_per_beat %0.3f", per_beat_long > per_beat_mixed ? per_beat_long : per_beat_mixed);
     $display("FIGURE cycles_per_beat_1500 %0.3f", per_beat_long);
     $display("FIGURE cycles_per_beat_mix %0.3f", per_beat_mixed);
     $display("FIGURE traffic_start_ns %0.1f", real'(short_packets[0].arrival_cycle) * core_period);
@@ -866,6 +901,14 @@ module rxe_tb;
       model.fail($sformatf("master 0 took %0d and master 1 %0d packet data beats", writes[0].lane_beats,
                            writes[1].lane_beats));
 
+    case_one_lane_long(per_beat_lane);
+    per_beat = per_beat_long > per_beat_mixed ? per_beat_long : per_beat_mixed;
+    per_beat = per_beat_lane > per_beat ? per_beat_lane : per_beat;
+    $display("FIGURE cycles_per_beat_lane0 %0.3f", per_beat_lane);
+    $display("FIGURE cycles_per_beat %0.3f", per_beat);
+    if (per_beat > 1.0005)
+      model.fail($sformatf("%0.3f cycles a stream beat, one beat a cycle expected", per_beat));
+
     // each socket in turn takes the last packet, then must read idle once disabled
     for (int s = 0; s < SOCKETS; s++) begin
       send(make(s, 64));
@@ -874,6 +917,36 @@ module rxe_tb;
       retire_socket(s);
     end
     finish_test(32'h0);
+  endtask
+
+  // one 1,500-byte packet then LANES - 1 of 64 bytes, so that strict rotation gives lane 0 every long packet. At
+  // LANES = 2 this is the alternating 1,500/64 mix, but the bench is built at the default of four lanes only
+  task automatic case_one_lane_long(output real per_beat);
+    rxe_packet packets[$];
+
+    set_slaves(1000, 40, 40, 150, 250);
+    for (int s = 0; s < 16; s++) begin
+      retire_socket(s);
+      configure(s, model.random_config(2, 0, 8, 8, 16));
+      enable_socket(s);
+    end
+    wait_cycles(1500);
+    checkpoint("one lane long, setup");
+    for (int s = 0; s < 16; s++)
+      model.sockets[s].strict = 1'b1;
+
+    for (int i = 0; i < (model.lanes - model.rotation_count % model.lanes) % model.lanes; i++)
+      send(make(model.rng.below(16), 64));
+    for (int i = 0; i < 800; i++) begin
+      packets.push_back(make(model.rng.below(16), i % model.lanes == 0 ? 1500 : 64));
+      send(packets[i]);
+    end
+    wait_stream(20000);
+    per_beat = rate(packets, 80, packets.size() - 1, 1'b1);
+    checkpoint("one lane long");
+    foreach (packets[i])
+      if (i % model.lanes == 0 && packets[i].lane != 0)
+        model.fail($sformatf("%s placed by lane %0d, lane 0 intended", model.describe(packets[i]), packets[i].lane));
   endtask
 
   task automatic wait_cycles(int count);
@@ -1141,7 +1214,6 @@ module rxe_tb;
     rxe_packet cut;
     rxe_packet starved[$];
     rxe_packet refed;
-    rxe_packet three[$];
     real per_packet;
     int dropped_before;
 
@@ -1235,16 +1307,149 @@ module rxe_tb;
     if (refed.state != PACKET_POSTED || refed.frames_used != 2)
       model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
 
-    // three-beat packets
-    set_slaves(1000, 20, 60, 10, 30);
-    for (int i = 0; i < 600; i++) begin
-      three.push_back(make(24 + i % 8, model.rng.range(66, 128)));
-      send(three[i]);
-    end
-    wait_stream(20000);
-    per_packet = rate(three, 100, three.size() - 1, 1'b0);
+    case_three_beats(per_packet);
     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
+    if (per_packet > 2.0005)
+      model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
+    case_late_continuation();
     finish_test(32'h0);
+  endtask
+
+  // three-beat packets with no write stall, at the full rate of one packet every two cycles
+  task automatic case_three_beats(output real worst);
+    int lengths[3] = '{66, 90, 128};
+    rxe_packet packets[$];
+
+    worst = 0.0;
+    set_slaves(1000, 40, 40, 10, 30);
+    for (int s = 48; s < 64; s++)
+      configure(s, model.random_config(0, 63, 6, 6, 16));
+    set_enables(model.enable_bits | 64'hFFFF << 48);
+    wait_cycles(800);
+    for (int s = 48; s < 64; s++)
+      model.sockets[s].strict = 1'b1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (lengths[l]) begin
+        real per_packet;
+        packets.delete();
+        for (int i = 0; i < 1200; i++) begin
+          packets.push_back(make(48 + i % 16, lengths[l]));
+          send(packets[i]);
+        end
+        wait_stream(20000);
+        per_packet = rate(packets, 100, packets.size() - 1, 1'b0);
+        $display("three-beat packets of %0d bytes, pass %0d: %0.3f cycles a packet", lengths[l], pass, per_packet);
+        if (per_packet > worst)
+          worst = per_packet;
+      end
+      if (pass == 0) begin
+        wait_quiet(20000);
+        wait_cycles(1000);
+      end
+    end
+    checkpoint("three-beat packets");
+    for (int s = 48; s < 64; s++)
+      model.sockets[s].strict = 1'b0;
+  endtask
+
+  // continuation behind a long dropped packet
+
+  // a frame written by this bench, found by its socket and fill entry
+  function automatic rxe_frame written_frame(int socket, int fill_seq);
+    foreach (model.sockets[socket].rings.frames[i]) begin
+      rxe_frame frame = model.sockets[socket].rings.frames[i];
+      if (frame.fill_seq == fill_seq && frame_last_w.exists(frame.base))
+        return frame;
+    end
+    return null;
+  endfunction
+
+  // A of socket R is closed before its lane starts it, and its end record waits behind a dropped 9,600-byte packet.
+  // The check takes the rule that a lane asks for its continuation in the cycle it starts a packet that it knows to
+  // be longer than the first frame, and that such a request is served before later headers, so A must take fill
+  // entry 2 or 3 ahead of the headers of C and D. With the request served within LANES cycles and the lane's next
+  // AW raised as soon as its previous one is granted, A's second frame's AW is due by the time the single beat of
+  // its first frame is written, and CONTINUE_LIMIT allows the master's round robin and the AW register on top.
+  localparam int CONTINUE_LIMIT = 8;
+
+  task automatic case_late_continuation();
+    int starved_socket = 40;
+    int header_socket = 41;
+    int long_socket = 42;
+    int bulk_socket = 43;
+    rxe_packet x;
+    rxe_packet a;
+    rxe_packet dropped;
+    rxe_frame first;
+    rxe_frame second;
+    int gap;
+
+    set_slaves(1000, 5, 20, 10, 30);
+    configure(starved_socket, model.random_config(0, 0, 6, 6, 16));
+    configure(header_socket, model.random_config(0, 480, 6, 6, 16));
+    configure(long_socket, model.random_config(2, 2033, 6, 6, 16));
+    configure(bulk_socket, model.random_config(1, 0, 6, 6, 16));
+    model.sockets[starved_socket].give_budget = 2;
+    model.sockets[header_socket].give_budget = 2;
+    model.sockets[long_socket].give_budget = 6;
+    set_enables(model.enable_bits | 64'hF << 40);
+    wait_cycles(600);
+    checkpoint("late continuation, setup");
+
+    x = make(starved_socket, 1367);
+    send(x);
+    for (int i = 0; i < 3; i++)
+      send(make(bulk_socket, 900));
+    send(make(header_socket, 108));
+    for (int i = 0; i < 3; i++)
+      send(make(bulk_socket, 64));
+    send(make(starved_socket, 33));
+    dropped = make(starved_socket, 9600);
+    send(dropped);
+    send(make(starved_socket, 33));
+    a = make(long_socket, 197);
+    send(a);
+    send(make(starved_socket, 33));
+    send(make(long_socket, 1979));
+    for (int i = 0; i < 2; i++)
+      send(make(bulk_socket, 64));
+    send(make(long_socket, 64));
+    send(make(long_socket, 64));
+
+    while (x.arrival < 0)
+      @(posedge core_clk);
+    for (int m = 0; m < 2; m++)
+      writes[m].w_ready_permille = 0;
+    wait_cycles(200);
+    for (int m = 0; m < 2; m++)
+      writes[m].w_ready_permille = 1000;
+    checkpoint("late continuation");
+
+    if (x.state != PACKET_POSTED || x.frames_used != 2 || dropped.state != PACKET_DROPPED)
+      model.fail($sformatf("late continuation: %s posted in %0d frames and %s %s, 2 frames and a drop intended",
+                           model.describe(x), x.frames_used, model.describe(dropped),
+                           dropped.state == PACKET_DROPPED ? "dropped" : "not dropped"));
+    if (a.state != PACKET_POSTED || a.frames_used != 2) begin
+      model.fail($sformatf("late continuation: %s posted in %0d frames, 2 expected", model.describe(a), a.frames_used));
+      return;
+    end
+    first = written_frame(long_socket, a.fill_seqs[0]);
+    second = written_frame(long_socket, a.fill_seqs[1]);
+    gap = first == null || second == null ? 1 << 20 : int'(second.first_aw_cycle - frame_last_w[first.base]);
+    $display("late continuation: %s in fill entries %0d and %0d, second frame's first AW %0d cycles after the first frame's last W beat",
+             model.describe(a), a.fill_seqs[0], a.fill_seqs[1], gap);
+    if (a.fill_seqs[0] != 0)
+      model.fail($sformatf("late continuation: %s started in fill entry %0d, 0 intended", model.describe(a),
+                           a.fill_seqs[0]));
+    if (a.fill_seqs[1] < 2 || a.fill_seqs[1] > 3)
+      model.fail($sformatf("late continuation: %s continued in fill entry %0d, 2 or 3 expected ahead of later headers",
+                           model.describe(a), a.fill_seqs[1]));
+    if (gap > CONTINUE_LIMIT)
+      model.fail($sformatf("late continuation: second frame of %s addressed %0d cycles after its first frame's last W beat, at most %0d expected",
+                           model.describe(a), gap, CONTINUE_LIMIT));
+    for (int s = starved_socket; s <= bulk_socket; s++)
+      retire_socket(s);
   endtask
 
   // registers and socket life cycle
@@ -1965,10 +2170,93 @@ module rxe_tb;
       end
     $display("core reset during an access: %0d ended OKAY, %0d with PSLVERR", okay, refused);
 
+    case_reset_entry();
     setup_reset_traffic();
     wait_cycles(1500);
     traffic_on = 1'b0;
     finish_test(32'h0);
+  endtask
+
+  // readies and valids at the assertion of core reset
+
+  function automatic string ports_not_low();
+    string high = "";
+    if (s_axis_tready !== 1'b0)
+      high = {high, $sformatf(" s_axis_tready=%b", s_axis_tready)};
+    if (db_ready !== 1'b0)
+      high = {high, $sformatf(" db_ready=%b", db_ready)};
+    if (rready !== 1'b0)
+      high = {high, $sformatf(" rready=%b", rready)};
+    if (arvalid !== 1'b0)
+      high = {high, $sformatf(" arvalid=%b", arvalid)};
+    for (int m = 0; m < 2; m++) begin
+      if (bready[m] !== 1'b0)
+        high = {high, $sformatf(" bready%0d=%b", m, bready[m])};
+      if (awvalid[m] !== 1'b0)
+        high = {high, $sformatf(" awvalid%0d=%b", m, awvalid[m])};
+      if (wvalid[m] !== 1'b0)
+        high = {high, $sformatf(" wvalid%0d=%b", m, wvalid[m])};
+    end
+    return high;
+  endfunction
+
+  // core_rst_n falls between two edges while AW, W and AR transfers wait at the ports. The ports are sampled just
+  // after the fall and just before the first edge after it, which is the value a peer takes at that edge
+  task automatic case_reset_entry();
+    int address_waits = 0;
+    int read_waits = 0;
+    int late = 0;
+    for (int k = 0; k < 12; k++) begin
+      real fall = core_period * (0.15 + 0.05 * real'(k));
+      string after_fall;
+      string at_edge;
+      string after_edge;
+
+      setup_reset_traffic();
+      wait_cycles(500);
+      for (int m = 0; m < 2; m++) begin
+        writes[m].aw_ready_permille = 0;
+        writes[m].w_ready_permille = 0;
+      end
+      reads.ar_ready_permille = 0;
+      wait_cycles(60 + 5 * k);
+
+      @(posedge core_clk);
+      #(fall);
+      if (awvalid[0] === 1'b1 || awvalid[1] === 1'b1)
+        address_waits++;
+      if (arvalid === 1'b1)
+        read_waits++;
+      traffic_on = 1'b0;
+      core_rst_n = 1'b0;
+      #(0.01);
+      after_fall = ports_not_low();
+      #(core_period - fall - 0.03);
+      at_edge = ports_not_low();
+      @(posedge core_clk);
+      #(0.01);
+      after_edge = ports_not_low();
+      if (after_fall != "" || at_edge != "" || after_edge != "")
+        late++;
+      if (after_fall != "")
+        model.fail($sformatf("reset entry %0d: not low just after core_rst_n fell:%s", k, after_fall));
+      if (at_edge != "")
+        model.fail($sformatf("reset entry %0d: not low at the first core_clk edge after core_rst_n fell:%s", k,
+                             at_edge));
+      if (after_edge != "")
+        model.fail($sformatf("reset entry %0d: not low after the first core_clk edge in reset:%s", k, after_edge));
+      #(RESET_LENGTH);
+      core_rst_n = 1'b1;
+      set_slaves(900, 5, 80, 20, 60);
+      wait_core_ready(20);
+      wait_cycles(40);
+      model.resolve_waiting();
+    end
+    $display("reset entry: %0d of 12 resets with a port not low, %0d with an AW waiting, %0d with an AR waiting", late,
+             address_waits, read_waits);
+    if (address_waits < 3 || read_waits < 3)
+      model.fail($sformatf("reset entry: AW waiting in %0d and AR waiting in %0d of 12 resets, 3 of each needed",
+                           address_waits, read_waits));
   endtask
 
   // test selection
@@ -2080,7 +2368,8 @@ module rxe_tb;
 
   function automatic int test_limit_us();
     case (test_name)
-      "workload", "refill", "stress": return 150;
+      "workload": return 200;
+      "refill", "stress": return 150;
       default: return 100;
     endcase
   endfunction
