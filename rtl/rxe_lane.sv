@@ -594,7 +594,8 @@ module rxe_lane #(
   assign this_flush = current.last_known & (read_index == current.in_beats);
   assign next_flush = current.last_known & (read_index_next == current.in_beats);
   // a burst can cover a beat before the lane knows whether it is the last, whose strobes need the length
-  assign read_this = (read_index < aw_next) & credit_one & ~this_flush
+  // a burst raised now covers the next beat by the time the request is seen
+  assign read_this = ((read_index < aw_next) | general_raise) & credit_one & ~this_flush
                    & (current.last_known | (read_index < in_ready) | (read_index == 9'd0));
   assign read_next = (read_index_next < aw_next) & credit_two & ~next_flush
                    & (current.last_known | (read_index_next < in_ready));
@@ -806,21 +807,30 @@ module rxe_lane #(
 
   logic aw_done;
   logic finished;
+  logic settled;
+  logic last_read;
 
   // the last burst counts as done in the cycle its grant is seen, a cycle before the request drops
   assign aw_done = (~aw_req | aw_taken) & (aw_next == (refused ? frame_end : current.out_beats));
 
-  // every term holds once true, so the packet retires from a register and the slot load stays short
-  assign retire = finished;
+  // every term holds once true, so the slot load sees registers and the last read's grant alone
+  assign retire = finished | (last_read & rd_gnt);
+
+  // a settled packet retires with the grant of its last beat, two cycles ahead of finished
+  assign last_read = settled & rd_req & current.last_known & (read_index_next == current.in_beats)
+                   & (current.out_beats == current.in_beats);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       finished <= 1'b0;
+      settled <= 1'b0;
       record_hold <= 1'b0;
     end
     else begin
       finished <= current_valid & ~fresh & ~retire & reads_done & aw_done & desc_done
                 & ((fate == FATE_ENDED) | (fate == FATE_REFUSED)) & current.end_seen & ~record_hold;
+      settled <= current_valid & ~fresh & ~retire & aw_done & desc_done & (fate == FATE_ENDED)
+               & current.end_seen & ~record_hold;
       if (retire)
         record_hold <= 1'b1;
       else if (rewrite_push)
@@ -849,7 +859,7 @@ module rxe_lane #(
       assert (!(start_valid & waiting_valid));
       assert (!(end_held & ~end_to_current & ~waiting_valid));
       assert (!(rd_valid & flush_token));
-      assert (!(load & (burst_count != 3'd0)));
+      assert (!(load & (burst_count != 3'(token & token_burst_last))));
       assert (!(rotated_valid & fifo_valid[FIFO_DEPTH-1] & ~fifo_pop));
     end
   end
