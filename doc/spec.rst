@@ -35,6 +35,14 @@ packet every two cycles, with no room for a bubble. This is a limit of the
 block: such traffic runs below the full packet rate whenever a write master
 stalls.
 
+A lane reads at most one beat a cycle, and it leaves at least two read
+cycles idle at each packet change: the one after the last read of the packet
+before and one while the address of the first burst is granted. The staging
+buffer offers one read a cycle while the stream writes every cycle. Traffic that puts most beats on
+one lane therefore runs below one beat a cycle. At four lanes, one 1,500-byte
+packet followed by three of 64 bytes, repeated, takes about 1.04 cycles a
+beat, and at two lanes an alternating 1,500/64 mix takes about 1.07.
+
 Units
 -----
 
@@ -247,8 +255,11 @@ Placement lanes
 
 A lane holds its current packet and one waiting packet. It starts the waiting
 packet when the current one has read all its beats and at least 8 cycles have
-passed since its last start. When it starts a packet, it takes the write
-master with fewer W beats queued, and every burst of the packet goes there.
+passed since its last start. A packet whose bursts, descriptors and end are
+settled starts its successor in the cycle its last read is granted, and the
+successor's first read can be granted two cycles later. When it starts a
+packet, it takes the write master with fewer W beats queued, and every burst
+of the packet goes there.
 
 The lane reads its packet's beats in order as they are written, and rotates
 them by r = H mod 64 in two stages (8-byte steps, then bytes). Output beat k
