@@ -31,16 +31,15 @@ module rxe_staging #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
-
   logic gated_clk;
   logic gate_enable;
 
   logic [1:0]                 bank_write;
   logic [1:0][LANES-1:0]      bank_request;
   logic [1:0]                 bank_read;
-  logic [1:0][LANE_BITS-1:0]  bank_winner;
-  logic [1:0][LANE_BITS-1:0]  bank_last;
+  logic [1:0][LANES-1:0]      bank_pick;
+  logic [LANES-1:0][8:0]      lane_distance;
+  logic [LANES-1:0][LANES-1:0] lane_older;
   logic [1:0][7:0]            bank_row;
   logic [1:0]                 bank_ce;
 
@@ -75,7 +74,7 @@ module rxe_staging #(
     .gated_clk   (gated_clk)
   );
 
-  // read scheduler, one round robin per bank
+  // read scheduler, oldest beat first in each bank
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_write[b] = stage_wr_valid & (stage_wr_addr[0] == 1'(b));
@@ -84,49 +83,56 @@ module rxe_staging #(
     end
   end
 
+  // the order is taken from the addresses of the cycle before, which keep their order while lanes read on;
+  // only a lane that has just started a packet can be misplaced, for one cycle
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_read[b] = 1'b0;
-      bank_winner[b] = '0;
-      for (int i = 0; i < LANES; i++) begin
-        if (!bank_read[b] && bank_request[b][i] && i > int'(bank_last[b])) begin
-          bank_read[b] = 1'b1;
-          bank_winner[b] = LANE_BITS'(i);
+    for (int i = 0; i < LANES; i++)
+      lane_distance[i] = rd_addr[i][8:0] - stage_rel_ptr[8:0];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      lane_older <= '0;
+    end
+    else begin
+      for (int i = 0; i < LANES; i++)
+        for (int j = i + 1; j < LANES; j++) begin
+          lane_older[i][j] <= lane_distance[i] <= lane_distance[j];
+          lane_older[j][i] <= lane_distance[i] > lane_distance[j];
         end
-      end
-      for (int i = 0; i < LANES; i++) begin
-        if (!bank_read[b] && bank_request[b][i] && i <= int'(bank_last[b])) begin
-          bank_read[b] = 1'b1;
-          bank_winner[b] = LANE_BITS'(i);
-        end
-      end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < LANES; i++)
-      rd_gnt[i] = (bank_read[0] & (bank_winner[0] == LANE_BITS'(i))) | (bank_read[1] & (bank_winner[1] == LANE_BITS'(i)));
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < LANES; i++) begin
+        bank_pick[b][i] = bank_request[b][i];
+        for (int j = 0; j < LANES; j++)
+          if (j != i)
+            bank_pick[b][i] = bank_pick[b][i] & (~bank_request[b][j] | lane_older[i][j]);
+      end
+      bank_read[b] = |bank_request[b];
+    end
   end
+
+  assign rd_gnt = bank_pick[0] | bank_pick[1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_ce[b] = bank_write[b] | bank_read[b];
-      bank_row[b] = bank_write[b] ? stage_wr_addr[8:1] : rd_addr[bank_winner[b]][8:1];
+      bank_row[b] = stage_wr_addr[8:1] & {8{bank_write[b]}};
+      for (int i = 0; i < LANES; i++)
+        bank_row[b] = bank_row[b] | (rd_addr[i][8:1] & {8{bank_pick[b][i]}});
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      bank_last <= '0;
       rd_valid <= '0;
       rd_bank <= '0;
       read_done <= '0;
     end
     else begin
-      for (int b = 0; b < 2; b++) begin
-        if (bank_read[b])
-          bank_last[b] <= bank_winner[b];
-      end
       rd_valid <= rd_gnt;
       for (int i = 0; i < LANES; i++) begin
         if (rd_gnt[i])
