@@ -37,11 +37,12 @@ stalls.
 
 A lane reads at most one beat a cycle, and it leaves at least two read
 cycles idle at each packet change: the one after the last read of the packet
-before and one while the address of the first burst is granted. The staging
-buffer offers one read a cycle while the stream writes every cycle. Traffic that puts most beats on
-one lane therefore runs below one beat a cycle. At four lanes, one 1,500-byte
-packet followed by three of 64 bytes, repeated, takes about 1.04 cycles a
-beat, and at two lanes an alternating 1,500/64 mix takes about 1.07.
+before and one while the address of the first burst is granted. While the
+stream writes every cycle, the staging buffer offers one read a cycle and
+grants the oldest beat requested. Reads thus follow the stream's order, and
+the beats of the packets behind a lane's packet fill its idle cycles. At four
+lanes, one 1,500-byte packet followed by three of 64 bytes, repeated, so
+that lane 0 carries every long packet, runs at one beat a cycle.
 
 Units
 -----
@@ -167,14 +168,17 @@ Staging buffer
 Sixteen 256x64 macros form two banks of eight, each bank 512 bits wide with
 256 rows. Bank b holds the slots whose bit 0 is b, at row slot[8:1]. The
 stream writes one beat a cycle, which alternates banks. The read scheduler
-gives the bank not being written (or both when the stream idles) to a lane
-whose next beat lies in it, round robin among the lanes. Read data returns
-one cycle after the grant. Each beat is read exactly once. A lane that
-discards the rest of its packet marks beats as consumed without reading
-them. The beats of a dropped packet, from its first to its last pointer, are
-all marked in the cycle after its end record arrives, so the staging buffer
-takes an end record in every cycle. The release pointer passes up to two
-consumed beats a cycle, in order.
+gives the bank not being written (or both when the stream idles) to the lane
+whose next beat lies in it and is nearest the release pointer, the oldest.
+The lanes' order is registered from their read addresses of the cycle
+before. A lane that reads on keeps its place, and one that has just started
+a packet can be out of place for that cycle. Read data returns one cycle
+after the grant. Each beat is read exactly once. A lane that discards the
+rest of its packet marks beats as consumed without reading them. The beats
+of a dropped packet, from its first to its last pointer, are all marked in
+the cycle after its end record arrives, so the staging buffer takes an end
+record in every cycle. The release pointer passes up to two consumed beats a
+cycle, in order.
 
 Frame allocator
 ~~~~~~~~~~~~~~~
