@@ -137,6 +137,11 @@ what = "latch"
 names = ["scan_lockup_latch"]
 reason = "the lockup latch that hands chain 0 from the pclk flops to the core_clk flops"
 
+# packets of three output beats with no write stall run at the full packet rate (specification, Rates and sizing)
+[[goal]]
+figure = "bench_cycles_per_packet_three_beats"
+max = 2.0
+
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
