@@ -25,7 +25,8 @@ frames at 400 Gb/s. LANES is the parameter of ``rxe`` that sets the size.
 The plan's estimate of about 85,000 placed cells is corrected by
 measurement: at LANES = 4, the setting for the 400 GbE rate, the block
 synthesized to 118,866 cells (31,713 registers) at RTL freeze, which is the
-planned size from then on, and to 119,693 cells at the netlist freeze.
+planned size from then on, and to 118,846 cells (31,700 registers) by the
+synthesis report at the netlist freeze.
 
 Each packet of 64 bytes at a headroom that is not a multiple of 64 takes
 two data beats and one descriptor beat, 1.5 write beats a cycle at four
@@ -33,7 +34,10 @@ lanes against the two that the write masters carry. Packets of 65 to 128
 bytes that spread over three output beats load both masters fully at one
 packet every two cycles, with no room for a bubble. This is a limit of the
 block: such traffic runs below the full packet rate whenever a write master
-stalls.
+stalls. It also runs below it with no stall, at about 2.36 cycles a packet
+at four lanes, because a lane's output FIFO holds its beats for both masters
+in one order: a burst at the head of one master's AW order waits while the
+lane's beats for the other master are still ahead of its own.
 
 A lane reads at most one beat a cycle, and it leaves at least two read
 cycles idle at each packet change: the one after the last read of the packet
