@@ -200,3 +200,13 @@ area reported by the stage, in um2.
      - 0
      - 0 (sampled DRC windows)
      - 
+   * - `r19 <r19_four_faults.rst>`_
+     - 49e2d76
+     - four RTL faults: three mended, one open; A0 from synthesis to GDS and ECO 1 on it, ECO 2 stopped in its match; no whole sign-off run
+     - 118,846 (A0, synthesis)
+     - A0 +12.2, E1 +5.2 (flow)
+     - 0
+     - A0 +6.9, E1 +10.6 (flow)
+     - 0 after detailed routing (18 tracks after global routing)
+     - 0
+     - 

@@ -15,4 +15,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 1410
+max = 1391

@@ -9,108 +9,121 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r10_final.png" width="280" alt="final layout of rxe A0, run r10"> <img src="runs/r15_b0_final.png" width="280" alt="final layout of rxe B0, run r15">
+<img src="runs/r19_a0_final.png" width="280" alt="final layout of rxe A0, run r19">
 
-*Final layout of A0, run r10 (commit 2100d6a), power nets hidden: staging
-wall on the west, fill cache in the north band, ring state macro below the
-north-east keep-out, completion macros in the south-east, lanes in the
-centre. Beside it, the layout of B0, A0 with both ECOs (run r15, commit
-0afe4dc), drawn with its signal wires.*
+*Final layout of A0, run r19 (commit 49e2d76), drawn with its signal wires
+by `make picture` and scaled to half size: staging wall on the west, fill
+cache in the north band, ring state macro below the north-east keep-out,
+completion macros in the south-east, lanes in the centre.*
 
 ## Status
 
-Revision A0 is **signed off**: run r10 built commit 2100d6a from a clean
-checkout and gave `SIGNOFF PASS rxe-a0` (28 checks passed, 6 not
-applicable) with `--record`, and every own check passed on the same build.
-Its netlist and routed database are **frozen** at that commit (below).
-A0's release run (r17, commit bf78a1f) gave `SIGNOFF PASS rxe-a0` with
-`--release`, every figure within 2% of r10's record.
+The design holds mends of faults that tests showed in the RTL of release
+1.0 (below), each with a test in the bench that fails on release 1.0's RTL:
+continuation requests raised late behind a long dropped packet, the core's
+readies and valids still high at the first edge after core_rst_n falls, and
+one lane carrying every long packet below one beat a cycle are mended, and
+the bench passes them. A fourth fault is open: packets of three output
+beats run at 2.356 cycles a packet with no write stall, against 2.0
+(`signoff/pending`, goal `bench_cycles_per_packet_three_beats`).
 
-Revision B0, A0 with the two ECOs, is **signed off**: the whole run of
-r17 on the layouts that `make eco1 eco2` builds at commit 06ab820 gave
-`SIGNOFF PASS rxe-b0` with `--record` (29 checks passed, 5 not applicable),
-and every own check and the floorplan check passed on B0's layout. Those
-layouts are byte for byte r15's (commit 0afe4dc), in which the ECO layout
-step traces and stitches the scan chains as the database wires them, hangs
-new flops on near leaf buffers and places new cells by their nets. B0's
-release run (r18, commit 0311b41, the same layouts) gave `SIGNOFF PASS
-rxe-b0` with `--release` (30 checks passed, 4 not applicable), every
-figure within 2% of r17's record. E1 is **not signed off**: its whole run with `--record` (r18, commit
-0311b41, on the layout built at 06ab820) gave `SIGNOFF OPEN rxe-e1`, 28
-checks passed, routing and clocks among them, and goals open on ECO 1's
-instance count alone (369 against 300, `signoff/pending`); its 29 figures
-are recorded in `runs/signoff.csv`, and its own checks and the floorplan
-check passed. The runs are described in
-`runs/r15_eco_layouts.rst`, `runs/r16_b0_signoff.rst` and
-`runs/r17_release_a0.rst` and `runs/r18_release_b0.rst`, and for earlier layouts in
-`runs/r11_eco_layouts.rst` to `runs/r14_b0_signoff.rst`.
+Run r19 laid out this design at commit 49e2d76 with `make eco1 eco2`: A0
+from synthesis to GDS, then ECO 1 on its routed database. Both meet setup
+and hold at the flow's extraction, and E1's netlist is proved equal to its
+patched RTL by the equivalence checker. ECO 2's layout on E1 was not
+finished (its match was stopped, below), so r19 has no B0 layout. A0's
+netlist and routed database are frozen at that commit. **No revision of
+this design is signed off**: none of r19's layouts has had a whole
+sign-off run, and E1 and B0 cannot pass while ECO 1 adds 391 instances
+against 300. B0 is judged against E1's layout with one ECO's limits, as E1
+is against A0's, so B0 is signed off only when E1 is as well. Release 1.0's A0 is the last
+signed-off revision. The run is described in `runs/r19_four_faults.rst`.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, design review | written (`doc/`); review cases R1 to R12, S1 to S5, A1 to A3, F1 to F5, and E1 to E11 for the ECOs |
-| protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run, and passes on the patched RTL (2,527,496 states, 221 s) |
-| RTL at full size, LANES = 4 | frozen; 119,693 synthesized cells (r10), planned 118,866 from RTL freeze against the first estimate of 85,000 |
-| testbench | 12 runs, all pass on the RTL and on both netlists from random starts (r10); coverage 99.88% of lines, 99.45% of branches |
-| mutants | 30 of 30 over all modules and 17 of 20 in control logic (r10); run in CI |
-| flow | synthesis to GDS with the final repair in about 5 minutes on 8 threads; a whole sign-off run takes 2 hours 45 minutes on 4 cores |
-| sign-off of A0 | run r10 (commit 2100d6a): SIGNOFF PASS; frozen, antenna, rebuilt, levels and faults do not apply, and record wrote `runs/signoff.csv`; release run r17 (commit bf78a1f): SIGNOFF PASS with `--release`, record 31 of 31 figures within 2% |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; the 12 runs pass on E1's and B0's RTL; both laid out on the routed databases (r15): ECO 1 adds 369 instances (limit 300) and ECO 2 129, both meet timing at the flow's extraction, route clean, and are proved equal to their patched RTL by the equivalence checker |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` and `signoff/rxe.b0.toml` (`make signoff-e1`, `make signoff-b0`); B0: SIGNOFF PASS with `--record` (r17, commit 06ab820) and with `--release` (r18, commit 0311b41); E1: whole run with `--record` (r18, commit 0311b41): SIGNOFF OPEN, 28 passed, goals open on the instance count alone (369 against 300) |
-| hand-off views | `make views` writes and checks the views of A0 and B0; in r18 (commit 4d511f8) it built B0's from the released layout (`build/b0r`), equal byte for byte to those of r15's layout, and both sets passed their check, 33 of 33 (A0's on the frozen A0 build); the check does not read the scan chain view, which is written for both |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 27 minutes at commit 81b6bb8 (and at 051aba7, 1e74ef3, 35039e0, 022b581, d2c2439 and ce306a0 before); the commit after it changes only this row |
+| protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`, not run again on r19's RTL); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run |
+| RTL at full size, LANES = 4 | 118,846 synthesized cells (r19), planned 118,866 from RTL freeze against the first estimate of 85,000 |
+| testbench | 12 runs, all pass on the RTL (r19, `make bench`, and the sign-off command's bench in the CI rehearsal), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); not run on the netlists of r19 |
+| mutants and coverage | run in CI; 30 of 30 mutants over all modules and 18 of 20 in control logic, 99.88% of lines and 99.45% of branches covered (CI rehearsal, commit 2ce586b) |
+| flow | synthesis to GDS with the final repair in about 12 minutes on 8 threads, ECO 1 in about 20 more; ECO 2's match did not finish in 80 minutes (r19) |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r19's A0: no whole run; a run of the timing checks alone (`--only corners,parasitics,slack,clocks,electrical`) passed corners, parasitics, slack and electrical, and its clocks check was stopped unfinished |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; ECO 1 laid out on r19's A0 (below): 391 instances added (limit 300), timing met at the flow's extraction, proved equal to its patched RTL; ECO 2's layout on it not finished (its match was stopped) |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r19's layouts |
+| hand-off views | `make views` writes and checks the views of A0 and B0; not built from r19's layouts |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 39 minutes at commit 2ce586b, check-freeze included; the commits after it change documents, run records, the pending rows' text and B0's move limit |
 
 ## Release 1.0
 
-Release 1.0 is the design, flow and ECO scripts at commit 0311b41 (the
-commits after it change only documents and run records): revision A0 as
-frozen at commit 2100d6a, and revision B0, A0 with both ECOs, as
-`make eco1 eco2` builds it on A0's routed database (its layouts are byte
-for byte those built at 06ab820 and at 0afe4dc). It is signed off by:
+Release 1.0 is the design, flow and ECO scripts at commit 0311b41. Its
+revision A0, frozen at commit 2100d6a, is signed off:
 
 | revision | record run | release run |
 |---|---|---|
 | A0 | r10, commit 2100d6a: SIGNOFF PASS with `--record` | r17, commit bf78a1f: SIGNOFF PASS with `--release`, 31 of 31 figures within 2% |
-| B0 | r17, commit 06ab820: SIGNOFF PASS with `--record` | r18, commit 0311b41: SIGNOFF PASS with `--release`, 31 of 31 figures within 2% |
 
-B0 matches its RTL: the sign-off command's equiv and rtl checks passed on
-B0's final netlist in r17 and r18, and the equivalence checker proves it
-equal to B0's patched RTL with scan held off (`make equiv-eco`, r15).
+Its revision B0, A0 with both ECOs, is **not signed off**. Its runs r17
+(`--record`) and r18 (`--release`) gave SIGNOFF PASS with a configuration
+that judged B0 against A0 with the two ECOs' limits added together (600
+instances, 2,815 cells moved), while ECO 1 alone adds 369 instances against
+300: E1's whole run (r18) gave SIGNOFF OPEN on that figure alone. B0
+matched its RTL (the sign-off command's equiv and rtl checks in r17 and
+r18, and the equivalence checker against B0's patched RTL in r15).
 
-Not signed off in release 1.0:
-
-- E1, A0 with ECO 1 alone (the stepping that would ship without ECO 2):
-  its whole run (r18) passed 28 checks and is open on ECO 1's 369 added
-  instances against 300 (`signoff/pending`) alone, so it is not signed
-  off.
-- A clean checkout's `make signoff` has not been run in one piece: it is
-  three whole sign-off runs of about 2.5 to 2.8 hours each after the
-  builds. A0 and B0 were judged by `make signoff-a0` and `make signoff-b0`
-  on the layouts that make builds.
+Release 1.0 holds the four faults of the status above, and a clean
+checkout's `make signoff` was never run on it in one piece.
 
 ## RTL and netlist freeze
 
 The RTL was frozen at commit d11df22, after the refill path (review case
-A3) and the write master's B capture on the free clock. One RTL change
-followed, for a fault that a test showed: the write masters' clock enables
-took every lane's request, so each master's clock ran while only the other
-one had work (review case F2, found by `make check-clock-gating`, commit
-a74f28a). The placer measures 20,980 um2 of cells in the scan netlist as
-placement starts; with 18,410 um2 of macros at the starting utilization of
-56% that gives a core of 70,340 um2 and an outline of 211.4 x 338.3 um
-(core 209.3 x 336.2 um).
+A3) and the write master's B capture on the free clock. RTL changes
+followed only for faults that a test showed: the write masters' clock
+enables (review case F2, found by `make check-clock-gating`, commit
+a74f28a), and three of the four faults of r19 (commits 002b232, ac7f7ab,
+98ff87c, d581076 and 7a29e6e). The placer measures 20,980 um2 of cells in the scan
+netlist of the RTL freeze as placement starts; with 18,410 um2 of macros at
+the starting utilization of 56% that gives a core of 70,340 um2 and an
+outline of 211.4 x 338.3 um (core 209.3 x 336.2 um), which r19's netlist
+(20,786 um2 of cells with the macros' 18,410 um2) fills to 55.7%.
 
-The netlist and routed database of A0 are frozen at commit 2100d6a, the
-commit that run r10 signed off. The sha256 of its synthesized netlist,
-final DEF and GDS stand in `runs/a0_freeze.sha256`; four builds, three of
-them from clean checkouts, gave the same three files, and CI checks every
-build against them (`make check-freeze`). From here on A0's RTL,
-constraints and flow scripts change only for a fault that a report or test
-shows, and any such change repeats the whole A0 sign-off.
+The netlist and routed database of A0 are frozen at commit 49e2d76 (run
+r19). The sha256 of its synthesized netlist, final DEF and GDS stand in
+`runs/a0_freeze.sha256`. r19's build and a build from a clean clone (the
+CI rehearsal at commit 2ce586b) gave the same three files, and CI checks
+every build against them (`make check-freeze`). E1's layout of r19 is
+built on that database. A0's RTL, constraints and flow scripts change
+only for a fault that a report or test shows, and any such change repeats
+the whole A0 sign-off.
 
 ## Targets and measured results
 
-Timing is sign-off timing with extracted parasitics, 5% OCV and the clock
-uncertainty, in ps. Each figure names its run (`runs/`) and commit.
+The current design (r19, commit 49e2d76) has not had a whole sign-off
+run. Its timing comes from a run of the sign-off command's timing checks
+alone on A0 (extracted parasitics, 5% OCV and the clock uncertainty) and
+from the flow's own extraction, in ps; the rates come from `make bench` on
+its RTL.
+
+| target | limit | measured, r19 |
+|---|---|---|
+| clock | 1.35 GHz, 740.7 ps | setup met: +18.1 ps at SS (func) by the sign-off command's slack check alone; +12.2 ps at the flow's extraction (A0) |
+| hold at SS and FF | 0 | +28.8 ps at SS, +11.6 ps at FF by the slack check alone; +6.9 ps at the flow's extraction (A0) |
+| packet rate, 64-byte packets | at most 2.0 cycles a packet | 1.999 (workload run) |
+| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | **2.356, open** (frames run; 2.536 on E1's and B0's RTL) |
+| beat rate, 1,500-byte, 1,500/64 mix, one lane with every 1,500-byte packet | at most 1.0 cycle a beat | 1.000, 1.000 and 1.000 (workload run) |
+| first beat to first write address | at most 7 cycles | 6 cycles (frames run) |
+| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 118,846 synthesized cells |
+| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); 55.7% by the logic cells, floorplan check passed on the placed and the final layout (CI rehearsal) |
+| SLVT share | at most 25% of instances | 11.9% of routed logic cells |
+| scan | 16 chains within 1% | 16 chains of 1,981 flops, a pattern and its complement shifted through each |
+| no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets |
+| clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 154 idle windows |
+| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 10,728 and 7,816 slots near the ECOs' cones |
+| coverage | 90% of lines and branches | 99.88% and 99.45% (CI rehearsal, commit 2ce586b) |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 (CI rehearsal, commit 2ce586b) |
+
+Release 1.0's A0 (commit 2100d6a) was signed off with these figures,
+sign-off timing with extracted parasitics, 5% OCV and the clock
+uncertainty:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -120,16 +133,13 @@ uncertainty, in ps. Each figure names its run (`runs/`) and commit.
 | beat rate, 1,500-byte and 1,500/64 mix | at most 1.0 cycle a beat | 1.000 and 1.000 | workload run in r10, 2100d6a |
 | first beat to first write address | at most 7 cycles | 6 cycles | frames run in r10, 2100d6a |
 | refill at 1,000-cycle read latency, 64 sockets | no drop | 0 of 3,000 dropped | refill run in r10, 2100d6a |
-| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 119,693 synthesized cells | r10, 2100d6a |
+| size | at most 170,000 | 119,693 synthesized cells | r10, 2100d6a |
 | outline | at most 71,530 um2 | 71,522 um2 (211.41 x 338.31 um) | r10, 2100d6a |
 | SLVT share | at most 25% of instances | 10.9% of routed logic cells | r10, 2100d6a |
 | static IR drop per rail | at most 3% | 1.77% VDD, 2.31% VSS | r10, 2100d6a |
 | starting utilization | 56% | 55.8% of the core by the logic cells alone, 56% with the placer's area | r10, 2100d6a |
 | outline, keep-out, pin sides, macro orientation | as specified | floorplan check passes on the placed and the final layout | r10, 2100d6a |
-| scan | 16 chains within 1% | 16 chains of 1,981 to 1,982 flops in the final netlist, a pattern and its complement shifted through each | r10, 2100d6a |
-| no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets | r10, 2100d6a |
-| clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 148 idle windows; the write masters, lanes and refill fetcher stop within 4 cycles of going idle | r10, 2100d6a |
-| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 10,899 and 7,789 slots near the ECOs' cones | r10, 2100d6a |
+| scan | 16 chains within 1% | 16 chains of 1,981 to 1,982 flops in the final netlist | r10, 2100d6a |
 | DRC | no class of error beyond a stock block's | pass on 150 of 748 windows, 0 violations | r10, 2100d6a |
 | LVS | clean | pass | r10, 2100d6a |
 | equivalence | proved | final netlist equal to the synthesized one and to the RTL (sign-off), and to the RTL by the flow's own check | r10, 2100d6a |
@@ -186,62 +196,36 @@ again. String hashes are fixed, so a build repeats its patch exactly.
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
 on each ECO netlist against its patched RTL.
 
-The layouts of run r15, built by `make eco1 eco2` at commit 0afe4dc (flow
-extraction; ECO limits by `scripts/check_eco.py`; equivalence by `make
-equiv-eco`):
+The layouts of run r19, built by `make eco1 eco2` at commit 49e2d76 (flow
+extraction; ECO limits by `scripts/check_eco.py`; equivalence by the
+equivalence checker's job of `make equiv-eco`). ECO 2's layout was not
+finished: its match of B0's netlist against E1's mended the 302 register
+inputs that differ mostly two at a time, for 80 minutes, until a later
+round showed an input that still differed; its second attempt started over
+and was stopped.
 
 | figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
 |---|---|---|---|
-| instances added (patch + repair) | 300 each | 369 (368 + 1) | 129 (125 + 4) |
-| placed cells moved | 1% | 9 of 140,779 | 4 of 141,071 |
-| setup at SS, func (flow) | 0 | +8.1 ps | +10.2 ps |
-| hold at FF (flow) | 0 | +9.8 ps | +9.8 ps |
-| clock gate enables the moves reach | proved | 5 proved equal, the allocator's differs and keeps 13 copied gates (r13; same patch) | one proved equal |
-| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, farthest leaf buffer 58.1 um | 14 on 7 leaves, farthest 45.1 um |
-| router violations | 0 | 0 | 0 |
-| scan chains | within 1% | 1,981 to 2,000 flops; own shift check PASS | 1,981 to 2,000 flops |
-| equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT (30 s) | EQUIVALENT (33 s) |
-
-B0's whole sign-off run (r17, commit 06ab820, layouts byte for byte
-r15's), against A0's (r10):
-
-| target | limit | B0 (r17) | A0 (r10) |
-|---|---|---|---|
-| setup at SS, func | 0 | +15.2 ps | +15.2 ps |
-| hold at SS and FF | 0 | +29.3 ps, +9.4 ps | +29.3 ps, +11.6 ps |
-| clock slew at TT | 60 ps | 41.4 ps (r14: 68.9 ps, FAIL) | met |
-| equivalence, RTL match | proved | pass | pass |
-| frozen layout (outline, pins, clock tree) | kept | pass | not applicable |
-| instances added to A0, cells moved | 600, 2,815 | 486, 13 | not applicable |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 (one more equivalent), 18 of 20 | 30 of 30, 17 of 20 |
-| gatesim, DRC (150 of 748 windows), LVS, routing, IR, power | pass | pass (IR 1.77% VDD, 2.31% VSS; 218.2 mW) | pass |
-| own checks: scan shift, four-state reset, SLVT share, clock gating | pass | pass (SLVT 10.9%) | pass |
-| verdict | SIGNOFF PASS | PASS (r16 had failed only on two stale pending rows) | PASS |
-
-E1's whole run (r18, commit 0311b41, layout `build/e1q` built at
-06ab820) gave setup +15.2 ps at SS (shift +298.0 ps), hold +29.3 ps at SS
-and +9.4 ps at FF, clock slew 41.4 ps at TT, IR drop 1.77% on VDD and
-2.31% on VSS, 218.1 mW, 0 router violations, 0 DRC markers on the sampled
-windows, the frozen layout kept, 9 cells moved (at most 1,407), mutants 29
-of 30 and 18 of 20 in control logic, and 369 instances added against 300
-(open). Its own checks passed (scan shift on 16 chains of 1,981 to 2,000
-flops, four-state reset, SLVT 10.9%, clock gating), and so did the
-floorplan check.
+| instances added (patch + repair) | 300 each | **391 (385 + 6), open** | not built |
+| placed cells moved | 1% | 20 of 138,879 | |
+| setup at SS, func (flow) | 0 | +5.2 ps | |
+| hold at FF (flow) | 0 | +10.6 ps | |
+| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, farthest leaf buffer 77.7 um | |
+| scan chains | within 1% | 1,981 to 2,000 flops | |
+| equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT | |
 
 Still open for B0 and E1:
 
-- A clean checkout's `make signoff` runs three whole sign-off runs after
-  the builds and has not been run in one piece; each revision's run was
-  made with `make signoff-a0`, `make signoff-b0` or `make signoff-e1`,
-  which took 2 hours 32 minutes to 2 hours 48 minutes each on 6 cores in
-  r17 and r18, own checks included.
-- ECO 1 adds 369 instances against 300 (`signoff/pending`). Its netlists
-  proved equal by sign-off gave 398 (r11 try 6) and 368 (r13 try 10), and
-  the repeatable builds of r13 and r15 368 by the patch (r15's repair adds
-  one more); the count is the stall logic's own (42 registers with their
-  next-state logic, the lanes' answers and the continuation pick, the
-  refill's socket compares, 13 copied enable gates). B0 as a whole adds 486
-  instances to A0 and moves 13 cells.
+- Neither has had a sign-off run on r19's layouts. A clean checkout's
+  `make signoff` runs three whole sign-off runs after the builds, each of
+  about 2.5 to 2.8 hours on 6 cores (r17, r18), and has not been run in one
+  piece.
+- ECO 1 adds 391 instances against 300 (`signoff/pending`). On release
+  1.0's A0 it added 369 (368 by the patch), and its netlists proved equal by
+  sign-off gave 398 (r11 try 6) and 368 (r13 try 10); the count is the stall
+  logic's own (42 registers with their next-state logic, the lanes' answers
+  and the continuation pick, the refill's socket compares, copied enable
+  gates).
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
@@ -257,18 +241,17 @@ Still open for B0 and E1:
   collision count was removed when it stopped being observable.
 - The stream input's header and end queues are two copies of the same FIFO
   shape, and the two SRAM simulation models differ only in size.
-- Three control mutants survive. Mutant 95 (lane 3 loads its packet
-  record's master when it does not retire) changes the posting only when
-  three other lanes win one descriptor macro pair in the three cycles in
-  which lane 3 writes its last descriptor, an arbitration that the ports
-  cannot steer. Mutant 103 (the APB launch condition stuck at 1) changes
-  state only when PSEL is held for two edges without PENABLE, which APB
-  does not allow, and otherwise reloads request registers that the core
-  reads only after its synchronized request rises; back-to-back accesses,
-  accesses in the first cycle after each reset and a reset in each cycle of
-  the handshake are all in the bench and pass with it. Mutant 106 (lane 1's
-  beat-complete flag inverted) delays and splits lane 1's bursts, whose
-  timing and length the interface leaves free.
+- Two control mutants survive (CI rehearsal at commit 2ce586b). Mutant 94
+  (lane 3 loads its packet record's master when it does not retire)
+  changes the posting only when three other lanes win one descriptor macro
+  pair in the three cycles in which lane 3 writes its last descriptor, an
+  arbitration that the ports cannot steer. Mutant 102 (the APB launch
+  condition stuck at 1) changes state only when PSEL is held for two edges
+  without PENABLE, which APB does not allow, and otherwise reloads request
+  registers that the core reads only after its synchronized request rises;
+  back-to-back accesses, accesses in the first cycle after each reset and a
+  reset in each cycle of the handshake are all in the bench and pass with
+  it.
 - A0's chain file (`scan_chains.txt` beside its layout) lists each chain's
   members and length correctly but in the order of the first stitch, from
   before the clock tree step reordered each chain by clock leaf (found by
@@ -281,16 +264,30 @@ Still open for B0 and E1:
   file stays as it was.
 - The DRC deck ran on 150 of the die's 748 windows, as the sign-off command
   samples them; the other windows are not checked.
-- On B0, mutant 17 survives the sign-off command's bench: it holds ECO 1's
-  refill compare in `refill_now` at 1, so a refill of any socket counted in
-  a refusing service wakes the refused request a cycle later and holds the
-  headers for a cycle. That bench runs without the probes; read from the
-  RTL, the spurious wake shows at the ports only as a continuation served
-  again and refused and a header taken a cycle later, which its port-level
-  checks allow (not confirmed by a run of the mutant on that bench). The B0 bench with the
-  probes (`make bench-b0`) kills it: on a copy of B0's RTL with the mutant,
-  the stress run with seed 2 failed with "lane 0 served in cycle 47593
-  while parked" (11 of 12 runs passed).
+- The late-continuation case bounds A's second-frame address at 8 cycles
+  after its first frame's last W beat, a bound taken from the
+  specification's grant and latency rules rather than stated there. The
+  specification's bound of four cycles on when a lane asks is argued from
+  the RTL and measured only in that case, and no random-traffic check holds
+  every refused continuation to it.
+- The reset-entry case samples the ports 20 ps before the first edge after
+  core_rst_n falls, in an RTL simulation without delays.
+- The rate cases run at four lanes only, since the bench is built at the
+  default LANES; the two-lane forms of the rate faults were not simulated.
+- ECO 1's new flops on r19's A0 hang on clock leaves whose buffers stand up
+  to 77.7 um away (58.1 um on release 1.0's A0, where sign-off measured
+  41.4 ps of clock slew at TT against 60); the slew of r19's layouts has
+  not been measured.
+- On release 1.0's B0 (r17, r18), mutant 17 survived the sign-off
+  command's bench: it holds ECO 1's refill compare in `refill_now` at 1, so
+  a refill of any socket counted in a refusing service wakes the refused
+  request a cycle later and holds the headers for a cycle. That bench runs
+  without the probes, and its port-level checks allow the spurious wake
+  (read from the RTL, not confirmed by a run of the mutant on that bench).
+  The B0 bench with the probes (`make bench-b0`) killed it on a copy of
+  release 1.0's B0 RTL with the mutant ("lane 0 served in cycle 47593
+  while parked", stress run with seed 2). The mutants of r19's B0 have not
+  been drawn.
 
 ## Layout of the repository
 
