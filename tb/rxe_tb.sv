@@ -286,18 +286,15 @@ module rxe_tb;
   // core domain monitor
 
   function automatic void reset_checks();
+    string high;
     if (core_rst_n !== 1'b1) begin
       core_reset_edges++;
       core_release_edges = 0;
       if (core_reset_edges >= 3) begin
         core_reset_seen = 1'b1;
-        if (s_axis_tready !== 1'b0 || db_ready !== 1'b0 || rready !== 1'b0 || arvalid !== 1'b0)
-          model.fail($sformatf("in core reset: tready %b db_ready %b rready %b arvalid %b", s_axis_tready, db_ready,
-                               rready, arvalid));
-        for (int m = 0; m < 2; m++)
-          if (bready[m] !== 1'b0 || awvalid[m] !== 1'b0 || wvalid[m] !== 1'b0)
-            model.fail($sformatf("in core reset: master %0d bready %b awvalid %b wvalid %b", m, bready[m], awvalid[m],
-                                 wvalid[m]));
+        high = ports_not_low();
+        if (high != "")
+          model.fail($sformatf("in core reset:%s", high));
       end
     end else begin
       core_reset_edges = 0;
