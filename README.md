@@ -51,7 +51,7 @@ signed-off revision. The run is described in `runs/r19_four_faults.rst`.
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; ECO 1 laid out on r19's A0 (below): 391 instances added (limit 300), timing met at the flow's extraction, proved equal to its patched RTL; ECO 2's layout on it not finished (its match was stopped) |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r19's layouts |
 | hand-off views | `make views` writes and checks the views of A0 and B0; not built from r19's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 39 minutes at commit 2ce586b, check-freeze included; at commit 2bf07e1 (the in-reset port check shared with the reset-entry case) a second rehearsal passed the sign-off command's design, bench, coverage and mutants checks, the flow, the freeze hashes, the floorplan and early checks, and its ECO room and equivalence steps had not ended when this row was written |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 39 minutes at commit 2ce586b, check-freeze included; at commit 2bf07e1 (the in-reset port check shared with the reset-entry case) `.ci/run` passed again in 44 minutes; the commit after it changes only this row |
 
 ## Release 1.0
 
