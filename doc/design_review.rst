@@ -47,7 +47,7 @@ run or flow step that covers it. Bench runs are named by their plusargs.
    * - R6
      - Fixed lane-to-master mapping with alternating 1,500 and 64-byte packets puts every large packet on one master (0.96 beat a cycle).
      - high
-     - Master chosen per packet by fewer W beats queued; B counted per lane at each master.
+     - Master chosen per packet by load (W beats queued plus four for each lane placing a packet on it); B counted per lane at each master.
      - workload run, alternating 1,500 and 64-byte packets, FIGURE cycles_per_beat
    * - R7
      - Eight refill reads in flight against a host read latency of 700 cycles supply 0.09 frames a cycle.

@@ -34,10 +34,9 @@ lanes against the two that the write masters carry. Packets of 65 to 128
 bytes that spread over three output beats load both masters fully at one
 packet every two cycles, with no room for a bubble. This is a limit of the
 block: such traffic runs below the full packet rate whenever a write master
-stalls. It also runs below it with no stall, at about 2.36 cycles a packet
-at four lanes, because a lane's output FIFO holds its beats for both masters
-in one order: a burst at the head of one master's AW order waits while the
-lane's beats for the other master are still ahead of its own.
+stalls. With no stall it reaches the full rate only while the lanes share
+the packets evenly between the masters, which the lanes' choice of master
+(Placement lanes) is built to do.
 
 A lane reads at most one beat a cycle, and it leaves at least two read
 cycles idle at each packet change: the one after the last read of the packet
@@ -272,8 +271,14 @@ packet when the current one has read all its beats and at least 8 cycles have
 passed since its last start. A packet whose bursts, descriptors and end are
 settled starts its successor in the cycle its last read is granted, and the
 successor's first read can be granted two cycles later. When it starts a
-packet, it takes the write master with fewer W beats queued, and every burst
-of the packet goes there.
+packet, it takes the write master with the smaller load, and every burst of
+the packet goes there. A master's load is its W beats granted and not yet
+sent (``w_queued``) plus four for each lane that is placing a packet on it.
+A lane places a packet from the cycle after its start until it retires it,
+and a tie goes to master 0. The lanes are counted because a packet's first
+burst is granted a few cycles after its start: lanes that start close
+together would otherwise see the same queues, choose the same master and
+leave the other idle.
 
 The lane reads its packet's beats in order as they are written, and rotates
 them by r = H mod 64 in two stages (8-byte steps, then bytes). Output beat k
@@ -547,9 +552,9 @@ Staging to lanes and allocator:
    * - ``discard_valid``, ``discard_addr``
      - [LANES], [LANES][10]
      - mark a written beat as consumed without reading it; always taken
-   * - ``drop_valid``, ``drop_ready``, ``drop_first``, ``drop_last``
-     - 1, 1, 10, 10
-     - mark a dropped packet's beats as consumed
+   * - ``drop_valid``, ``drop_first``, ``drop_last``
+     - 1, 9, 9
+     - mark a dropped packet's beats as consumed, the whole range in the next cycle
 
 Allocator to lanes:
 
@@ -647,6 +652,12 @@ Lanes, write masters and completion writer:
    * - ``w_queued``
      - [2][8]
      - W beats granted on master j and not yet sent
+   * - ``placing``, ``placing_master``
+     - [LANES], [LANES]
+     - the lane is placing a started packet, and the master it chose
+   * - ``placing_count``
+     - [2][3]
+     - lanes placing a packet on master j
    * - ``b_count``
      - [2][LANES][8]
      - B responses received per lane ID, modulo 256

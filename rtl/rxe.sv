@@ -140,9 +140,7 @@ module rxe #(
   logic [LANES-1:0]      discard_valid;
   logic [LANES-1:0][9:0] discard_addr;
   logic                  drop_valid;
-  logic                  drop_ready;
-  logic [9:0]            drop_first;
-  logic [9:0]            drop_last;
+  logic [8:0]            drop_first;
 
   // allocator to lanes
 
@@ -199,6 +197,9 @@ module rxe #(
   logic [LANES-1:0][511:0]      w_data;
   logic [LANES-1:0][63:0]       w_strb;
   logic [LANES-1:0]             w_last;
+  logic [LANES-1:0]             placing;
+  logic [LANES-1:0]             placing_master;
+  logic [1:0][2:0]              placing_count;
   logic [1:0][LANES-1:0]        w_ready;
   logic [1:0][7:0]              w_queued;
   logic [1:0][LANES-1:0][7:0]   b_count;
@@ -302,9 +303,8 @@ module rxe #(
     .discard_valid  (discard_valid),
     .discard_addr   (discard_addr),
     .drop_valid     (drop_valid),
-    .drop_ready     (drop_ready),
     .drop_first     (drop_first),
-    .drop_last      (drop_last)
+    .drop_last      (end_last[8:0])
   );
 
   rxe_alloc #(
@@ -322,11 +322,8 @@ module rxe #(
     .hdr_error        (hdr_error),
     .end_valid        (end_valid),
     .end_ready        (end_ready),
-    .end_last         (end_last),
     .drop_valid       (drop_valid),
-    .drop_ready       (drop_ready),
     .drop_first       (drop_first),
-    .drop_last        (drop_last),
     .lane_free        (lane_free),
     .start_valid      (start_valid),
     .start_socket     (start_socket),
@@ -430,6 +427,15 @@ module rxe #(
     .fill_producer (fill_producer)
   );
 
+  // lanes placing a packet on each write master
+  always_comb begin
+    placing_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      placing_count[0] = placing_count[0] + {2'd0, placing[i] & ~placing_master[i]};
+      placing_count[1] = placing_count[1] + {2'd0, placing[i] & placing_master[i]};
+    end
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     rxe_lane #(
       .LANES (LANES),
@@ -481,6 +487,9 @@ module rxe #(
       .w_ready          ({w_ready[1][i], w_ready[0][i]}),
       .w_queued         (w_queued),
       .b_count          ({b_count[1][i], b_count[0][i]}),
+      .placing          (placing[i]),
+      .placing_master   (placing_master[i]),
+      .placing_count    (placing_count),
       .dq_valid         (dq_valid[i]),
       .dq_ready         (dq_ready[i]),
       .dq_data          (dq_data[i]),

@@ -15,12 +15,9 @@ module rxe_alloc #(
 
   input  logic                  end_valid,
   output logic                  end_ready,
-  input  logic [9:0]            end_last,
 
   output logic                  drop_valid,
-  input  logic                  drop_ready,
-  output logic [9:0]            drop_first,
-  output logic [9:0]            drop_last,
+  output logic [8:0]            drop_first,
 
   input  logic [LANES-1:0]      lane_free,
   output logic [LANES-1:0]      start_valid,
@@ -73,7 +70,7 @@ module rxe_alloc #(
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int DECISION_DEPTH = 8;
-  localparam int DECISION_BITS = 1 + LANE_BITS + 10;
+  localparam int DECISION_BITS = 1 + LANE_BITS + 9;
 
   logic gated_clk;
   logic gate_enable;
@@ -117,7 +114,7 @@ module rxe_alloc #(
   logic                      stage_valid;
   logic                      stage_drop;
   logic [LANE_BITS-1:0]      stage_lane;
-  logic [9:0]                stage_first;
+  logic [8:0]                stage_first;
   logic [DECISION_DEPTH-1:0][DECISION_BITS-1:0] decision_store;
   logic [2:0]                decision_write_index;
   logic [2:0]                decision_read_index;
@@ -126,7 +123,7 @@ module rxe_alloc #(
   logic                      route_valid;
   logic                      route_drop;
   logic [LANE_BITS-1:0]      route_lane;
-  logic [9:0]                route_first;
+  logic [8:0]                route_first;
 
   logic [3:0][1:0]           bank_left;
   logic [3:0][1:0]           bank_offset;
@@ -344,7 +341,7 @@ module rxe_alloc #(
     if (header_grant | header_drop) begin
       stage_drop <= header_drop;
       stage_lane <= next_lane;
-      stage_first <= hdr_first;
+      stage_first <= hdr_first[8:0];
     end
   end
 
@@ -380,8 +377,7 @@ module rxe_alloc #(
 
   assign drop_valid = route_valid & route_drop;
   assign drop_first = route_first;
-  assign drop_last = end_last;
-  assign end_ready = route_valid & (~route_drop | drop_ready);
+  assign end_ready = route_valid;
 
   // refill writes
   // the fetcher holds the beat until fill_ready, which comes with the done pulse in the

@@ -52,6 +52,9 @@ module rxe_lane #(
   input  logic [1:0]         w_ready,
   input  logic [1:0][7:0]    w_queued,
   input  logic [1:0][7:0]    b_count,
+  output logic               placing,
+  output logic               placing_master,
+  input  logic [1:0][2:0]    placing_count,
 
   output logic               dq_valid,
   input  logic               dq_ready,
@@ -343,7 +346,14 @@ module rxe_lane #(
   logic            switch_frame;
   logic            refused;
 
-  assign fresh_master = queued[1] < queued[0];
+  // a lane that started a few cycles ago has no burst granted yet, so every lane placing a packet weighs four beats
+  logic [1:0][8:0] master_load;
+
+  assign master_load[0] = {1'b0, queued[0]} + {4'd0, placing_count[0], 2'd0};
+  assign master_load[1] = {1'b0, queued[1]} + {4'd0, placing_count[1], 2'd0};
+  assign fresh_master = master_load[1] < master_load[0];
+  assign placing = current_valid & ~fresh;
+  assign placing_master = master;
   assign burst_room = burst_count != 3'd4;
   assign aw_taken = aw_req & aw_gnt[aw_master];
 

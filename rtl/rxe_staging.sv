@@ -24,11 +24,8 @@ module rxe_staging #(
   input  logic [LANES-1:0][9:0] discard_addr,
 
   input  logic                  drop_valid,
-  output logic                  drop_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]            drop_first,
-  input  logic [9:0]            drop_last
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]            drop_first,
+  input  logic [8:0]            drop_last
 );
 
   logic gated_clk;
@@ -199,7 +196,6 @@ module rxe_staging #(
   // dropped packets
   // the whole packet is marked in the cycle after its end record, so that the end records behind it never
   // wait; the group terms are exact for ranges below 482 beats, and a packet has at most 150
-  assign drop_ready = 1'b1;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
@@ -210,8 +206,8 @@ module rxe_staging #(
 
   always_ff @(posedge gated_clk) begin
     if (drop_valid) begin
-      drop_start <= drop_first[8:0];
-      drop_end <= drop_last[8:0];
+      drop_start <= drop_first;
+      drop_end <= drop_last;
     end
   end
 
