@@ -1021,9 +1021,12 @@ module rxe_tb;
 
   // write master 0 address order
 
-  // a packet of six frames waits for its write responses while AWREADY of master 0 is low and a long packet
-  // fills the port and keeps its lane waiting, then the completion writer and a packet for each other lane
-  // queue behind it. Both masters are idle when each packet starts, so all of them take master 0.
+  // master 1 is loaded first, so that every lane then takes master 0. A packet of six frames keeps its lane placing
+  // on master 0 while WREADY of master 0 is low, and a packet for each other lane goes to master 1 with WREADY low
+  // there. Each of these retires with four W beats still queued on master 1 (the first also fills the W port and its
+  // skid entry). The six-frame packet then drains and waits for its write responses, a long packet fills the address
+  // port of master 0 while AWREADY is low and keeps its lane waiting, and the completion writer and a packet for each
+  // other lane queue behind it. The last of these starts at equal loads and takes master 0 on the tie.
   task automatic case_grant_order();
     rxe_packet early;
     rxe_packet lead;
@@ -1037,26 +1040,36 @@ module rxe_tb;
     bit [7:0] lanes_held = '0;
 
     set_slaves(1000, 200, 200, 20, 40);
-    for (int s = 40; s < 45; s++)
+    for (int s = 40; s < 46; s++)
       configure(s, model.random_config(s == 41 ? 1 : 0, 0, 6, 6, 16));
-    set_enables(model.enable_bits | 64'h1F << 40);
+    set_enables(model.enable_bits | 64'h3F << 40);
     wait_cycles(400);
 
+    // load on master 1
     for (int m = 0; m < 2; m++)
       writes[m].hold_b = 1'b1;
+    writes[0].w_ready_permille = 0;
     early = make(40, 5 * 512 + 100);
     send(early);
     wait_stream(2000);
     wait_cycles(200);
+    writes[1].w_ready_permille = 0;
+    for (int i = 0; i < model.lanes - 1; i++) begin
+      send(make(45, i == 0 ? 384 : 256));
+      wait_stream(2000);
+      wait_cycles(60);
+    end
+    writes[0].w_ready_permille = 1000;
+    wait_cycles(200);
 
+    // every lane waits at master 0
     writes[0].aw_ready_permille = 0;
     wait_cycles(4);
     lead = make(41, 1024);
     send(lead);
     wait_stream(2000);
     wait_cycles(100);
-    for (int m = 0; m < 2; m++)
-      writes[m].hold_b = 1'b0;
+    writes[0].hold_b = 1'b0;
     wait_cycles(300);
     for (int i = 0; i < model.lanes - 1; i++) begin
       held.push_back(make(42 + i, 384));
@@ -1064,6 +1077,7 @@ module rxe_tb;
       wait_stream(2000);
       wait_cycles(60);
     end
+    writes[1].w_ready_permille = 1000;
     wait_cycles(100);
 
     grant_cycles.delete();
@@ -1074,6 +1088,7 @@ module rxe_tb;
     writes[0].aw_ready_permille = 1000;
     wait_cycles(200);
     grant_watch = 1'b0;
+    writes[1].hold_b = 1'b0;
 
     // the lane and beat count of every burst in the window
     held.push_back(lead);
