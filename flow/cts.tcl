@@ -27,12 +27,14 @@ foreach mode $modes {
 # setup and hold repair over both modes and corners
 estimate_parasitics -placement
 repair_design
+source [file dirname [info script]]/eco_room.tcl
 detailed_placement
 # the delay cells serve hold repair alone: as setup rebuffers they drove long nets with slow edges
 estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+source [file dirname [info script]]/eco_room.tcl
 detailed_placement
 check_placement
 

@@ -64,11 +64,13 @@ estimate_parasitics -placement
 # electrical repair, scan_en tree included
 set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
 repair_design {*}$design_repair_options
+source [file dirname [info script]]/eco_room.tcl
 detailed_placement
 
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup
+source [file dirname [info script]]/eco_room.tcl
 detailed_placement
 check_placement
 

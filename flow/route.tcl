@@ -37,6 +37,7 @@ repair_timing -setup
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
+source [file dirname [info script]]/eco_room.tcl
 detailed_placement
 global_route -end_incremental
 check_placement

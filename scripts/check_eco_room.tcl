@@ -157,6 +157,10 @@ foreach name $room_cells {
     }
   }
   incr kept $clear
+  if {!$clear} {
+    puts [format "check-eco-room: room cell %s (%s) at %.3f %.3f um has its free sites taken" $name \
+      [[[$block findInst $name] getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
 }
 puts "check-eco-room: [llength $room_cells] room cells, $kept with $eco_room_sites free sites on their right"
 if {$kept < [llength $room_cells]} { lappend short "[expr {[llength $room_cells] - $kept}] room cells without their free sites" }
