@@ -31,7 +31,7 @@ diff -u a/tb/rxe_agents.sv b/tb/rxe_agents.sv
 diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 --- a/tb/rxe_tb.sv
 +++ b/tb/rxe_tb.sv
-@@ -615,6 +615,137 @@
+@@ -646,6 +646,137 @@
        stall_clear();
    end
  
@@ -169,7 +169,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    // apb domain monitor
  
    always @(posedge pclk) begin
-@@ -1014,11 +1145,14 @@
+@@ -1045,11 +1176,14 @@
      $display("lane rotation judged on %0d packets, least start spacing margin %0d cycles", model.rotation_checked,
               model.spacing_margin);
      if (!probe_on)
@@ -186,7 +186,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      if (model.rotation_checked == 0)
        model.fail("no packet was judged for its lane");
      if (model.errors == 0)
-@@ -1168,6 +1302,9 @@
+@@ -1238,6 +1372,9 @@
      if (model.peak_pending < 384)
        model.fail($sformatf("only %0d descriptors pending at the peak, 384 expected", model.peak_pending));
      case_grant_order();
@@ -196,7 +196,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
      finish_test(32'h0);
    endtask
  
-@@ -1817,6 +1954,191 @@
+@@ -1902,6 +2039,225 @@
      end
    endtask
  
@@ -291,17 +291,25 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +  endtask
 +
 +  // sixteen one-frame packets wait to be posted through master 0 behind a burst of each lane, with write responses
-+  // of other sockets held so that the pending count lies in a known range: from the count at the settled state, the
-+  // sixteen completion reads can only lower it and the four lane packets only raise it. The first completion writes
-+  // and lane bursts are granted before any of them changes the count, so with the probe the settled count is limit
++  // of other sockets held so that the pending count lies in a known range: from the count once master 1 is loaded,
++  // the sixteen completion reads can only lower it and the four lane packets only raise it. The first completion
++  // writes and lane bursts are granted before any of them changes the count, so with the probe that count is limit
 +  // and the monitor on master 0 shows the contested grants at it. Without the probe the whole range is kept on the
 +  // side of the threshold that limit is on, and only the order at the ports is judged.
++  //
++  // Master 1 is loaded first, so that every lane then takes master 0. A packet of six frames keeps its lane placing
++  // on master 0 while WREADY of master 0 is low, and a packet for each other lane goes to master 1 with WREADY low
++  // there and retires with four W beats still queued on it. The lead packet then takes the next lane, which has no
++  // beats for master 1, and each later lane sees four more on master 0, the last at equal loads and so on the tie.
++  // These packets belong to held sockets, and the fill stops short by their descriptors.
 +  task automatic case_priority_window(int limit, bit high);
 +    bit [63:0] background = 64'hFF << 48;
 +    bit [63:0] early = 64'h1 << 40;
 +    int completions = 16;
 +    int target = probe_on ? limit : high ? limit + completions : limit - model.lanes;
++    int fill;
 +    int next = 48;
++    rxe_packet loads[$];
 +    rxe_packet lead;
 +
 +    set_slaves(1000, 200, 200, 20, 40);
@@ -319,19 +327,43 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    for (int m = 0; m < 2; m++)
 +      writes[m].hold_sockets = background | early;
 +
++    loads.push_back(make(48, 5 * 512 + 100));
++    for (int i = 0; i < model.lanes - 1; i++)
++      loads.push_back(make(49, i == 0 ? 384 : 256));
++    fill = target;
++    foreach (loads[i])
++      fill -= model.frames_needed(loads[i], model.sockets[loads[i].socket].rings);
++
 +    for (int i = 0; i < completions; i++)
 +      send(make(40, 64));
 +    settle(100);
-+    while (model.pending_descriptors < target) begin
-+      int batch = target - model.pending_descriptors;
++    while (model.pending_descriptors < fill) begin
++      int batch = fill - model.pending_descriptors;
 +      for (int i = 0; i < (batch < 64 ? batch : 64); i++) begin
 +        send(make(next, 64));
 +        next = next == 55 ? 48 : next + 1;
 +      end
 +      settle(100);
 +    end
++    if (model.pending_descriptors != fill)
++      model.fail($sformatf("priority window: %0d descriptors pending, %0d intended", model.pending_descriptors, fill));
++
++    // load on master 1
++    writes[0].w_ready_permille = 0;
++    send(loads[0]);
++    wait_stream(2000);
++    wait_cycles(200);
++    writes[1].w_ready_permille = 0;
++    for (int i = 1; i < loads.size(); i++) begin
++      send(loads[i]);
++      wait_stream(2000);
++      wait_cycles(60);
++    end
++    writes[0].w_ready_permille = 1000;
++    wait_cycles(200);
 +    if (model.pending_descriptors != target)
-+      model.fail($sformatf("priority window: %0d descriptors pending, %0d intended", model.pending_descriptors, target));
++      model.fail($sformatf("priority window: %0d descriptors pending with master 1 loaded, %0d intended",
++                           model.pending_descriptors, target));
 +
 +    // one burst of every lane waits at master 0
 +    writes[0].aw_ready_permille = 0;
@@ -345,6 +377,8 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +      wait_stream(2000);
 +      wait_cycles(60);
 +    end
++    writes[1].w_ready_permille = 1000;
++    wait_cycles(100);
 +    for (int m = 0; m < 2; m++)
 +      writes[m].hold_sockets = background;
 +    wait_cycles(300);
@@ -363,7 +397,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    wait_cycles(100);
 +    grant_watch = 1'b0;
 +    if (!probe_on)
-+      $display("priority window at %0d pending descriptors, settled at %0d: %s", limit, target, grant_pattern());
++      $display("priority window at %0d pending descriptors, %0d at the start: %s", limit, target, grant_pattern());
 +    else begin
 +      $display("priority window at %0d pending descriptors: %s, %0d to %0d pending, %0d completions kept and %0d yielded at %s",
 +               limit, grant_pattern(), window_low, window_high, window_kept, window_yields, contest_counts());
