@@ -98,9 +98,11 @@ $(1)/equiv/passed: $(1)/6_final.odb $(ECO_BUILD)/$(2)/design.json scripts/remove
 endef
 
 # ECO 2's few changed registers all hang on the priority flag and the write grants, whose differences are rare:
-# with 4,096 values a round, the moves chosen in the first round failed in the other seven
+# with 4,096 values a round, the moves chosen in the first round failed in the other seven. ECO 1's header hold
+# differs from the refill hold only in a refusing service that counts a refill of its own socket, so its moves
+# on the allocator's counts and heads need 4,096: with 1,024, three attempts each failed in five of eight rounds
 # with ECO_LAYOUT_RULES=no the ECO layouts are taken as built, as the own checks of a revision do
 ifneq ($(ECO_LAYOUT_RULES),no)
-$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,1024))
+$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,4096))
 $(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,16384))
 endif
