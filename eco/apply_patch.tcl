@@ -141,7 +141,7 @@ proc eco_apply {path} {
 
 # gates left without loads, and then their own drivers, are removed
 proc eco_sweep {} {
-  global block eco_swept eco_rewired
+  global block eco_swept eco_rewired eco_added
   set eco_swept {}
   set changed 1
   while {$changed} {
@@ -167,6 +167,8 @@ proc eco_sweep {} {
         if {$net ne "NULL" && [$iterm isInputSignal]} { lappend eco_rewired [$net getName] }
       }
       lappend eco_swept [$inst getName]
+      # a new gate whose output the patch left unread goes too, and no longer counts as added
+      set eco_added [lsearch -all -inline -not -exact $eco_added $inst]
       odb::dbInst_destroy $inst
       set changed 1
     }
