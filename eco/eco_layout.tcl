@@ -102,7 +102,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 # setup is repaired to 10 ps above zero, since the routed wires came out up to 6 ps below the estimate that the
-# repair reads
+# repair reads; a second pass starts from the first one's sizes, since the first gives up while the patch's new
+# cells are far below their final sizes
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 0 {*}$repair_options
