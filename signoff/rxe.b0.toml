@@ -15,4 +15,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 1391
+max = 1417

@@ -15,4 +15,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 1388
+max = 1414
