@@ -210,3 +210,13 @@ area reported by the stage, in um2.
      - 0 after detailed routing (18 tracks after global routing)
      - 0
      - 
+   * - `r20 <r20_master_choice.rst>`_
+     - 6b8f4d5 (A0), e915c60 (ECOs)
+     - the lanes' master choice by load (three-beat rate 2.000); A0, E1 and B0 to GDS; a whole sign-off run of A0
+     - 118,777 (A0, synthesis)
+     - A0 +15.7 / +300.2 (sign-off, SS); A0 +10.4, E1 +9.9, B0 +6.3 (flow)
+     - 0
+     - A0 +28.7 SS, +9.5 FF (sign-off); E1 +10.8, B0 +10.8 FF (flow)
+     - 0
+     - 0 (sampled DRC windows)
+     - 

@@ -9,49 +9,50 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r19_a0_final.png" width="280" alt="final layout of rxe A0, run r19">
+<img src="runs/r20_a0_final.png" width="280" alt="final layout of rxe A0, run r20">
 
-*Final layout of A0, run r19 (commit 49e2d76), drawn with its signal wires
+*Final layout of A0, run r20 (commit 6b8f4d5), drawn with its signal wires
 by `make picture` and scaled to half size: staging wall on the west, fill
 cache in the north band, ring state macro below the north-east keep-out,
 completion macros in the south-east, lanes in the centre.*
 
 ## Status
 
-The design holds mends of faults that tests showed in the RTL of release
-1.0 (below), each with a test in the bench that fails on release 1.0's RTL:
-continuation requests raised late behind a long dropped packet, the core's
-readies and valids still high at the first edge after core_rst_n falls, and
-one lane carrying every long packet below one beat a cycle are mended, and
-the bench passes them. A fourth fault is open: packets of three output
-beats run at 2.356 cycles a packet with no write stall, against 2.0
-(`signoff/pending`, goal `bench_cycles_per_packet_three_beats`).
+The design holds mends of the four faults that tests showed in the RTL of
+release 1.0 (below), each with a test in the bench that fails on release
+1.0's RTL: continuation requests raised late behind a long dropped packet,
+the core's readies and valids still high at the first edge after
+core_rst_n falls, one lane carrying every long packet below one beat a
+cycle, and packets of three output beats below the packet rate with no
+write stall. The last is mended by the lanes' choice of write master, which
+now weighs the lanes already placing a packet on each master
+(specification, Placement lanes). The bench passes all four at four lanes;
+at two lanes a scratch build measured the 1,500/64 mix at 1.042 cycles a
+beat (Known weaknesses).
 
-Run r19 laid out this design at commit 49e2d76 with `make eco1 eco2`: A0
-from synthesis to GDS, then ECO 1 on its routed database. Both meet setup
-and hold at the flow's extraction, and E1's netlist is proved equal to its
-patched RTL by the equivalence checker. ECO 2's layout on E1 was not
-finished (its match was stopped, below), so r19 has no B0 layout. A0's
-netlist and routed database are frozen at that commit. **No revision of
-this design is signed off**: none of r19's layouts has had a whole
-sign-off run, and E1 and B0 cannot pass while ECO 1 adds 391 instances
-against 300. B0 is judged against E1's layout with one ECO's limits, as E1
-is against A0's, so B0 is signed off only when E1 is as well. Release 1.0's A0 is the last
-signed-off revision. The run is described in `runs/r19_four_faults.rst`.
+Run r20 laid out this design with `make eco1 eco2`: A0 from synthesis to
+GDS at commit 6b8f4d5, where its netlist and routed database are frozen,
+then ECO 1 on A0's routed database and ECO 2 on ECO 1's, with the ECO
+scripts of commit e915c60. A whole sign-off run of A0 was started at commit 5e82111 (the sources of the freeze and the pending list without the three-beat row); its checks that had finished at the time of this commit passed, and its verdict is not recorded here. E1 and B0 cannot be signed
+off while ECO 1 adds 396 instances against 300 (`signoff/pending`).
+B0 is judged against E1's layout with one ECO's limits, as E1 is against
+A0's, so B0 is signed off only when E1 is as well. Neither ECO layout has
+had a whole sign-off run. The run is described in
+`runs/r20_master_choice.rst`.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, design review | written (`doc/`); review cases R1 to R12, S1 to S5, A1 to A3, F1 to F5, and E1 to E11 for the ECOs |
-| protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`, not run again on r19's RTL); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run |
-| RTL at full size, LANES = 4 | 118,846 synthesized cells (r19), planned 118,866 from RTL freeze against the first estimate of 85,000 |
-| testbench | 12 runs, all pass on the RTL (r19, `make bench`, and the sign-off command's bench in the CI rehearsal), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); not run on the netlists of r19 |
-| mutants and coverage | run in CI; 30 of 30 mutants over all modules and 18 of 20 in control logic, 99.88% of lines and 99.45% of branches covered (CI rehearsal, commit 2ce586b) |
-| flow | synthesis to GDS with the final repair in about 12 minutes on 8 threads, ECO 1 in about 20 more; ECO 2's match did not finish in 80 minutes (r19) |
-| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r19's A0: no whole run; a run of the timing checks alone (`--only corners,parasitics,slack,clocks,electrical`) passed corners, parasitics, slack and electrical, and its clocks check was stopped unfinished |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; ECO 1 laid out on r19's A0 (below): 391 instances added (limit 300), timing met at the flow's extraction, proved equal to its patched RTL; ECO 2's layout on it not finished (its match was stopped) |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r19's layouts |
-| hand-off views | `make views` writes and checks the views of A0 and B0; not built from r19's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder in 39 minutes at commit 2ce586b, check-freeze included; at commit 2bf07e1 (the in-reset port check shared with the reset-entry case) `.ci/run` passed again in 44 minutes; the commit after it changes only this row |
+| protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`, not run again since release 1.0's RTL); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run |
+| RTL at full size, LANES = 4 | 118,777 synthesized cells (r20), planned 118,866 from RTL freeze against the first estimate of 85,000 |
+| testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r20's A0 run), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's netlist (r20) |
+| mutants and coverage | run in CI; in r20's A0 run the mutants check passed with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
+| flow | synthesis to GDS with the final repair in about 12 minutes on 8 threads; ECO 1 in about 25 more (its match of 4,096 values a round), ECO 2 in about 15 |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r20's A0: a whole run started at commit 5e82111; lock, size, structure, design, bench, coverage, crossings, grid, equiv, rtl, placement, parasitics, electrical, slack, corners, lvs, power, gatesim, mutants and drc passed, and the rest had not finished at the time of this commit |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; laid out in r20 (below): ECO 1 adds 396 instances (limit 300), ECO 2 134; both meet timing at the flow's extraction and are proved equal to their patched RTL |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r20's layouts |
+| hand-off views | `make views` writes and checks the views of A0 and B0; not built from r20's layouts |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commits 2ce586b (39 minutes) and 2bf07e1 (44 minutes); not rehearsed from a clean clone since r20's changes. On r20's build, each step of the flow part (`make ci-flow`: check-freeze, check-flow, check-bumps, both floorplan checks, early, the ECO room on the final layout, equivalence) passed one by one, and the sign-off command's design, bench, coverage and mutants checks passed in r20's A0 run |
 
 ## Release 1.0
 
@@ -79,47 +80,48 @@ The RTL was frozen at commit d11df22, after the refill path (review case
 A3) and the write master's B capture on the free clock. RTL changes
 followed only for faults that a test showed: the write masters' clock
 enables (review case F2, found by `make check-clock-gating`, commit
-a74f28a), and three of the four faults of r19 (commits 002b232, ac7f7ab,
-98ff87c, d581076 and 7a29e6e). The placer measures 20,980 um2 of cells in the scan
-netlist of the RTL freeze as placement starts; with 18,410 um2 of macros at
-the starting utilization of 56% that gives a core of 70,340 um2 and an
-outline of 211.4 x 338.3 um (core 209.3 x 336.2 um), which r19's netlist
-(20,786 um2 of cells with the macros' 18,410 um2) fills to 55.7%.
+a74f28a), and the four faults of r19 and r20 (commits 002b232, ac7f7ab,
+98ff87c, d581076, 7a29e6e and b6e9db2). The placer measures 20,980 um2 of
+cells in the scan netlist of the RTL freeze as placement starts; with
+18,410 um2 of macros at the starting utilization of 56% that gives a core
+of 70,340 um2 and an outline of 211.4 x 338.3 um (core 209.3 x 336.2 um),
+which r20's netlist (20,970 um2 of cells with the macros' 18,410 um2) fills
+to 56.0%.
 
-The netlist and routed database of A0 are frozen at commit 49e2d76 (run
-r19). The sha256 of its synthesized netlist, final DEF and GDS stand in
-`runs/a0_freeze.sha256`. r19's build and a build from a clean clone (the
-CI rehearsal at commit 2ce586b) gave the same three files, and CI checks
-every build against them (`make check-freeze`). E1's layout of r19 is
-built on that database. A0's RTL, constraints and flow scripts change
-only for a fault that a report or test shows, and any such change repeats
-the whole A0 sign-off.
+The netlist and routed database of A0 are frozen at commit 6b8f4d5 (run
+r20). The sha256 of its synthesized netlist, final DEF and GDS stand in
+`runs/a0_freeze.sha256`, and CI checks every build against them (`make
+check-freeze`); a build from a clean clone has not been compared with
+them since r20 (r19's freeze was reproduced by one). E1's and B0's layouts
+of r20 are built on that database. A0's RTL, constraints and flow scripts
+change only for a fault that a report or test shows, and any such change
+repeats the whole A0 sign-off.
 
 ## Targets and measured results
 
-The current design (r19, commit 49e2d76) has not had a whole sign-off
-run. Its timing comes from a run of the sign-off command's timing checks
-alone on A0 (extracted parasitics, 5% OCV and the clock uncertainty) and
-from the flow's own extraction, in ps; the rates come from `make bench` on
-its RTL.
+The current design's A0 (r20, frozen at commit 6b8f4d5), with timing from
+the sign-off command's slack check in its whole run of r20 (extracted
+parasitics, 5% OCV and the clock uncertainty) and from the flow's own
+extraction, in ps; the rates come from `make bench` on its RTL and the
+sign-off command's bench.
 
-| target | limit | measured, r19 |
+| target | limit | measured, r20 |
 |---|---|---|
-| clock | 1.35 GHz, 740.7 ps | setup met: +18.1 ps at SS (func) by the sign-off command's slack check alone; +12.2 ps at the flow's extraction (A0) |
-| hold at SS and FF | 0 | +28.8 ps at SS, +11.6 ps at FF by the slack check alone; +6.9 ps at the flow's extraction (A0) |
+| clock | 1.35 GHz, 740.7 ps | setup met: +15.7 ps at SS (func), +300.2 ps (shift), by the sign-off command's slack check; +10.4 ps at the flow's extraction |
+| hold at SS and FF | 0 | +28.7 ps at SS, +9.5 ps at FF by the slack check; +11.7 ps at FF by the flow's extraction |
 | packet rate, 64-byte packets | at most 2.0 cycles a packet | 1.999 (workload run) |
-| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | **2.356, open** (frames run; 2.536 on E1's and B0's RTL) |
-| beat rate, 1,500-byte, 1,500/64 mix, one lane with every 1,500-byte packet | at most 1.0 cycle a beat | 1.000, 1.000 and 1.000 (workload run) |
+| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | 2.000 (frames run, and 2.000 on E1's and B0's RTL) |
+| beat rate, 1,500-byte, 1,500/64 mix, one lane with every 1,500-byte packet | at most 1.0 cycle a beat | 1.000, 1.000 and 1.000 (workload run); master 0's share 0.501 |
 | first beat to first write address | at most 7 cycles | 6 cycles (frames run) |
-| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 118,846 synthesized cells |
-| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); 55.7% by the logic cells, floorplan check passed on the placed and the final layout (CI rehearsal) |
-| SLVT share | at most 25% of instances | 11.9% of routed logic cells |
+| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 118,777 synthesized cells |
+| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); 56.0% by the placer's cell area, floorplan check passed on the placed and the final layout |
+| SLVT share | at most 25% of instances | 11.2% of the placed logic cells (own check) |
 | scan | 16 chains within 1% | 16 chains of 1,981 flops, a pattern and its complement shifted through each |
 | no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets |
 | clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 154 idle windows |
-| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 10,728 and 7,816 slots near the ECOs' cones |
-| coverage | 90% of lines and branches | 99.88% and 99.45% (CI rehearsal, commit 2ce586b) |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 (CI rehearsal, commit 2ce586b) |
+| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 11,003 and 8,598 slots near the ECOs' cones; E1 moved 42 cells, B0 1 |
+| DRC, LVS, equivalence, gate-level bench | as in the sign-off command | its drc, lvs, equiv, rtl and gatesim checks passed in r20's run |
+| coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | both checks passed in r20's run; control mutants 94, 102 and 105 survive |
 
 Release 1.0's A0 (commit 2100d6a) was signed off with these figures,
 sign-off timing with extracted parasitics, 5% OCV and the clock
@@ -182,7 +184,8 @@ the nearest flop of its branch whose chain has room under the 1% balance,
 taking that flop's scan input and scan enable; the touched nets routed
 again, the patch's misses repaired to 10 ps above zero, the scan nets
 repaired with their case analysis lifted, and fill, DEF, netlist and GDS
-written. A forked or unbalanced chain, a flop off the chains, or a loop of
+written. The setup repair runs twice, the second pass from the first one's
+sizes. A forked or unbalanced chain, a flop off the chains, or a loop of
 repeaters stops the step. The match
 simulates both netlists with random values at four densities in eight
 rounds, moves old nets and loads to new functions, and builds the rest
@@ -196,36 +199,34 @@ again. String hashes are fixed, so a build repeats its patch exactly.
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
 on each ECO netlist against its patched RTL.
 
-The layouts of run r19, built by `make eco1 eco2` at commit 49e2d76 (flow
-extraction; ECO limits by `scripts/check_eco.py`; equivalence by the
-equivalence checker's job of `make equiv-eco`). ECO 2's layout was not
-finished: its match of B0's netlist against E1's mended the 302 register
-inputs that differ mostly two at a time, for 80 minutes, until a later
-round showed an input that still differed; its second attempt started over
-and was stopped.
+The layouts of run r20, built by `make eco1 eco2` on r20's A0 with the
+scripts of commit e915c60 (flow extraction; ECO limits by
+`scripts/check_eco.py`; equivalence by the equivalence checker's job of
+`make equiv-eco`):
 
 | figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
 |---|---|---|---|
-| instances added (patch + repair) | 300 each | **391 (385 + 6), open** | not built |
-| placed cells moved | 1% | 20 of 138,879 | |
-| setup at SS, func (flow) | 0 | +5.2 ps | |
-| hold at FF (flow) | 0 | +10.6 ps | |
-| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, farthest leaf buffer 77.7 um | |
-| scan chains | within 1% | 1,981 to 2,000 flops | |
-| equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT | |
+| instances added (patch + repair) | 300 each | **396 (382 + 14), open** | 134 (132 + 2) |
+| placed cells moved | 1% | 42 of 141,426 | 1 of 141,734 |
+| setup at SS, func (flow) | 0 | +9.9 ps | +6.3 ps |
+| hold at FF (flow) | 0 | +10.8 ps | +10.8 ps |
+| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, farthest leaf buffer 53.5 um | 14 on 7 leaves, farthest leaf buffer 31.6 um |
+| scan chains | within 1% | 1,981 to 2,000 flops | 1,981 to 2,000 flops |
+| equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT | EQUIVALENT |
+| own checks (scan shift, four-state reset, SLVT, clock gating) | pass | pass, SLVT 12.0% | pass, SLVT 12.1% |
 
 Still open for B0 and E1:
 
-- Neither has had a sign-off run on r19's layouts. A clean checkout's
+- Neither has had a sign-off run on r20's layouts. A clean checkout's
   `make signoff` runs three whole sign-off runs after the builds, each of
-  about 2.5 to 2.8 hours on 6 cores (r17, r18), and has not been run in one
-  piece.
-- ECO 1 adds 391 instances against 300 (`signoff/pending`). On release
+  about 2.5 to 2.8 hours on 6 cores, and has not been run in one piece.
+- ECO 1 adds 396 instances against 300 (`signoff/pending`). On release
   1.0's A0 it added 369 (368 by the patch), and its netlists proved equal by
-  sign-off gave 398 (r11 try 6) and 368 (r13 try 10); the count is the stall
-  logic's own (42 registers with their next-state logic, the lanes' answers
-  and the continuation pick, the refill's socket compares, copied enable
-  gates).
+  sign-off gave 398 (r11 try 6) and 368 (r13 try 10); on r20's first A0 the
+  patch held 371 and on the frozen one 383 (382 after the sweep). The count
+  is the stall logic's own (42 registers with their next-state logic, the
+  lanes' answers and the continuation pick, the refill's socket compares,
+  copied enable gates).
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
@@ -241,7 +242,7 @@ Still open for B0 and E1:
   collision count was removed when it stopped being observable.
 - The stream input's header and end queues are two copies of the same FIFO
   shape, and the two SRAM simulation models differ only in size.
-- Two control mutants survive (CI rehearsal at commit 2ce586b). Mutant 94
+- Three control mutants survive (r20's A0 run). Mutant 94
   (lane 3 loads its packet record's master when it does not retire)
   changes the posting only when three other lanes win one descriptor macro
   pair in the three cycles in which lane 3 writes its last descriptor, an
@@ -251,7 +252,12 @@ Still open for B0 and E1:
   registers that the core reads only after its synchronized request rises;
   back-to-back accesses, accesses in the first cycle after each reset and a
   reset in each cycle of the handshake are all in the bench and pass with
-  it.
+  it. Mutant 105 (lane 1's `complete` inverted) is new in r20's draw. Read
+  from the RTL, it changes the lane only if the packet's end record reaches
+  the lane while the lane's copy of the staging write pointer still lacks
+  the packet's last beat; the end record passes two more registers on its
+  way than the write pointer does, which seems to rule that out. This is
+  argued, not proved, and no test for it was added.
 - A0's chain file (`scan_chains.txt` beside its layout) lists each chain's
   members and length correctly but in the order of the first stitch, from
   before the clock tree step reordered each chain by clock leaf (found by
@@ -272,12 +278,18 @@ Still open for B0 and E1:
   every refused continuation to it.
 - The reset-entry case samples the ports 20 ps before the first edge after
   core_rst_n falls, in an RTL simulation without delays.
-- The rate cases run at four lanes only, since the bench is built at the
-  default LANES; the two-lane forms of the rate faults were not simulated.
-- ECO 1's new flops on r19's A0 hang on clock leaves whose buffers stand up
-  to 77.7 um away (58.1 um on release 1.0's A0, where sign-off measured
-  41.4 ps of clock slew at TT against 60); the slew of r19's layouts has
-  not been measured.
+- The bench is built at four lanes, so its rate cases run there only. A
+  scratch build at LANES = 2 (not committed) measured the alternating
+  1,500/64 mix at 1.042 cycles a beat and one 1,500-byte packet with one of
+  64 bytes at 1.033, against 1.0; the 1,500-byte run, the 64-byte rate and
+  the three-beat packets met their two-lane rates. At two lanes the single
+  short packet between long ones cannot fill the read cycles that the long
+  packet's lane leaves idle at each packet change, while the staging buffer
+  offers one read a cycle. This is open.
+- ECO 1's new flops on r20's A0 hang on clock leaves whose buffers stand up
+  to 53.5 um away (58.1 um on release 1.0's A0, where sign-off measured
+  41.4 ps of clock slew at TT against 60); the slew of r20's ECO layouts
+  has not been measured.
 - On release 1.0's B0 (r17, r18), mutant 17 survived the sign-off
   command's bench: it holds ECO 1's refill compare in `refill_now` at 1, so
   a refill of any socket counted in a refusing service wakes the refused
@@ -286,7 +298,7 @@ Still open for B0 and E1:
   (read from the RTL, not confirmed by a run of the mutant on that bench).
   The B0 bench with the probes (`make bench-b0`) killed it on a copy of
   release 1.0's B0 RTL with the mutant ("lane 0 served in cycle 47593
-  while parked", stress run with seed 2). The mutants of r19's B0 have not
+  while parked", stress run with seed 2). The mutants of r20's B0 have not
   been drawn.
 
 ## Layout of the repository
