@@ -1321,6 +1321,8 @@ module rxe_tb;
 
     case_three_beats(per_packet);
     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
+    if (per_packet > 2.0005)
+      model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
     case_late_continuation();
     finish_test(32'h0);
   endtask
