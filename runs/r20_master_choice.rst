@@ -174,7 +174,9 @@ the frames and workload runs::
     FIGURE cycles_per_beat_lane0 1.033
     ERROR ... 1.042 cycles a stream beat, one beat a cycle expected
 
-The alternating 1,500/64 mix, which at two lanes puts every long packet on
+The frames run passed at two lanes, its late-continuation case included;
+the workload run failed on the beat rate alone. The alternating 1,500/64
+mix, which at two lanes puts every long packet on
 lane 0, runs at 1.042 cycles a beat (1.198 on release 1.0's RTL). A lane
 leaves read cycles idle at each packet change and the staging buffer offers
 one read a cycle while the stream writes, so at two lanes the one short
@@ -184,8 +186,8 @@ A0 sign-off
 -----------
 
 A whole run, ``signoff run signoff/rxe.toml -j 6`` on r20's A0 with the
-sources of commit 5e82111 (its own ``--out``). A first run at 6b8f4d5 was
-stopped after 80 minutes: its pending list still held the three-beat row,
+sources of commit 5e82111 (its own ``--out``), started at 03:39. A first
+run at 6b8f4d5 was stopped after 78 minutes: its pending list still held the three-beat row,
 under which nothing fails now, and such a row fails the run. Its checks
 as they finished::
 
@@ -212,6 +214,17 @@ as they finished::
     PASS  gatesim      24 of 24 items passed, 4308 s
     PASS  mutants      2 of 2 items passed, 4721 s
     PASS  drc          3 of 3 items passed, 5342 s
+
+The clocks check had not finished when the run was stopped. Its port audit,
+one job a mode, started 66 minutes into the run and walked every port
+twice; the func mode's first pass took about 100 minutes, of which the 512
+bits each of m_axi_rd_rdata and s_axis_tdata took most (about seven to
+thirteen ports a minute against some hundred a minute on the write
+masters' outputs), and its second pass had just begun two hours after the
+audit started. In release 1.0's runs the whole sign-off took 2.5 to 2.8
+hours; why the audit is this slow on r19's and r20's RTL was not found.
+ir, routing, macros, levels, goals, faults and record had not reported, so
+the run has no verdict and r20's A0 is not signed off.
 
 Timing from the slack check's reports: setup +15.7 ps at SS (func) and
 +300.2 ps (shift), hold +28.7 ps at SS and +9.5 ps at FF (r19's A0: +18.1,

@@ -33,11 +33,17 @@ beat (Known weaknesses).
 Run r20 laid out this design with `make eco1 eco2`: A0 from synthesis to
 GDS at commit 6b8f4d5, where its netlist and routed database are frozen,
 then ECO 1 on A0's routed database and ECO 2 on ECO 1's, with the ECO
-scripts of commit e915c60. A whole sign-off run of A0 was started at commit 5e82111 (the sources of the freeze and the pending list without the three-beat row); its checks that had finished at the time of this commit passed, and its verdict is not recorded here. E1 and B0 cannot be signed
-off while ECO 1 adds 396 instances against 300 (`signoff/pending`).
-B0 is judged against E1's layout with one ECO's limits, as E1 is against
-A0's, so B0 is signed off only when E1 is as well. Neither ECO layout has
-had a whole sign-off run. The run is described in
+scripts of commit e915c60. **No revision of the current design is signed
+off.** A whole sign-off run of r20's A0 (the sources of commit 5e82111)
+passed every check that finished before it was stopped, but its clocks
+check was still in its second pass over the 2,664 ports, two hours after it
+began (a pass took about 100 minutes in the func mode, most of it on the
+512 bits each of m_axi_rd_rdata and s_axis_tdata), so the run has no
+verdict. Release 1.0's A0 is the last signed-off revision. E1 and B0 cannot
+be signed off while ECO 1 adds 396 instances against 300
+(`signoff/pending`). B0 is judged against E1's layout with one ECO's
+limits, as E1 is against A0's, so B0 is signed off only when E1 is as well.
+Neither ECO layout has had a whole sign-off run. The run is described in
 `runs/r20_master_choice.rst`.
 
 | item | state |
@@ -48,11 +54,11 @@ had a whole sign-off run. The run is described in
 | testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r20's A0 run), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's netlist (r20) |
 | mutants and coverage | run in CI; in r20's A0 run the mutants check passed with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
 | flow | synthesis to GDS with the final repair in about 12 minutes on 8 threads; ECO 1 in about 25 more (its match of 4,096 values a round), ECO 2 in about 15 |
-| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r20's A0: a whole run started at commit 5e82111; lock, size, structure, design, bench, coverage, crossings, grid, equiv, rtl, placement, parasitics, electrical, slack, corners, lvs, power, gatesim, mutants and drc passed, and the rest had not finished at the time of this commit |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r20's A0: a whole run at commit 5e82111's sources without a verdict: lock, size, structure, design, bench, coverage, crossings, grid, equiv, rtl, placement, parasitics, electrical, slack, corners, lvs, power, gatesim, mutants and drc passed; clocks had not finished its port audit when the run was stopped, and ir, routing, macros, levels, goals, faults and record had not reported |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; laid out in r20 (below): ECO 1 adds 396 instances (limit 300), ECO 2 134; both meet timing at the flow's extraction and are proved equal to their patched RTL |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r20's layouts |
 | hand-off views | `make views` writes and checks the views of A0 and B0; not built from r20's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commits 2ce586b (39 minutes) and 2bf07e1 (44 minutes); not rehearsed from a clean clone since r20's changes. On r20's build, each step of the flow part (`make ci-flow`: check-freeze, check-flow, check-bumps, both floorplan checks, early, the ECO room on the final layout, equivalence) passed one by one, and the sign-off command's design, bench, coverage and mutants checks passed in r20's A0 run |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit c76fbd6 in 49 minutes: the sign-off command's design, bench, coverage and mutants checks (control survivors 94, 102, 105), then the flow, the freeze hashes (the clean build reproduced A0's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change the frames run's three-beat check (back in the bench, `make bench` 12 of 12) and the documents |
 
 ## Release 1.0
 
@@ -90,9 +96,9 @@ to 56.0%.
 
 The netlist and routed database of A0 are frozen at commit 6b8f4d5 (run
 r20). The sha256 of its synthesized netlist, final DEF and GDS stand in
-`runs/a0_freeze.sha256`, and CI checks every build against them (`make
-check-freeze`); a build from a clean clone has not been compared with
-them since r20 (r19's freeze was reproduced by one). E1's and B0's layouts
+`runs/a0_freeze.sha256`. r20's build and a build from a clean clone (the
+CI rehearsal at commit c76fbd6) gave the same three files, and CI checks
+every build against them (`make check-freeze`). E1's and B0's layouts
 of r20 are built on that database. A0's RTL, constraints and flow scripts
 change only for a fault that a report or test shows, and any such change
 repeats the whole A0 sign-off.
@@ -268,6 +274,12 @@ Still open for B0 and E1:
   `rxe_scan_chains.txt` for A0 and B0 from such a trace (same members and
   lengths as A0's file, in shift order); A0's flow is frozen and its own
   file stays as it was.
+- The sign-off command's clocks check audits the ports one at a time in
+  each mode, in two passes. On r20's A0 the func mode's first pass took
+  about 100 minutes, mostly on the 512 bits each of m_axi_rd_rdata and
+  s_axis_tdata, and a whole run did not finish in nearly four hours, where
+  release 1.0's runs took 2.5 to 2.8. What in r19's and r20's RTL slows
+  the audit was not found.
 - The DRC deck ran on 150 of the die's 748 windows, as the sign-off command
   samples them; the other windows are not checked.
 - The late-continuation case bounds A's second-frame address at 8 cycles
