@@ -1,5 +1,5 @@
 r20: the lanes' choice of write master, A0 and both ECOs laid out again
-======================================================================
+=======================================================================
 
 Packets of three output beats ran at 2.356 cycles a packet with no write
 stall, against 2.0, after the other three mends of r19. A trace of the
@@ -220,11 +220,17 @@ one job a mode, started 66 minutes into the run and walked every port
 twice; the func mode's first pass took about 100 minutes, of which the 512
 bits each of m_axi_rd_rdata and s_axis_tdata took most (about seven to
 thirteen ports a minute against some hundred a minute on the write
-masters' outputs), and its second pass had just begun two hours after the
-audit started. In release 1.0's runs the whole sign-off took 2.5 to 2.8
+masters' outputs). When the run was stopped, at 3 hours 37 minutes, the
+second pass had covered 400 of the 2,664 ports in the func mode and 507 in
+the shift mode, two and a half hours after the audit started. In release 1.0's runs the whole sign-off took 2.5 to 2.8
 hours; why the audit is this slow on r19's and r20's RTL was not found.
 ir, routing, macros, levels, goals, faults and record had not reported, so
 the run has no verdict and r20's A0 is not signed off.
+
+A separate run of the checks that had not reported (``--only
+ir,routing,macros,levels,faults``, its own ``--out``) passed macros (11 of
+11 items) and was stopped with the whole run, before ir and routing had
+finished.
 
 Timing from the slack check's reports: setup +15.7 ps at SS (func) and
 +300.2 ps (shift), hold +28.7 ps at SS and +9.5 ps at FF (r19's A0: +18.1,
@@ -244,5 +250,13 @@ Not run
 
 No whole sign-off run was made on E1's or B0's layouts, and the hand-off
 views were not built from r20's layouts. The Murphi models were not run
-again. No CI rehearsal from a clean clone was made after r20's changes;
-each step of the flow part of CI was run on r20's build instead.
+again.
+
+The CI rehearsal (clean clone of commit c76fbd6, empty home folder, 49
+minutes) passed: the sign-off command's design, bench, coverage (99.88% of
+lines, 99.45% of branches) and mutants checks (30 of 30, 17 of 20 in
+control logic), then the flow, the freeze hashes (the clean build gave
+A0's frozen netlist, DEF and GDS), the floorplan, early, ECO room and
+equivalence checks. After it, the frames run's own check of the three-beat
+rate was put back (commit 114c1be), and ``make bench``, ``make bench-e1``
+and ``make bench-b0`` passed 12 of 12 each with it.

@@ -36,15 +36,16 @@ then ECO 1 on A0's routed database and ECO 2 on ECO 1's, with the ECO
 scripts of commit e915c60. **No revision of the current design is signed
 off.** A whole sign-off run of r20's A0 (the sources of commit 5e82111)
 passed every check that finished before it was stopped, but its clocks
-check was still in its second pass over the 2,664 ports, two hours after it
-began (a pass took about 100 minutes in the func mode, most of it on the
-512 bits each of m_axi_rd_rdata and s_axis_tdata), so the run has no
-verdict. Release 1.0's A0 is the last signed-off revision. E1 and B0 cannot
-be signed off while ECO 1 adds 396 instances against 300
-(`signoff/pending`). B0 is judged against E1's layout with one ECO's
-limits, as E1 is against A0's, so B0 is signed off only when E1 is as well.
-Neither ECO layout has had a whole sign-off run. The run is described in
-`runs/r20_master_choice.rst`.
+check was still in its second pass over the 2,664 ports (400 done in the
+func mode) when it was stopped, 3.6 hours in, so the run has no verdict. A
+pass took about 100 minutes in the func mode, most of it on the 512 bits
+each of m_axi_rd_rdata and s_axis_tdata. A separate run of the checks that
+had not reported passed macros and was stopped with it. Release 1.0's A0 is
+the last signed-off revision. E1 and B0 cannot be signed off while ECO 1
+adds 396 instances against 300 (`signoff/pending`). B0 is judged against
+E1's layout with one ECO's limits, as E1 is against A0's, so B0 is signed
+off only when E1 is as well. Neither ECO layout has had a whole sign-off
+run. The run is described in `runs/r20_master_choice.rst`.
 
 | item | state |
 |---|---|
@@ -54,7 +55,7 @@ Neither ECO layout has had a whole sign-off run. The run is described in
 | testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r20's A0 run), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's netlist (r20) |
 | mutants and coverage | run in CI; in r20's A0 run the mutants check passed with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
 | flow | synthesis to GDS with the final repair in about 12 minutes on 8 threads; ECO 1 in about 25 more (its match of 4,096 values a round), ECO 2 in about 15 |
-| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r20's A0: a whole run at commit 5e82111's sources without a verdict: lock, size, structure, design, bench, coverage, crossings, grid, equiv, rtl, placement, parasitics, electrical, slack, corners, lvs, power, gatesim, mutants and drc passed; clocks had not finished its port audit when the run was stopped, and ir, routing, macros, levels, goals, faults and record had not reported |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r20's A0: a whole run at commit 5e82111's sources without a verdict: lock, size, structure, design, bench, coverage, crossings, grid, equiv, rtl, placement, parasitics, electrical, slack, corners, lvs, power, gatesim, mutants and drc passed; clocks had not finished its port audit when the run was stopped, 3.6 hours in, and ir, routing, macros, levels, goals, faults and record had not reported; macros passed in a separate run |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; laid out in r20 (below): ECO 1 adds 396 instances (limit 300), ECO 2 134; both meet timing at the flow's extraction and are proved equal to their patched RTL |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r20's layouts |
 | hand-off views | `make views` writes and checks the views of A0 and B0; not built from r20's layouts |
@@ -105,11 +106,11 @@ repeats the whole A0 sign-off.
 
 ## Targets and measured results
 
-The current design's A0 (r20, frozen at commit 6b8f4d5), with timing from
-the sign-off command's slack check in its whole run of r20 (extracted
-parasitics, 5% OCV and the clock uncertainty) and from the flow's own
-extraction, in ps; the rates come from `make bench` on its RTL and the
-sign-off command's bench.
+These are the figures of the current design's A0 (r20, frozen at commit
+6b8f4d5). Timing comes from the sign-off command's slack check in r20's
+whole run (extracted parasitics, 5% OCV and the clock uncertainty) and
+from the flow's own extraction, in ps. The rates come from `make bench` on
+its RTL.
 
 | target | limit | measured, r20 |
 |---|---|---|
@@ -127,7 +128,8 @@ sign-off command's bench.
 | clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 154 idle windows |
 | room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 11,003 and 8,598 slots near the ECOs' cones; E1 moved 42 cells, B0 1 |
 | DRC, LVS, equivalence, gate-level bench | as in the sign-off command | its drc, lvs, equiv, rtl and gatesim checks passed in r20's run |
-| coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control logic | both checks passed in r20's run; control mutants 94, 102 and 105 survive |
+| coverage | 90% of lines and branches | 99.88% (1,682 of 1,684) and 99.45% (717 of 721), CI rehearsal at c76fbd6 |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 17 of 20 (survivors 94, 102, 105), CI rehearsal at c76fbd6 |
 
 Release 1.0's A0 (commit 2100d6a) was signed off with these figures,
 sign-off timing with extracted parasitics, 5% OCV and the clock
@@ -262,8 +264,11 @@ Still open for B0 and E1:
   from the RTL, it changes the lane only if the packet's end record reaches
   the lane while the lane's copy of the staging write pointer still lacks
   the packet's last beat; the end record passes two more registers on its
-  way than the write pointer does, which seems to rule that out. This is
-  argued, not proved, and no test for it was added.
+  way than the write pointer does, which seems to rule that out. The
+  coverage check agrees: the two lines that such a case would run
+  (`rtl/rxe_lane.sv`, the out_ready update of a known but incomplete
+  packet) are the only lines the bench never reaches. This is argued, not
+  proved, and no test for it was added.
 - A0's chain file (`scan_chains.txt` beside its layout) lists each chain's
   members and length correctly but in the order of the first stitch, from
   before the clock tree step reordered each chain by clock leaf (found by
@@ -277,7 +282,7 @@ Still open for B0 and E1:
 - The sign-off command's clocks check audits the ports one at a time in
   each mode, in two passes. On r20's A0 the func mode's first pass took
   about 100 minutes, mostly on the 512 bits each of m_axi_rd_rdata and
-  s_axis_tdata, and a whole run did not finish in nearly four hours, where
+  s_axis_tdata, and a whole run did not finish in 3.6 hours, where
   release 1.0's runs took 2.5 to 2.8. What in r19's and r20's RTL slows
   the audit was not found.
 - The DRC deck ran on 150 of the die's 748 windows, as the sign-off command
