@@ -16,10 +16,12 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 all: gds
 
-# a stage reruns when the hash of its inputs changes, not when a file is merely touched
+# a stage reruns when the hash of its inputs changes, not when a file is merely touched; a setting that
+# the recipe passes on its command line is given as the argument and recorded with the hashes
 define inputs_hash
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
+	$(if $(1),@echo "setting $(1)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

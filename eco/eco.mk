@@ -62,7 +62,7 @@ $(1)/synth.v: $(1)/synth.inputs | $(ECO_BUILD)/$(2)/design.json
 	$$(SYNTH_RUN) $(1) constraints/rxe.sdc $$$$(jq -r '.files[]' $(ECO_BUILD)/$(2)/design.json) 2>&1 | tee $(1)/synth.log
 
 $(1)/patch.inputs: $(1)/synth.v $(3)/6_final.odb scripts/eco_match.py FORCE
-	$$(inputs_hash)
+	$$(call inputs_hash,width $(5))
 
 $(1)/patch.txt: $(1)/patch.inputs
 	$$(PYTHON) scripts/eco_match.py --liberty $$(ECO_LIBERTY) --old $(3)/6_final.v --new $(1)/synth.v \
