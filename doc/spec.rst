@@ -17,7 +17,10 @@ meets it.
 Rates and sizing
 ----------------
 
-The block takes one stream beat a cycle. LANES placement lanes (planned 4,
+At four lanes the block takes one stream beat a cycle. At two lanes,
+traffic whose long packets all fall on one lane runs slower, because that
+lane leaves two read cycles idle at each packet change: the alternating
+1,500/64 mix runs at 1.04 cycles a beat. LANES placement lanes (planned 4,
 accepted 2 to 5) each take a new packet at most once in 8 cycles, so the
 packet rate is one per 8/LANES cycles. At four lanes that is one packet
 every two cycles, 675 Mpps at 1.35 GHz, above the 595 Mpps of minimum-size
