@@ -1226,7 +1226,6 @@ module rxe_tb;
     rxe_packet cut;
     rxe_packet starved[$];
     rxe_packet refed;
-    real per_packet;
     int dropped_before;
 
     set_slaves(1000, 10, 30, 10, 30);
@@ -1319,50 +1318,102 @@ module rxe_tb;
     if (refed.state != PACKET_POSTED || refed.frames_used != 2)
       model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
 
-    case_three_beats(per_packet);
-    $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
-    if (per_packet > 2.0005)
-      model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
     case_late_continuation();
     finish_test(32'h0);
   endtask
 
-  // three-beat packets with no write stall, at the full rate of one packet every two cycles
+  // packets of three output beats with no write stall run at one packet every two cycles from any start state; sockets
+  // 0 to 15 carry the set-up traffic of each start, sockets 48 to 63 the measured groups
+  task automatic test_three_beats();
+    real per_packet;
+
+    set_slaves(1000, 10, 30, 10, 30);
+    for (int s = 0; s < 16; s++)
+      configure(s, model.random_config(s % 4, (s % 2) * 63, 6, 6, 16));
+    set_enables(64'h0000_FFFF);
+    wait_cycles(800);
+    case_three_beats(per_packet);
+    $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
+    if (per_packet > 2.0005)
+      model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
+    finish_test(32'h0);
+  endtask
+
+  // three-beat packets with no write stall, at the full rate of one packet every two cycles from any start state
+  localparam int THREE_BEAT_STARTS = 8;
+
   task automatic case_three_beats(output real worst);
     int lengths[3] = '{66, 90, 128};
     rxe_packet packets[$];
+    int slow = 0;
+    int groups = 0;
 
     worst = 0.0;
-    set_slaves(1000, 40, 40, 10, 30);
     for (int s = 48; s < 64; s++)
-      configure(s, model.random_config(0, 63, 6, 6, 16));
+      configure(s, model.random_config(0, 63, 6, 6, 8));
     set_enables(model.enable_bits | 64'hFFFF << 48);
+    set_three_beat_slaves();
     wait_cycles(800);
     for (int s = 48; s < 64; s++)
       model.sockets[s].strict = 1'b1;
 
-    for (int pass = 0; pass < 2; pass++) begin
-      foreach (lengths[l]) begin
-        real per_packet;
-        packets.delete();
-        for (int i = 0; i < 1200; i++) begin
-          packets.push_back(make(48 + i % 16, lengths[l]));
-          send(packets[i]);
+    for (int start = 1; start <= THREE_BEAT_STARTS; start++) begin
+      three_beat_start(start);
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (lengths[l]) begin
+          real per_packet;
+          packets.delete();
+          for (int i = 0; i < 1200; i++) begin
+            packets.push_back(make(48 + i % 16, lengths[l]));
+            send(packets[i]);
+          end
+          wait_stream(20000);
+          per_packet = rate(packets, 200, 1100, 1'b0);
+          $display("three-beat packets of %0d bytes, start seed %0d, pass %0d: %0.4f cycles a packet", lengths[l],
+                   start, pass, per_packet);
+          groups++;
+          if (per_packet > 2.0005)
+            slow++;
+          if (per_packet > worst)
+            worst = per_packet;
         end
-        wait_stream(20000);
-        per_packet = rate(packets, 100, packets.size() - 1, 1'b0);
-        $display("three-beat packets of %0d bytes, pass %0d: %0.3f cycles a packet", lengths[l], pass, per_packet);
-        if (per_packet > worst)
-          worst = per_packet;
+        if (pass == 0)
+          wait_cycles(1500);
       end
-      if (pass == 0) begin
-        wait_quiet(20000);
-        wait_cycles(1000);
-      end
+      checkpoint($sformatf("three-beat packets, start seed %0d", start));
     end
-    checkpoint("three-beat packets");
+    $display("three-beat groups above 2.0005 cycles a packet: %0d of %0d", slow, groups);
     for (int s = 48; s < 64; s++)
       model.sockets[s].strict = 1'b0;
+  endtask
+
+  // R 1 cycle after its AR and B 40 cycles after the burst's last W beat, because an agent raises a response in the
+  // cycle after its latency has run out
+  function automatic void set_three_beat_slaves();
+    set_slaves(1000, 39, 39, 0, 0);
+  endfunction
+
+  // set-up traffic drawn from its own seed on the frames run's sockets 0 to 15, while W stalls on either master come
+  // and go. The groups follow once it has been taken, so each start has the lanes last on different masters and
+  // bursts queued
+  task automatic three_beat_start(int start_seed);
+    rxe_random draw = new(64'(start_seed));
+    int count = draw.range(4, 40);
+    int stalls = 0;
+
+    repeat (count)
+      send(make(draw.below(16), draw.chance(500) ? draw.range(1, 128) : draw.range(129, 1600)));
+    while (!stream.idle()) begin
+      int hold = draw.range(8, 64);
+      for (int m = 0; m < 2; m++)
+        writes[m].w_ready_permille = draw.chance(500) ? 1000 : draw.range(200, 900);
+      if (writes[0].w_ready_permille < 1000 || writes[1].w_ready_permille < 1000)
+        stalls++;
+      for (int i = 0; i < hold && !stream.idle(); i++)
+        @(posedge core_clk);
+    end
+    set_three_beat_slaves();
+    $display("start seed %0d: %0d set-up packets, %0d stall periods", start_seed, count, stalls);
   endtask
 
   // continuation behind a long dropped packet
@@ -2367,6 +2418,7 @@ module rxe_tb;
         test_rings();
       end
       "frames": test_frames();
+      "three_beats": test_three_beats();
       "lifecycle": test_lifecycle();
       "errors": test_errors();
       "stress": test_stress();
@@ -2382,6 +2434,7 @@ module rxe_tb;
     case (test_name)
       "workload": return 200;
       "refill", "stress": return 150;
+      "three_beats": return 200;
       default: return 100;
     endcase
   endfunction
