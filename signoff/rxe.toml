@@ -1,7 +1,7 @@
 include = ["signoff/rxe.limits.toml", "signoff/rxe.bumps.toml", "signoff/rxe.$variant.toml"]
 name = "rxe-$variant"
 design = "$sources/design.json"
-patience = 3
+patience = 5
 
 # a0 is the frozen base, e1 adds the continuation stall, b0 adds the completion priority as well
 [vars]
