@@ -42,7 +42,6 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=frames",
-      "+test=three_beats",
       "+test=rings",
       "+test=backlog",
       "+test=refill",

@@ -1067,9 +1067,9 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    stall_recover(32);
 +    case_stall_disabled(32);
 +
-     case_late_continuation();
-     finish_test(32'h0);
-   endtask
+     case_three_beats(per_packet);
+     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
+     if (per_packet > 2.0005)
 @@ -2170,6 +2929,8 @@
        end
      $display("core reset during an access: %0d ended OKAY, %0d with PSLVERR", okay, refused);

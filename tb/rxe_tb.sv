@@ -1226,6 +1226,7 @@ module rxe_tb;
     rxe_packet cut;
     rxe_packet starved[$];
     rxe_packet refed;
+    real per_packet;
     int dropped_before;
 
     set_slaves(1000, 10, 30, 10, 30);
@@ -1318,24 +1319,11 @@ module rxe_tb;
     if (refed.state != PACKET_POSTED || refed.frames_used != 2)
       model.fail($sformatf("%s posted in %0d frames after the refill", model.describe(refed), refed.frames_used));
 
-    case_late_continuation();
-    finish_test(32'h0);
-  endtask
-
-  // packets of three output beats with no write stall run at one packet every two cycles from any start state; sockets
-  // 0 to 15 carry the set-up traffic of each start, sockets 48 to 63 the measured groups
-  task automatic test_three_beats();
-    real per_packet;
-
-    set_slaves(1000, 10, 30, 10, 30);
-    for (int s = 0; s < 16; s++)
-      configure(s, model.random_config(s % 4, (s % 2) * 63, 6, 6, 16));
-    set_enables(64'h0000_FFFF);
-    wait_cycles(800);
     case_three_beats(per_packet);
     $display("FIGURE cycles_per_packet_three_beats %0.3f", per_packet);
     if (per_packet > 2.0005)
       model.fail($sformatf("three-beat packets at %0.3f cycles a packet with no write stall, 2.0 expected", per_packet));
+    case_late_continuation();
     finish_test(32'h0);
   endtask
 
@@ -2418,7 +2406,6 @@ module rxe_tb;
         test_rings();
       end
       "frames": test_frames();
-      "three_beats": test_three_beats();
       "lifecycle": test_lifecycle();
       "errors": test_errors();
       "stress": test_stress();
@@ -2434,7 +2421,7 @@ module rxe_tb;
     case (test_name)
       "workload": return 200;
       "refill", "stress": return 150;
-      "three_beats": return 200;
+      "frames": return 200;
       default: return 100;
     endcase
   endfunction
