@@ -38,8 +38,10 @@ bytes that spread over three output beats load both masters fully at one
 packet every two cycles, with no room for a bubble. This is a limit of the
 block: such traffic runs below the full packet rate whenever a write master
 stalls. With no stall it reaches the full rate only while the lanes share
-the packets evenly between the masters, which the lanes' choice of master
-(Placement lanes) is built to do.
+the packets evenly between the masters and each master's W order follows
+the order in which the beats are read. The lanes' choice of master and the
+grant of a burst after its first read (Placement lanes) are built to keep
+both.
 
 A lane reads at most one beat a cycle, and it leaves at least two read
 cycles idle at each packet change: the one after the last read of the packet
@@ -269,19 +271,19 @@ replaces it on every doorbell for an enabled socket.
 Placement lanes
 ~~~~~~~~~~~~~~~
 
-A lane holds its current packet and one waiting packet. It starts the waiting
-packet when the current one has read all its beats and at least 8 cycles have
-passed since its last start. A packet whose bursts, descriptors and end are
-settled starts its successor in the cycle its last read is granted, and the
-successor's first read can be granted two cycles later. When it starts a
-packet, it takes the write master with the smaller load, and every burst of
-the packet goes there. A master's load is its W beats granted and not yet
-sent (``w_queued``) plus four for each lane that is placing a packet on it.
-A lane places a packet from the cycle after its start until it retires it,
-and a tie goes to master 0. The lanes are counted because a packet's first
-burst is granted a few cycles after its start: lanes that start close
-together would otherwise see the same queues, choose the same master and
-leave the other idle.
+A lane holds its current packet and one waiting packet. It starts the
+waiting packet when the current one has read all its beats and at least 8
+cycles have passed since its last start. A packet whose bursts are raised
+and whose descriptors and end are settled starts its successor in the cycle
+its last read is granted, and the successor's first read can be granted two
+cycles later. When it starts a packet, it takes the write master with the
+smaller load, and every burst of the packet goes there. A master's load is
+its W beats granted and not yet sent (``w_queued``) plus four for each lane
+that is placing a packet on it. A lane places a packet from the cycle after
+its start until it retires it, and a tie goes to master 0. The lanes are
+counted because a packet's first burst is granted a few cycles after its
+start: lanes that start close together would otherwise see the same queues,
+choose the same master and leave the other idle.
 
 The lane reads its packet's beats in order as they are written, and rotates
 them by r = H mod 64 in two stages (8-byte steps, then bytes). Output beat k
@@ -295,10 +297,21 @@ output FIFO of four beats, so staging reads do not wait for W while it has
 room.
 
 A burst covers up to eight output beats whose input beats are written, and
-never crosses a frame end. A lane has one AW request pending at a time and
-issues the next as soon as it is granted. When a frame fills and the packet
-has more bytes, the lane asks the allocator for a continuation frame. If
-none is granted it discards the rest of its packet.
+never crosses a frame end. A lane holds two AW requests, the one offered to
+its master and a spare behind it. It raises a burst whenever one of them is
+free, at most every second cycle, so a packet can retire while its last
+bursts still wait for their grants. The master takes the offered burst only
+once its first beat has been read from the staging buffer, or while the lane
+is still reading an earlier burst. A master fixes its W order at the grant
+and the reads follow the stream's order, so a burst granted ahead of its
+data would hold the W channel while other lanes' beats wait. A master with
+no burst granted and none waiting for W takes a burst without this
+condition, which keeps the first write latency given under Data flow. An
+output beat that holds only bytes of the input beat before it needs no
+staging read, and it leaves for the rotator in the cycle its burst is
+raised. When a frame fills and the packet has more bytes, the lane asks the
+allocator for a continuation frame. If none is granted it discards the rest
+of its packet.
 
 Let F be the number of output beats that the packet's frames up to the
 current one hold. The lane raises its request (``cont_req``) at most four
@@ -326,8 +339,10 @@ packet's last descriptor, it rewrites the upper half of the packet's first
 entry with the packet record (master, burst count target, frame count,
 truncated and error flags).
 
-Each lane counts the bursts it has issued on each master, modulo 256, and
-stalls a new burst while 127 of them lack a write response.
+Each lane counts the bursts granted to it on each master, modulo 256, and
+stalls a new burst while 127 of them, its waiting requests included, lack a
+write response. The burst count target of a packet record includes the
+requests still waiting when the packet retires.
 
 Write masters
 ~~~~~~~~~~~~~

@@ -191,6 +191,7 @@ module rxe #(
   logic [LANES-1:0]             aw_master;
   logic [LANES-1:0][63:0]       aw_addr;
   logic [LANES-1:0][2:0]        aw_len;
+  logic [LANES-1:0]             aw_started;
   logic [1:0][LANES-1:0]        aw_gnt;
   logic [LANES-1:0]             w_valid;
   logic [LANES-1:0]             w_master;
@@ -478,6 +479,7 @@ module rxe #(
       .aw_master        (aw_master[i]),
       .aw_addr          (aw_addr[i]),
       .aw_len           (aw_len[i]),
+      .aw_started       (aw_started[i]),
       .aw_gnt           ({aw_gnt[1][i], aw_gnt[0][i]}),
       .w_valid          (w_valid[i]),
       .w_master         (w_master[i]),
@@ -573,6 +575,7 @@ module rxe #(
       .aw_master       (aw_master),
       .aw_addr         (aw_addr),
       .aw_len          (aw_len),
+      .aw_started      (aw_started),
       .aw_gnt          (aw_gnt[j]),
       .w_valid         (w_valid),
       .w_master        (w_master),

@@ -43,6 +43,7 @@ module rxe_lane #(
   output logic               aw_master,
   output logic [63:0]        aw_addr,
   output logic [2:0]         aw_len,
+  output logic               aw_started,
   input  logic [1:0]         aw_gnt,
   output logic               w_valid,
   output logic               w_master,
@@ -321,6 +322,19 @@ module rxe_lane #(
   logic [4:0]      frame_index;
   logic            offset_advance;
   logic            aw_taken;
+  logic            aw_room;
+  logic            spare_valid;
+  logic            spare_master;
+  logic [63:0]     spare_addr;
+  logic [2:0]      spare_len;
+  logic            raise_master;
+  logic [2:0]      raise_len;
+  logic [2:0]      raised_len;
+  logic            raise_to_head;
+  logic            raise_to_spare;
+  logic            spare_to_head;
+  logic [1:0][1:0] waiting_bursts;
+  logic [2:0]      unread_bursts;
 
   logic            fresh_raise;
   logic            fresh_pair;
@@ -356,10 +370,11 @@ module rxe_lane #(
   assign placing_master = master;
   assign burst_room = burst_count != 3'd4;
   assign aw_taken = aw_req & aw_gnt[aw_master];
+  assign aw_room = ~spare_valid | aw_taken;
 
   // first burst, one or two beats, straight from the start registers
   assign fresh_pair = (headroom_beats != frame_last_beat) & (current.single ? single_two : (written[9:1] != 9'd0));
-  assign fresh_raise = current_valid & fresh & (written != 10'd0) & ~stall[fresh_master] & burst_room;
+  assign fresh_raise = current_valid & fresh & (written != 10'd0) & ~stall[fresh_master] & burst_room & aw_room;
 
   // later bursts, up to eight beats that are ready and inside the frame
   assign left = out_ready - aw_next;
@@ -377,41 +392,72 @@ module rxe_lane #(
       general_end = aw_step_end;
   end
 
-  // the first burst may run ahead of the tracked count, so compare rather than test the difference
-  assign general_raise = current_valid & ~fresh & ~aw_req & ~stall[master] & burst_room
+  // the first burst may run ahead of the tracked count, so compare rather than test the difference.
+  // the offset of a raise is ready two cycles after the raise before
+  assign general_raise = current_valid & ~fresh & aw_room & ~offset_advance & ~stall[master] & burst_room
                        & (out_ready > aw_next) & (frame_left != 9'd0);
   assign raise = fresh_raise | general_raise;
+  assign raise_master = fresh ? fresh_master : master;
+  assign raise_len = fresh ? {2'd0, fresh_pair} : general_len;
 
   assign switch_frame = current_valid & ~fresh & (aw_next == frame_end) & next_valid & desc_done;
+
+  // address requests, the one offered to the master and a spare behind it, so that the lane can raise its
+  // next burst while the master waits for the first beat of the one before
+  assign raise_to_head = raise & (~aw_req | aw_taken) & ~spare_valid;
+  assign raise_to_spare = raise & ~raise_to_head;
+  assign spare_to_head = aw_taken & spare_valid;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++)
+      waiting_bursts[m] = 2'(aw_req & (aw_master == 1'(m))) + 2'(spare_valid & (spare_master == 1'(m)));
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       aw_req <= 1'b0;
       aw_master <= 1'b0;
       aw_len <= '0;
+      spare_valid <= 1'b0;
+      spare_master <= 1'b0;
+      spare_len <= '0;
+      raised_len <= '0;
       bursts <= '0;
       stall <= '0;
     end
     else begin
-      if (raise) begin
-        aw_req <= 1'b1;
-        aw_master <= fresh ? fresh_master : master;
-        aw_len <= fresh ? {2'd0, fresh_pair} : general_len;
+      aw_req <= raise_to_head | spare_to_head | (aw_req & ~aw_taken);
+      spare_valid <= raise_to_spare | (spare_valid & ~aw_taken);
+      if (spare_to_head) begin
+        aw_master <= spare_master;
+        aw_len <= spare_len;
       end
-      else if (aw_taken) begin
-        aw_req <= 1'b0;
+      else if (raise_to_head) begin
+        aw_master <= raise_master;
+        aw_len <= raise_len;
       end
+      if (raise_to_spare) begin
+        spare_master <= raise_master;
+        spare_len <= raise_len;
+      end
+      if (raise)
+        raised_len <= raise_len;
       if (aw_taken)
         bursts[aw_master] <= bursts[aw_master] + 8'd1;
-      // one grant can land after the sample, so stop one short of 127 outstanding
+      // one grant can land after the sample, so stop one short of 127 outstanding, waiting requests included
       for (int m = 0; m < 2; m++)
-        stall[m] <= 8'(bursts[m] - responses[m]) >= 8'd126;
+        stall[m] <= 8'(bursts[m] - responses[m]) + {6'd0, waiting_bursts[m]} >= 8'd126;
     end
   end
 
-  always_ff @(posedge gated_clk)
-    if (raise)
+  always_ff @(posedge gated_clk) begin
+    if (spare_to_head)
+      aw_addr <= spare_addr;
+    else if (raise_to_head)
       aw_addr <= aw_frame | {52'd0, aw_offset, 6'd0};
+    if (raise_to_spare)
+      spare_addr <= aw_frame | {52'd0, aw_offset, 6'd0};
+  end
 
   always_ff @(posedge gated_clk) begin
     if (load) begin
@@ -438,7 +484,7 @@ module rxe_lane #(
         frame_index <= frame_index + 5'd1;
       end
       else if (offset_advance) begin
-        aw_offset <= aw_offset + {3'd0, aw_len} + 6'd1;
+        aw_offset <= aw_offset + {3'd0, raised_len} + 6'd1;
       end
     end
   end
@@ -621,11 +667,12 @@ module rxe_lane #(
                    & (current.last_known | (read_index_next < in_ready));
 
   assign flush_issue = current_valid & ~fresh & ~rd_req & this_flush & ~flush_done
-                     & (read_index < aw_next) & credit_one;
+                     & ((read_index < aw_next) | general_raise) & credit_one;
   assign discard_issue = current_valid & ~fresh & ~rd_req & refused
                        & (read_index >= frame_end) & (read_index < in_ready);
   assign token = (rd_req & rd_gnt) | flush_issue;
-  assign token_burst_last = burst_beat == burst_len[burst_read];
+  // a closing beat can leave in the cycle its burst is raised, before the length is stored
+  assign token_burst_last = burst_beat == ((burst_count == 3'd0) ? general_len : burst_len[burst_read]);
 
   assign reads_done = current.last_known & ~rd_req & (read_index == current.in_beats)
                     & (flush_done | refused | (current.out_beats == current.in_beats));
@@ -703,6 +750,12 @@ module rxe_lane #(
   always_ff @(posedge gated_clk)
     if (raise)
       burst_len[burst_write] <= fresh ? {2'd0, fresh_pair} : general_len;
+
+  // the offered request is the oldest one waiting, so its first beat is read once fewer bursts lack a read
+  // than are waiting. the master fixes its w order at the grant, and a burst granted ahead of its data would
+  // hold w
+  assign unread_bursts = burst_count - 3'(burst_beat != 3'd0);
+  assign aw_started = {2'd0, aw_req} + {2'd0, spare_valid} > unread_bursts;
 
   // rotation and output fifo
 
@@ -830,8 +883,8 @@ module rxe_lane #(
   logic settled;
   logic last_read;
 
-  // the last burst counts as done in the cycle its grant is seen, a cycle before the request drops
-  assign aw_done = (~aw_req | aw_taken) & (aw_next == (refused ? frame_end : current.out_beats));
+  // the last bursts may still wait for their grants, which the record's target counts
+  assign aw_done = aw_next == (refused ? frame_end : current.out_beats);
 
   // every term holds once true, so the slot load sees registers and the last read's grant alone
   assign retire = finished | (last_read & rd_gnt);
@@ -862,7 +915,7 @@ module rxe_lane #(
     if (retire) begin
       record_socket <= current.socket;
       record_master <= master;
-      record_target <= bursts[master];
+      record_target <= bursts[master] + {6'd0, waiting_bursts[master]};
       record_frames <= frame_index + 5'd1;
       record_truncated <= current.truncated | refused;
       record_error <= current.error;
@@ -871,7 +924,7 @@ module rxe_lane #(
 
   assign gate_enable = ~rst_n | start_valid | end_lane_valid | cont_done | dq_credit
                      | current_valid | waiting_valid | end_held | credit_back | cont_answer
-                     | (gap != 3'd0) | (credits != TOKEN_CREDITS) | flush_token | aw_req | cont_req
+                     | (gap != 3'd0) | (credits != TOKEN_CREDITS) | flush_token | aw_req | spare_valid | cont_req
                      | discard_valid | record_hold | ~dq_empty;
 
   always_ff @(posedge gated_clk) begin

@@ -10,6 +10,7 @@ module rxe_wr_master #(
   input  logic [LANES-1:0]         aw_master,
   input  logic [LANES-1:0][63:0]   aw_addr,
   input  logic [LANES-1:0][2:0]    aw_len,
+  input  logic [LANES-1:0]         aw_started,
   output logic [LANES-1:0]         aw_gnt,
   input  logic [LANES-1:0]         w_valid,
   input  logic [LANES-1:0]         w_master,
@@ -80,6 +81,7 @@ module rxe_wr_master #(
   logic               aw_load;
   logic               aw_hold_valid;
   logic               order_room;
+  logic               w_idle;
   logic [2:0]         pick_source;
   logic [2:0]         pick_id;
   logic [63:0]        pick_addr;
@@ -88,11 +90,12 @@ module rxe_wr_master #(
   logic [2:0]         granted_source;
   logic [2:0]         granted_len;
 
-  // a lane drops its request at the edge after it sees the grant, so it is ignored for that cycle.
+  // a lane changes its request at the edge after it sees the grant, so it is ignored for that cycle.
   // the completion writer already shows its next write in that cycle, so its request is not masked.
+  // a lane's burst waits for its first beat to be read, unless the master has nothing else to send
   always_comb begin
     for (int i = 0; i < LANES; i++)
-      request[i] = aw_req[i] & (aw_master[i] == 1'(MASTER)) & ~granted[i];
+      request[i] = aw_req[i] & (aw_started[i] | w_idle) & (aw_master[i] == 1'(MASTER)) & ~granted[i];
     request[LANES] = cmp_aw_req & (cmp_aw_master == 1'(MASTER));
   end
 
@@ -231,6 +234,7 @@ module rxe_wr_master #(
   // a grant reaches the order queue a cycle later, so one entry is kept for it
   assign order_room = order_count < 5'(ORDER_DEPTH - 1);
   assign order_push = |granted;
+  assign w_idle = (order_count == 5'd0) & ~(|granted);
 
   always_comb begin
     for (int i = 0; i < LANES; i++)
