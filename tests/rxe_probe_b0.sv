@@ -18,7 +18,10 @@ module rxe_probe_b0;
   for (genvar m = 0; m < 2; m++) begin : g_master
     always @* begin
       rxe_tb.probe_wr_rst_n[m] = rxe_tb.dut.g_wr[m].u_wr_master.rst_n;
-      rxe_tb.probe_aw_req[m] = 8'(rxe_tb.dut.g_wr[m].u_wr_master.aw_req);
+      // a lane's request counts at the master only once its burst is offered
+      rxe_tb.probe_aw_req[m] = 8'(rxe_tb.dut.g_wr[m].u_wr_master.aw_req
+                                  & (rxe_tb.dut.g_wr[m].u_wr_master.aw_started
+                                     | {4{rxe_tb.dut.g_wr[m].u_wr_master.w_idle}}));
       rxe_tb.probe_aw_master[m] = 8'(rxe_tb.dut.g_wr[m].u_wr_master.aw_master);
       rxe_tb.probe_cmp_aw_req[m] = rxe_tb.dut.g_wr[m].u_wr_master.cmp_aw_req;
       rxe_tb.probe_cmp_aw_master[m] = rxe_tb.dut.g_wr[m].u_wr_master.cmp_aw_master;
