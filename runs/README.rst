@@ -220,3 +220,13 @@ area reported by the stage, in um2.
      - 0
      - 0 (sampled DRC windows)
      - 
+   * - `r21 <r21_grant_after_read.rst>`_
+     - 70b874a (A0)
+     - a write master grants a burst once its first beat is read (three-beat rate 2.000 from eight start states); A0 to GDS; A0's sign-off checks in three parts
+     - 120,262 (A0, size check)
+     - A0 +7.7 / +283.6 (sign-off, SS); A0 +4.0 (flow)
+     - 0
+     - A0 +28.6 SS, +11.7 FF (sign-off); +11.8 FF (flow)
+     - 0
+     - 0 (sampled DRC windows)
+     - 23,299 (sign-off placement check)

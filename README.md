@@ -9,9 +9,9 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r20_a0_final.png" width="280" alt="final layout of rxe A0, run r20">
+<img src="runs/r21_a0_final.png" width="280" alt="final layout of rxe A0, run r21">
 
-*Final layout of A0, run r20 (commit 6b8f4d5), drawn with its signal wires
+*Final layout of A0, run r21 (commit 70b874a), drawn with its signal wires
 by `make picture` and scaled to half size: staging wall on the west, fill
 cache in the north band, ring state macro below the north-east keep-out,
 completion macros in the south-east, lanes in the centre.*
@@ -19,45 +19,56 @@ completion macros in the south-east, lanes in the centre.*
 ## Status
 
 The design holds mends of the four faults that tests showed in the RTL of
-release 1.0 (below), each with a test in the bench that fails on release
-1.0's RTL: continuation requests raised late behind a long dropped packet,
-the core's readies and valids still high at the first edge after
+release 1.0 (below), each with a test in the bench that fails on the RTL
+before its mend: continuation requests raised late behind a long dropped
+packet, the core's readies and valids still high at the first edge after
 core_rst_n falls, one lane carrying every long packet below one beat a
 cycle, and packets of three output beats below the packet rate with no
-write stall. The last is mended by the lanes' choice of write master, which
-now weighs the lanes already placing a packet on each master
-(specification, Placement lanes). The bench passes all four at four lanes.
+write stall. The three-beat case runs its traffic from eight start states
+left by seeded set-up traffic, and it failed on the RTL of r20 (9 of 48
+groups above 2.0005 cycles a packet, worst 2.043). Its mend is the rule that
+a write master grants a lane's burst only once the burst's first beat has
+been read from the staging buffer, so each master's W order follows the
+data, with a spare address request in each lane that keeps the lanes at one
+packet every 8 cycles (specification, Placement lanes). The bench passes all
+four at four lanes, on A0's, E1's and B0's RTL.
 
-Run r20 laid out this design with `make eco1 eco2`: A0 from synthesis to
-GDS at commit 6b8f4d5, where its netlist and routed database are frozen,
-then ECO 1 on A0's routed database and ECO 2 on ECO 1's, with the ECO
-scripts of commit e915c60. **No revision of the current design is signed
-off.** A whole sign-off run of r20's A0 (the sources of commit 5e82111)
-passed every check that finished before it was stopped, but its clocks
-check was still in its second pass over the 2,664 ports (400 done in the
-func mode) when it was stopped, 3.6 hours in, so the run has no verdict. A
-pass took about 100 minutes in the func mode, most of it on the 512 bits
-each of m_axi_rd_rdata and s_axis_tdata. A separate run of the checks that
-had not reported passed macros and was stopped with it. Release 1.0's A0 is
-the last signed-off revision. E1 and B0 cannot be signed off while ECO 1
-adds 396 instances against 300 (`signoff/pending`). B0 is judged against
-E1's layout with one ECO's limits, as E1 is against A0's, so B0 is signed
-off only when E1 is as well. Neither ECO layout has had a whole sign-off
-run. The run is described in `runs/r20_master_choice.rst`.
+Run r21 laid out A0 of this design from synthesis to GDS at commit 70b874a,
+where its netlist and routed database are frozen. **No revision of the
+current design is signed off**, since none has had a whole sign-off run.
+The sign-off command ran on r21's A0 in three parts side by side
+(`--only`, sources of commit 70b874a): every check but routing and the
+four that share the constraint audit passed (23 checks, among them bench,
+coverage, mutants, gatesim, equiv, rtl, lvs, drc, slack, corners, power, IR
+and goals), and routing passed. The audit of sdc, exceptions, clocks and
+constrained had not finished after three hours, with the second of its
+two passes at 292 of the 2,503 ports in the func mode. E1 and B0 are not
+built on r21's A0. ECO 1's match (`make eco1`, 4,096 random values a round)
+found no patch that held in its first three attempts: in the first, the
+allocator's counts differed in seven of eight rounds, and in the second
+and third no move mended the last 156 and 169 register inputs of the
+lanes' continuation logic. Its fourth and last attempt had not ended. On
+E1's and B0's sources the sign-off command's design, bench, coverage and
+mutants checks passed, and their benches with the probes pass.
+ECO 1 added 396 instances against 300 on r20's A0 (`signoff/pending`). B0 is
+judged against E1's layout with one ECO's limits, as E1 is against A0's, so
+B0 is signed off only when E1 is as well. Release 1.0's A0 is the last
+signed-off revision. The run is described in
+`runs/r21_grant_after_read.rst`.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, design review | written (`doc/`); review cases R1 to R12, S1 to S5, A1 to A3, F1 to F5, and E1 to E11 for the ECOs |
 | protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`, not run again since release 1.0's RTL); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run |
-| RTL at full size, LANES = 4 | 118,777 synthesized cells (r20), planned 118,866 from RTL freeze against the first estimate of 85,000 |
-| testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r20's A0 run), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's netlist (r20) |
-| mutants and coverage | run in CI; in r20's A0 run the mutants check passed with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
-| flow | synthesis to GDS with the final repair in about 12 minutes on 8 threads; ECO 1 in about 25 more (its match of 4,096 values a round), ECO 2 in about 15 |
-| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r20's A0: a whole run at commit 5e82111's sources without a verdict: lock, size, structure, design, bench, coverage, crossings, grid, equiv, rtl, placement, parasitics, electrical, slack, corners, lvs, power, gatesim, mutants and drc passed; clocks had not finished its port audit when the run was stopped, 3.6 hours in, and ir, routing, macros, levels, goals, faults and record had not reported; macros passed in a separate run |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; laid out in r20 (below): ECO 1 adds 396 instances (limit 300), ECO 2 134; both meet timing at the flow's extraction and are proved equal to their patched RTL |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; not run on r20's layouts |
-| hand-off views | `make views` writes and checks the views of A0 and B0; not built from r20's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit c76fbd6 in 49 minutes: the sign-off command's design, bench, coverage and mutants checks (control survivors 94, 102, 105), then the flow, the freeze hashes (the clean build reproduced A0's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change the frames run's three-beat check (back in the bench, `make bench` 12 of 12) and the documents |
+| RTL at full size, LANES = 4 | 120,262 synthesized cells (r21, the size check), planned 118,866 from RTL freeze against the first estimate of 85,000 |
+| testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r21), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's synthesized and final netlists (r21) |
+| mutants and coverage | run in CI; in r21 the mutants check passed on A0 with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
+| flow | synthesis to GDS with the final repair in about 15 minutes on 8 threads (r21); ECO 1 in about 25 more in r20, ECO 2 in about 15 |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r21's A0: no whole run; in three parts at commit 70b874a, `--record`, 24 checks passed (all but the four of the constraint audit; routing in a part of its own), and the audit had not finished three hours in |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; not built on r21's A0 (ECO 1's match failed three attempts of four; the fourth had not ended); on r20's A0, ECO 1 added 396 instances (limit 300) and ECO 2 134 |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; with no layout on r21's A0, only the checks on sources ran: design, bench, coverage and mutants passed on each (r21; mutants 29 of 30 and 18 of 20, survivors 18, 94 and 103) |
+| hand-off views | `make views` writes and checks the views of A0 and B0; not built from r21's layouts |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit c76fbd6 in 49 minutes. At commit 70b874a its parts were run separately: a clean clone's `make gds check-freeze` reproduced A0's frozen netlist, DEF and GDS, the sign-off command's design, bench, coverage and mutants checks passed in r21's run of A0's checks, and the floorplan, early, ECO room and equivalence checks of `make ci-flow` passed on r21's build |
 
 ## Release 1.0
 
@@ -85,49 +96,53 @@ The RTL was frozen at commit d11df22, after the refill path (review case
 A3) and the write master's B capture on the free clock. RTL changes
 followed only for faults that a test showed: the write masters' clock
 enables (review case F2, found by `make check-clock-gating`, commit
-a74f28a), and the four faults of r19 and r20 (commits 002b232, ac7f7ab,
-98ff87c, d581076, 7a29e6e and b6e9db2). The placer measures 20,980 um2 of
+a74f28a), and the four faults of r19 to r21 (commits 002b232, ac7f7ab,
+98ff87c, d581076, 7a29e6e, b6e9db2 and 05b1555). The placer measures 20,980 um2 of
 cells in the scan netlist of the RTL freeze as placement starts; with
 18,410 um2 of macros at the starting utilization of 56% that gives a core
 of 70,340 um2 and an outline of 211.4 x 338.3 um (core 209.3 x 336.2 um),
-which r20's netlist (20,970 um2 of cells with the macros' 18,410 um2) fills
-to 56.0%.
+which r21's netlist (21,025 um2 of cells with the macros' 18,410 um2) fills
+to 56.1%.
 
-The netlist and routed database of A0 are frozen at commit 6b8f4d5 (run
-r20). The sha256 of its synthesized netlist, final DEF and GDS stand in
-`runs/a0_freeze.sha256`. r20's build and a build from a clean clone (the
-CI rehearsal at commit c76fbd6) gave the same three files, and CI checks
-every build against them (`make check-freeze`). E1's and B0's layouts
-of r20 are built on that database. A0's RTL, constraints and flow scripts
+The netlist and routed database of A0 are frozen at commit 70b874a (run
+r21). The sha256 of its synthesized netlist, final DEF and GDS stand in
+`runs/a0_freeze.sha256`, and CI checks every build against them (`make
+check-freeze`). Earlier freezes were reproduced by builds from clean
+clones; r21's has not been rebuilt from a clean clone yet. E1's and B0's
+layouts of r21 are built on that database. A0's RTL, constraints and flow scripts
 change only for a fault that a report or test shows, and any such change
 repeats the whole A0 sign-off.
 
 ## Targets and measured results
 
-These are the figures of the current design's A0 (r20, frozen at commit
-6b8f4d5). Timing comes from the sign-off command's slack check in r20's
-whole run (extracted parasitics, 5% OCV and the clock uncertainty) and
-from the flow's own extraction, in ps. The rates come from `make bench` on
-its RTL.
+These are the figures of the current design's A0 (r21, frozen at commit
+70b874a). Timing comes from the sign-off command's slack check in r21's run
+of A0's checks other than routing and the constraint audits (extracted
+parasitics, 5% OCV and the clock uncertainty) and from the flow's own
+extraction, in ps. The rates come from the sign-off command's bench in that
+run and from `make bench` on the same RTL.
 
-| target | limit | measured, r20 |
+| target | limit | measured, r21 |
 |---|---|---|
-| clock | 1.35 GHz, 740.7 ps | setup met: +15.7 ps at SS (func), +300.2 ps (shift), by the sign-off command's slack check; +10.4 ps at the flow's extraction |
-| hold at SS and FF | 0 | +28.7 ps at SS, +9.5 ps at FF by the slack check; +11.7 ps at FF by the flow's extraction |
+| clock | 1.35 GHz, 740.7 ps | setup met: +7.7 ps at SS (func), +283.6 ps (shift), by the sign-off command's slack check; +4.0 ps at the flow's extraction |
+| hold at SS and FF | 0 | +28.6 ps at SS, +11.7 ps at FF by the slack check; +11.8 ps at FF by the flow's extraction |
 | packet rate, 64-byte packets | at most 2.0 cycles a packet | 1.999 (workload run) |
-| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | 2.000 (frames run, and 2.000 on E1's and B0's RTL) |
-| beat rate, 1,500-byte, 1,500/64 mix, one lane with every 1,500-byte packet | at most 1.0 cycle a beat | 1.000, 1.000 and 1.000 (workload run); master 0's share 0.501 |
+| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | 2.000, the worst of 48 groups from eight start states (frames run), and 2.000 on E1's and B0's RTL |
+| beat rate, 1,500-byte, 1,500/64 mix, one lane with every 1,500-byte packet | at most 1.0 cycle a beat | 1.000, 1.000 and 1.000 (workload run); master 0's share 0.498 |
 | first beat to first write address | at most 7 cycles | 6 cycles (frames run) |
-| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 118,777 synthesized cells |
-| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); 56.0% by the placer's cell area, floorplan check passed on the placed and the final layout |
-| SLVT share | at most 25% of instances | 11.2% of the placed logic cells (own check) |
-| scan | 16 chains within 1% | 16 chains of 1,981 flops, a pattern and its complement shifted through each |
+| refill at 1,000-cycle read latency, 64 sockets | no drop | 0 dropped (refill run) |
+| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 120,262 synthesized cells (the size check), 31,988 registers |
+| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); floorplan check passed on the placed and the final layout |
+| SLVT share | at most 25% of instances | 10.6% of the routed logic cells (own check) |
+| static IR drop per rail | at most 3% | 2.33% (ir check) |
+| power on the workload | no limit | 222.4 mW at TT (power check) |
+| scan | 16 chains within 1% | 16 chains of 1,999 flops, a pattern and its complement shifted through each |
 | no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets |
-| clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 154 idle windows |
-| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 11,003 and 8,598 slots near the ECOs' cones; E1 moved 42 cells, B0 1 |
-| DRC, LVS, equivalence, gate-level bench | as in the sign-off command | its drc, lvs, equiv, rtl and gatesim checks passed in r20's run |
-| coverage | 90% of lines and branches | 99.88% (1,682 of 1,684) and 99.45% (717 of 721), CI rehearsal at c76fbd6 |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 17 of 20 (survivors 94, 102, 105), CI rehearsal at c76fbd6 |
+| clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 168 idle windows |
+| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 10,542 and 8,806 slots near the ECOs' cones |
+| DRC, LVS, equivalence, gate-level bench | as in the sign-off command | its drc (0 violations on 150 sampled windows), lvs, equiv, rtl and gatesim checks passed in r21 |
+| coverage | 90% of lines and branches | 99.88% and 99.45% (coverage check, r21) |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 17 of 20 (survivors 94, 102, 105; mutants check, r21) |
 
 Release 1.0's A0 (commit 2100d6a) was signed off with these figures,
 sign-off timing with extracted parasitics, 5% OCV and the clock
@@ -205,8 +220,9 @@ again. String hashes are fixed, so a build repeats its patch exactly.
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
 on each ECO netlist against its patched RTL.
 
-The layouts of run r20, built by `make eco1 eco2` on r20's A0 with the
-scripts of commit e915c60 (flow extraction; ECO limits by
+The ECO layouts were last built in run r20, by `make eco1 eco2` on r20's
+A0, which r21's A0 has replaced, with the scripts of commit e915c60 (flow
+extraction; ECO limits by
 `scripts/check_eco.py`; equivalence by the equivalence checker's job of
 `make equiv-eco`):
 
@@ -223,10 +239,15 @@ scripts of commit e915c60 (flow extraction; ECO limits by
 
 Still open for B0 and E1:
 
-- Neither has had a sign-off run on r20's layouts. A clean checkout's
-  `make signoff` runs three whole sign-off runs after the builds, each of
-  about 2.5 to 2.8 hours on 6 cores, and has not been run in one piece.
-- ECO 1 adds 396 instances against 300 (`signoff/pending`). On release
+- Neither is built on r21's A0, since ECO 1's match found no patch that
+  held there (Status). The next step is more random values a round for
+  ECO 1, as for ECO 2: its first attempt failed only on the allocator's
+  counts, the rare differences that 4,096 values had cured in r20. Neither
+  has had a whole sign-off run on any layout of the current RTL. A clean
+  checkout's `make signoff` runs three whole sign-off runs after the
+  builds, and has not been run in one piece.
+- ECO 1 added 396 instances against 300 on r20's A0 (`signoff/pending`),
+  and has not been measured on r21's. On release
   1.0's A0 it added 369 (368 by the patch), and its netlists proved equal by
   sign-off gave 398 (r11 try 6) and 368 (r13 try 10); on r20's first A0 the
   patch held 371 and on the frozen one 383 (382 after the sweep). The count
@@ -248,7 +269,7 @@ Still open for B0 and E1:
   collision count was removed when it stopped being observable.
 - The stream input's header and end queues are two copies of the same FIFO
   shape, and the two SRAM simulation models differ only in size.
-- Three control mutants survive (r20's A0 run). Mutant 94
+- Three control mutants survive (r21's run of A0's checks). Mutant 94
   (lane 3 loads its packet record's master when it does not retire)
   changes the posting only when three other lanes win one descriptor macro
   pair in the three cycles in which lane 3 writes its last descriptor, an
@@ -258,7 +279,7 @@ Still open for B0 and E1:
   registers that the core reads only after its synchronized request rises;
   back-to-back accesses, accesses in the first cycle after each reset and a
   reset in each cycle of the handshake are all in the bench and pass with
-  it. Mutant 105 (lane 1's `complete` inverted) is new in r20's draw. Read
+  it. Mutant 105 (lane 1's `complete` inverted) was first drawn in r20. Read
   from the RTL, it changes the lane only if the packet's end record reaches
   the lane while the lane's copy of the staging write pointer still lacks
   the packet's last beat; the end record passes two more registers on its
@@ -277,12 +298,24 @@ Still open for B0 and E1:
   `rxe_scan_chains.txt` for A0 and B0 from such a trace (same members and
   lengths as A0's file, in shift order); A0's flow is frozen and its own
   file stays as it was.
-- The sign-off command's clocks check audits the ports one at a time in
-  each mode, in two passes. On r20's A0 the func mode's first pass took
-  about 100 minutes, mostly on the 512 bits each of m_axi_rd_rdata and
-  s_axis_tdata, and a whole run did not finish in 3.6 hours, where
-  release 1.0's runs took 2.5 to 2.8. What in r19's and r20's RTL slows
-  the audit was not found.
+- The sign-off command's constraint audit, which the clocks, sdc,
+  exceptions and constrained checks share, times the 2,503 ports one at a
+  time in each mode, twice. On r20's A0 it ran out of its 180 minutes with
+  the second pass at 2,031 ports, so the configuration's patience is 5. On
+  r21's A0 a pass took about 77 minutes in each mode, where release 1.0's
+  whole runs took 2.5 to 2.8 hours in all; what in the newer RTL or
+  constraints slows it was not found. Inside one run, the audit's two jobs
+  also hold the command's memory allowance for tools on the database, so
+  the routing, power and IR checks wait for them to end.
+- A write master that has nothing granted and nothing queued for W
+  takes a lane's burst before its first beat is read, to keep the first
+  write latency at 6 cycles. The bench's rate figures show no loss from it,
+  but no argument or check shows that the beat always arrives before that
+  master's W channel needs it.
+- The three-beat case's eight start states come from fixed seeds (1 to 8),
+  so every run measures the same 48 groups. A scratch copy of the bench with
+  48 further start states (seeds 9 to 56, not committed) ran all 288 groups
+  at 2.000 on r21's RTL.
 - The DRC deck ran on 150 of the die's 748 windows, as the sign-off command
   samples them; the other windows are not checked.
 - The late-continuation case bounds A's second-frame address at 8 cycles
@@ -303,16 +336,17 @@ Still open for B0 and E1:
   to 53.5 um away (58.1 um on release 1.0's A0, where sign-off measured
   41.4 ps of clock slew at TT against 60); the slew of r20's ECO layouts
   has not been measured.
-- On release 1.0's B0 (r17, r18), mutant 17 survived the sign-off
-  command's bench: it holds ECO 1's refill compare in `refill_now` at 1, so
-  a refill of any socket counted in a refusing service wakes the refused
-  request a cycle later and holds the headers for a cycle. That bench runs
-  without the probes, and its port-level checks allow the spurious wake
-  (read from the RTL, not confirmed by a run of the mutant on that bench).
-  The B0 bench with the probes (`make bench-b0`) killed it on a copy of
-  release 1.0's B0 RTL with the mutant ("lane 0 served in cycle 47593
-  while parked", stress run with seed 2). The mutants of r20's B0 have not
-  been drawn.
+- On E1's and B0's sources (r21, the sign-off command's mutants check on
+  each), mutant 18 survives besides 94 and 103 (the APB launch mutant, 102
+  on A0): it holds ECO 1's refill compare in `refill_now` at 1, so a
+  refill of any socket counted in a refusing service wakes the refused
+  request a cycle later and holds the headers for a cycle. The sign-off
+  command's bench runs without the probes, and its port-level checks allow
+  the spurious wake (read from the RTL). The same change survived on release
+  1.0's B0 (r17, r18) as mutant 17, and the B0 bench with the probes (`make
+  bench-b0`) killed it on a copy of release 1.0's B0 RTL ("lane 0 served in
+  cycle 47593 while parked", stress run with seed 2); it has not been run on
+  r21's sources.
 
 ## Layout of the repository
 
