@@ -180,8 +180,11 @@ continuation inputs unmended::
     eco_match: round 2: 161 register inputs differ, first g_lane[0].u_lane.cont_granted$_DFFE_PP_ D, ...
     eco_match: attempt 3 with 448 values of the failed rounds added
     eco_match: no move mends the last 169 register inputs
+    eco_match: 8 rounds of 5036 random values, 7 with register inputs that differ
+    eco_match: instances added 636, area 66.9 um2, register inputs left wrong 169
 
-E1 and B0 are therefore not built on r21's A0, and ECO 1's instance count
+The fourth attempt ended as the third, and ``make eco1`` stopped after 3
+hours 16 minutes. E1 and B0 are therefore not built on r21's A0, and ECO 1's instance count
 there is not measured. ECO 2's match runs at 16,384 values a round for the
 same kind of rare difference; ECO 1 at that width is the next step, and was
 not tried.

@@ -46,8 +46,10 @@ two passes at 292 of the 2,503 ports in the func mode. E1 and B0 are not
 built on r21's A0. ECO 1's match (`make eco1`, 4,096 random values a round)
 found no patch that held in its first three attempts: in the first, the
 allocator's counts differed in seven of eight rounds, and in the second
-and third no move mended the last 156 and 169 register inputs of the
-lanes' continuation logic. Its fourth and last attempt had not ended. On
+and third no move mended the last 156 and 169 register inputs, the first
+of them the lanes' continuation grants. The fourth and last attempt failed
+as the second and third did (169 register inputs left wrong), so `make
+eco1` stopped. On
 E1's and B0's sources the sign-off command's design, bench, coverage and
 mutants checks passed, and their benches with the probes pass.
 ECO 1 added 396 instances against 300 on r20's A0 (`signoff/pending`). B0 is
@@ -65,10 +67,10 @@ signed-off revision. The run is described in
 | mutants and coverage | run in CI; in r21 the mutants check passed on A0 with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
 | flow | synthesis to GDS with the final repair in about 15 minutes on 8 threads (r21); ECO 1 in about 25 more in r20, ECO 2 in about 15 |
 | sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r21's A0: no whole run; in three parts at commit 70b874a, `--record`, 24 checks passed (all but the four of the constraint audit; routing in a part of its own), and the audit had not finished three hours in |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; not built on r21's A0 (ECO 1's match failed three attempts of four; the fourth had not ended); on r20's A0, ECO 1 added 396 instances (limit 300) and ECO 2 134 |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; with no layout on r21's A0, only the checks on sources ran: design, bench, coverage and mutants passed on each (r21; mutants 29 of 30 and 18 of 20, survivors 18, 94 and 103) |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; not built on r21's A0 (ECO 1's match failed in all four of its attempts); on r20's A0, ECO 1 added 396 instances (limit 300) and ECO 2 134 |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; with no ECO layout on r21's A0, only the checks on sources ran: design, bench, coverage and mutants passed on each (r21; mutants 29 of 30 and 18 of 20, survivors 18, 94 and 103) |
 | hand-off views | `make views` writes and checks the views of A0 and B0; not built from r21's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit c76fbd6 in 49 minutes. At commit 70b874a its parts were run separately: a clean clone's `make gds check-freeze` reproduced A0's frozen netlist, DEF and GDS, the sign-off command's design, bench, coverage and mutants checks passed in r21's run of A0's checks, and the floorplan, early, ECO room and equivalence checks of `make ci-flow` passed on r21's build |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit 4caeb62 in 45 minutes: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow, the freeze hashes (the clean build reproduced r21's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change only the documents |
 
 ## Release 1.0
 
@@ -107,9 +109,8 @@ to 56.1%.
 The netlist and routed database of A0 are frozen at commit 70b874a (run
 r21). The sha256 of its synthesized netlist, final DEF and GDS stand in
 `runs/a0_freeze.sha256`, and CI checks every build against them (`make
-check-freeze`). Earlier freezes were reproduced by builds from clean
-clones; r21's has not been rebuilt from a clean clone yet. E1's and B0's
-layouts of r21 are built on that database. A0's RTL, constraints and flow scripts
+check-freeze`); the CI rehearsal at commit 4caeb62 rebuilt them from a
+clean clone. The ECO layouts are to be built on that database. A0's RTL, constraints and flow scripts
 change only for a fault that a report or test shows, and any such change
 repeats the whole A0 sign-off.
 
