@@ -151,19 +151,24 @@ and routing::
 
     PASS  routing      5 of 5 items passed, 2266 s
 
+and the constraint audit, after 3.8 hours::
+
+    PASS  exceptions   3 of 3 items passed, 13608 s
+    PASS  clocks       16 of 16 items passed, 13609 s
+    PASS  constrained  19 of 19 items passed, 13609 s
+    PASS  sdc          21 of 21 items passed, 13614 s
+
+Its first pass over the 2,503 ports took about 77 minutes in each mode,
+and the second, with the exceptions applied, about 90, at 1.8 to 5 seconds
+a port. Every check that applies to A0 passed in one of the three parts,
+but the parts are not a whole run and give no verdict. ``runs/signoff.csv``
+holds the figures that the three parts recorded.
+
 Setup is +7.7 ps at SS in the func mode and +283.6 ps in the shift mode,
 hold +28.6 ps at SS and +11.7 ps at FF, IR drop 2.33%, 222.4 mW on the
 workload, coverage 99.88% of lines (1,702 of 1,704) and 99.45% of branches
 (724 of 728), mutants 30 of 30 and 17 of 20 in control logic with the
 survivors 94, 102 and 105 of r20.
-
-The constraint audit was still running three hours in. Its first pass over
-the 2,503 ports took about 77 minutes in each mode; the second, with the
-exceptions applied, ran at about 4.6 seconds a port in the func mode
-against 1.8 in the first. The four figures that only the audit gives
-(timed and excepted endpoints, exceptions, the largest delay limit) are left
-out of ``runs/signoff.csv`` until a run records them; the other 25 figures
-of r10 there are replaced by r21's.
 
 ECOs
 ----

@@ -19,11 +19,15 @@ rxe-a0,bench_traffic_start_ns,17299
 rxe-a0,cell_area_um2,23298.7
 rxe-a0,core_area_um2,70339.4
 rxe-a0,die_area_um2,71522.1
+rxe-a0,excepted_endpoints,14346
+rxe-a0,exceptions,16
 rxe-a0,hold_slack_ns,0.01173
+rxe-a0,max_delays_ns,5.7407
 rxe-a0,period_ns,0.7407
 rxe-a0,power_mw,222.432
 rxe-a0,setup_slack_ns,0.007722
 rxe-a0,synth_cells,120262
+rxe-a0,timed_endpoints,135066
 rxe-a0,wire_length_um,1.59543e+06
 rxe-b0,bench_broken_rule_reads_of_new_ring,1
 rxe-b0,bench_cycles,196543

@@ -37,12 +37,12 @@ Run r21 laid out A0 of this design from synthesis to GDS at commit 70b874a,
 where its netlist and routed database are frozen. **No revision of the
 current design is signed off**, since none has had a whole sign-off run.
 The sign-off command ran on r21's A0 in three parts side by side
-(`--only`, sources of commit 70b874a): every check but routing and the
-four that share the constraint audit passed (23 checks, among them bench,
-coverage, mutants, gatesim, equiv, rtl, lvs, drc, slack, corners, power, IR
-and goals), and routing passed. The audit of sdc, exceptions, clocks and
-constrained had not finished after three hours, with the second of its
-two passes at 292 of the 2,503 ports in the func mode. E1 and B0 are not
+(`--only`, sources of commit 70b874a, `--record`), and every check of the
+three parts passed: the four that share the constraint audit (sdc, exceptions,
+clocks, constrained, in 3.8 hours), routing, and the other 23 (among them
+bench, coverage, mutants, gatesim, equiv, rtl, lvs, drc, slack, corners,
+power, IR and goals); frozen, antenna, rebuilt, levels and faults did not
+apply. As parts, they give no verdict. E1 and B0 are not
 built on r21's A0. ECO 1's match (`make eco1`, 4,096 random values a round)
 found no patch that held in its first three attempts: in the first, the
 allocator's counts differed in seven of eight rounds, and in the second
@@ -66,7 +66,7 @@ signed-off revision. The run is described in
 | testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r21), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's synthesized and final netlists (r21) |
 | mutants and coverage | run in CI; in r21 the mutants check passed on A0 with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
 | flow | synthesis to GDS with the final repair in about 15 minutes on 8 threads (r21); ECO 1 in about 25 more in r20, ECO 2 in about 15 |
-| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r21's A0: no whole run; in three parts at commit 70b874a, `--record`, 24 checks passed (all but the four of the constraint audit; routing in a part of its own), and the audit had not finished three hours in |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r21's A0: no whole run; in three parts at commit 70b874a with `--record` (the constraint audit, routing, the rest), all 28 checks that apply passed, so the parts give no verdict |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; not built on r21's A0 (ECO 1's match failed in all four of its attempts); on r20's A0, ECO 1 added 396 instances (limit 300) and ECO 2 134 |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; with no ECO layout on r21's A0, only the checks on sources ran: design, bench, coverage and mutants passed on each (r21; mutants 29 of 30 and 18 of 20, survivors 18, 94 and 103) |
 | hand-off views | `make views` writes and checks the views of A0 and B0; not built from r21's layouts |
@@ -303,8 +303,9 @@ Still open for B0 and E1:
   exceptions and constrained checks share, times the 2,503 ports one at a
   time in each mode, twice. On r20's A0 it ran out of its 180 minutes with
   the second pass at 2,031 ports, so the configuration's patience is 5. On
-  r21's A0 a pass took about 77 minutes in each mode, where release 1.0's
-  whole runs took 2.5 to 2.8 hours in all; what in the newer RTL or
+  r21's A0 the first pass took about 77 minutes in each mode, the second,
+  with the exceptions applied, about 90, and the four checks ended after
+  3.8 hours, where release 1.0's whole runs took 2.5 to 2.8 hours in all; what in the newer RTL or
   constraints slows it was not found. Inside one run, the audit's two jobs
   also hold the command's memory allowance for tools on the database, so
   the routing, power and IR checks wait for them to end.
