@@ -1,5 +1,5 @@
-r21: a write master grants a burst once its first beat is read; A0 and both ECOs laid out again
-==============================================================================================
+r21: a write master grants a burst once its first beat is read; A0 laid out again
+=================================================================================
 
 The frames run's three-beat case started from one state and gave 2.000
 cycles a packet, while the same traffic from other start states ran at up
@@ -52,8 +52,7 @@ or 10 cycles a packet, since a packet's first read lags its start by one to
 three cycles and the lane raised its second burst only after the first was
 granted: the three-beat case fell to 2.373 (37 of 48 groups slow), the
 1,500/64 mix to 1.032 cycles a beat, and the frames run failed its first
-write latency. Three
-additions restore the cadence and the latency. A lane holds a spare AW
+write latency. Four additions restore the cadence and the latency. A lane holds a spare AW
 request behind the one on offer, so it raises the next burst while the
 master waits (at most one raise every second cycle). A packet retires once
 its bursts are raised, and the packet record's burst target and the
@@ -63,7 +62,7 @@ its read, which keeps the first write latency at 6 cycles. A packet's
 closing beat, which needs no staging read, leaves in the cycle its burst is
 raised.
 
-With the rule and the three additions, ``make bench`` passed 12 of 12 runs,
+With the rule and the four additions, ``make bench`` passed 12 of 12 runs,
 every three-beat group ran at 2.000 (0 of 48 above 2.0005), and a scratch
 copy of the bench with 48 further start states (seeds 9 to 56) ran all 288
 groups at 2.000. The other rate figures held, and master 0's share of the
@@ -116,7 +115,7 @@ clock gating on 197 gated clocks.
      - +15.7 / +9.5 ps
      - +7.7 / +11.7 ps
    * - IR drop, power on the workload
-     - not measured
+     - not reported (r20's runs were stopped before IR)
      - 2.33%, 222.4 mW
    * - three-beat packets, worst of the frames case
      - 2.043 (eight start states)
@@ -126,8 +125,8 @@ Sign-off of A0
 --------------
 
 A whole run of r20's A0 at commit 0e9c387, started with patience 5 so that
-its constraint audit could finish, was stopped about 70 minutes in, once the mend
-above made that layout obsolete. Its bench, coverage and mutants checks
+its constraint audit could finish, was stopped about 70 minutes in, once
+the mend above made that layout obsolete. Its bench, coverage and mutants checks
 were open on the three-beat case alone, as the pending list then said.
 
 On r21's A0 the sign-off command ran in three parts at commit 70b874a, side
