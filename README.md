@@ -329,7 +329,8 @@ Still open for B0 and E1:
 - The reset-entry case samples the ports 20 ps before the first edge after
   core_rst_n falls, in an RTL simulation without delays.
 - The bench is built at four lanes, so its rate cases run there only. A
-  scratch build at LANES = 2 (not committed) measured the alternating
+  scratch build at LANES = 2 of r20's RTL (not committed, and not repeated
+  with the grant rule of r21) measured the alternating
   1,500/64 mix at 1.042 cycles a beat and one 1,500-byte packet with one of
   64 bytes at 1.033, the rate that the specification (Rates and sizing) states
   for two lanes; the 1,500-byte run, the 64-byte rate and the three-beat
