@@ -190,8 +190,11 @@ continuation inputs unmended::
 The fourth attempt ended as the third, and ``make eco1`` stopped after 3
 hours 16 minutes. E1 and B0 are therefore not built on r21's A0, and ECO 1's instance count
 there is not measured. ECO 2's match runs at 16,384 values a round for the
-same kind of rare difference; ECO 1 at that width is the next step, and was
-not tried.
+same kind of rare difference. A scratch run of ECO 1's match at 16,384
+values on r21's A0, outside the build, was stopped after 70 minutes with its
+first attempt's moves at 45 register inputs left (551 to change at its
+start), before any round was checked; ECO 1 at that width stays the next
+step.
 
 On E1's and B0's sources (commit 80617cd's patches) the sign-off command's
 design, bench, coverage and mutants checks passed, with mutants 29 of 30
