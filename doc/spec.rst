@@ -349,9 +349,9 @@ Write masters
 
 Each write master arbitrates per burst. A pending completion write goes
 first unless it was granted in the previous cycle while a lane waits, and
-lanes are served round robin. A lane's request counts only while its burst is
-offered (Placement lanes), and it is ignored in the cycle after its grant,
-because grants are registered; the completion writer's is not,
+lanes are served round robin. A lane's request counts only while its burst
+is offered (Placement lanes), and it is ignored in the cycle after its
+grant, because grants are registered; the completion writer's is not,
 because it already shows its next write in that cycle. W beats go out in the
 order of the master's AW transfers, and completion data comes from the
 master's own queue in the completion writer.
@@ -965,9 +965,9 @@ Arbitration
 A lane waits at a master when it offers a burst there and its request is
 not ignored. As in A0, a lane offers a burst once its first beat is read, or
 while the master has nothing granted and nothing queued for W (Placement
-lanes), and its request is ignored in the cycle after its grant. With the flag low, each master arbitrates by A0's rule: a pending
-completion write goes first unless it was granted in the previous cycle
-while a lane waits.
+lanes), and its request is ignored in the cycle after its grant. With the
+flag low, each master arbitrates by A0's rule: a pending completion write
+goes first unless it was granted in the previous cycle while a lane waits.
 
 With the flag high, a completion write yields to a waiting lane only when
 A0's rule would also make it yield and, in addition, the master's last three

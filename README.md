@@ -110,9 +110,9 @@ The netlist and routed database of A0 are frozen at commit 70b874a (run
 r21). The sha256 of its synthesized netlist, final DEF and GDS stand in
 `runs/a0_freeze.sha256`, and CI checks every build against them (`make
 check-freeze`); the CI rehearsal at commit 4caeb62 rebuilt them from a
-clean clone. The ECO layouts are to be built on that database. A0's RTL, constraints and flow scripts
-change only for a fault that a report or test shows, and any such change
-repeats the whole A0 sign-off.
+clean clone. The ECO layouts are to be built on that database. A0's RTL,
+constraints and flow scripts change only for a fault that a report or test
+shows, and any such change repeats the whole A0 sign-off.
 
 ## Targets and measured results
 
