@@ -70,7 +70,7 @@ signed-off revision. The run is described in
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; not built on r21's A0 (ECO 1's match failed in all four of its attempts); on r20's A0, ECO 1 added 396 instances (limit 300) and ECO 2 134 |
 | sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; with no ECO layout on r21's A0, only the checks on sources ran: design, bench, coverage and mutants passed on each (r21; mutants 29 of 30 and 18 of 20, survivors 18, 94 and 103) |
 | hand-off views | `make views` writes and checks the views of A0 and B0; not built from r21's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit 4caeb62 in 45 minutes: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow, the freeze hashes (the clean build reproduced r21's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change only the documents |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit 4caeb62 in 45 minutes: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow, the freeze hashes (the clean build reproduced r21's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change only the documents, the run records and the wording of E1's pending row |
 
 ## Release 1.0
 
