@@ -334,6 +334,9 @@ module rxe_lane #(
   logic            raise_to_spare;
   logic            spare_to_head;
   logic [1:0][1:0] waiting_bursts;
+  logic [1:0][7:0] pending_bursts;
+  logic [1:0]      pending_full;
+  logic [1:0]      pending_last;
   logic [2:0]      unread_bursts;
 
   logic            fresh_raise;
@@ -409,8 +412,12 @@ module rxe_lane #(
   assign spare_to_head = aw_taken & spare_valid;
 
   always_comb begin
-    for (int m = 0; m < 2; m++)
+    for (int m = 0; m < 2; m++) begin
       waiting_bursts[m] = 2'(aw_req & (aw_master == 1'(m))) + 2'(spare_valid & (spare_master == 1'(m)));
+      pending_bursts[m] = 8'(bursts[m] - responses[m]) + {6'd0, waiting_bursts[m]};
+      pending_full[m] = pending_bursts[m] >= 8'd127;
+      pending_last[m] = pending_bursts[m] == 8'd126;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -444,9 +451,9 @@ module rxe_lane #(
         raised_len <= raise_len;
       if (aw_taken)
         bursts[aw_master] <= bursts[aw_master] + 8'd1;
-      // one grant can land after the sample, so stop one short of 127 outstanding, waiting requests included
+      // the flag is read a cycle late, so it counts this cycle's raise as well
       for (int m = 0; m < 2; m++)
-        stall[m] <= 8'(bursts[m] - responses[m]) + {6'd0, waiting_bursts[m]} >= 8'd126;
+        stall[m] <= pending_full[m] | (pending_last[m] & raise & (raise_master == 1'(m)));
     end
   end
 
