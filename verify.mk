@@ -5,15 +5,18 @@ BENCH_TOP = $(shell jq -r '.bench.top' $(DESIGN_JSON))
 # the project's own files built with the bench, none for the sign-off bench
 BENCH_EXTRA ?=
 CORE_PERIOD_NS = $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
+# overrides of the bench top's parameters (-GLANES=2), and the runs whose plusargs contain BENCH_ONLY
+BENCH_PARAMETERS ?=
+BENCH_ONLY ?=
 SIGNOFF_CONFIG := signoff/rxe.toml
 
-.PHONY: bench ci ci-bench signoff signoff-a0 signoff-e1 signoff-b0
+.PHONY: bench bench-lanes2 ci ci-bench signoff signoff-a0 signoff-e1 signoff-b0
 
 # every bench run in Verilator, each judged by its last line before the simulator's own report
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_EXTRA) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
-	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) $(BENCH_PARAMETERS) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)$(if $(BENCH_EXTRA), $(BENCH_EXTRA)) > $(BENCH_DIR)/build.log 2>&1
 
 bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
@@ -23,9 +26,13 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	  $(BENCH_DIR)/obj/$(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(BENCH_DIR)/$$name.log 2>&1 || true; \
 	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "pass $$name"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$name, see $(BENCH_DIR)/$$name.log"; fi; \
-	done < <(jq -r '.bench.plusargs[]' $(DESIGN_JSON)); \
+	done < <(jq -r --arg only '$(BENCH_ONLY)' '.bench.plusargs[] | select(contains($$only))' $(DESIGN_JSON)); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# the backlog run, whose held write responses stop every lane at its limit, with the block at two lanes
+bench-lanes2:
+	$(MAKE) --no-print-directory bench BENCH_DIR=build/bench-lanes2 BENCH_PARAMETERS=-GLANES=2 BENCH_ONLY=+test=backlog
 
 # the sign-off command's lock, design, bench, coverage and mutants checks, then the flow with its checks
 ci-bench:

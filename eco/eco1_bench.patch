@@ -520,7 +520,7 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
    endtask
  
 @@ -1146,6 +1368,528 @@
-     checkpoint("grant order");
+       model.sockets[s].strict = 1'b0;
    endtask
  
 +  // continuation stall

@@ -193,9 +193,9 @@ diff -u a/tb/rxe_tb.sv b/tb/rxe_tb.sv
 +    case_priority_window(383, 1'b0);
 +    case_priority_window(384, 1'b1);
 +    case_priority_window(385, 1'b1);
+     case_held_responses();
      finish_test(32'h0);
    endtask
- 
 @@ -1902,6 +2039,225 @@
      end
    endtask

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module rxe_tb;
+module rxe_tb #(
+  parameter int LANES = 4
+);
 
   import rxe_model_pkg::*;
   import rxe_agents_pkg::*;
@@ -71,7 +73,9 @@ module rxe_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
-  rxe dut (
+  rxe #(
+    .LANES(LANES)
+  ) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .pclk(pclk),
@@ -917,7 +921,7 @@ module rxe_tb;
   endtask
 
   // one 1,500-byte packet then LANES - 1 of 64 bytes, so that strict rotation gives lane 0 every long packet. At
-  // LANES = 2 this is the alternating 1,500/64 mix, but the bench is built at the default of four lanes only
+  // LANES = 2 this is the alternating 1,500/64 mix, but the workload run is built at four lanes only
   task automatic case_one_lane_long(output real per_beat);
     rxe_packet packets[$];
 
@@ -1016,6 +1020,7 @@ module rxe_tb;
     if (model.peak_pending < 384)
       model.fail($sformatf("only %0d descriptors pending at the peak, 384 expected", model.peak_pending));
     case_grant_order();
+    case_held_responses();
     finish_test(32'h0);
   endtask
 
@@ -1156,6 +1161,91 @@ module rxe_tb;
     $display("grant order: %0d transfers on master 0 after AWREADY rose, completion writes at position %0d of them",
              grant_ids.size(), first);
     checkpoint("grant order");
+  endtask
+
+  // held write responses
+
+  // no write response comes from the first packet on, so the block stops once every lane has reached its limit of
+  // unanswered bursts on a master. The stream keeps offering 9,600-byte packets until the block holds it
+  task automatic case_held_responses();
+    int first = 16;
+    int sockets = 24;
+    int taken;
+    int bursts;
+    int highest[2] = '{0, 0};
+    longint start = cycle;
+    longint calm_since;
+    longint last_accept;
+
+    set_slaves(1000, 10, 10, 0, 0);
+    for (int s = first; s < first + sockets; s++)
+      configure(s, model.random_config(3, 0, 7, 8, 16));
+    set_enables(model.enable_bits | ((64'h1 << sockets) - 64'h1) << first);
+
+    // full fill caches
+    for (int s = first; s < first + sockets; s++) begin
+      int cached = 0;
+      while (cached < 16 && cycle - start < 20000) begin
+        @(posedge core_clk);
+        cached = 0;
+        foreach (model.sockets[s].fill_order[i])
+          if (model.sockets[s].fill_order[i].delivered)
+            cached++;
+      end
+      if (cached < 16)
+        model.fail($sformatf("held responses: socket %0d cached %0d frames, 16 expected", s, cached));
+      model.sockets[s].strict = 1'b1;
+    end
+    wait_quiet(20000);
+
+    for (int m = 0; m < 2; m++)
+      writes[m].hold_b = 1'b1;
+    taken = model.arrivals;
+    bursts = writes[0].burst_count + writes[1].burst_count;
+    last_accept = stream.last_accept_cycle;
+    start = cycle;
+    calm_since = cycle;
+    for (int i = 0; i < 120; i++)
+      send(make(first + i % sockets, MAX_LENGTH));
+
+    // the block has stopped once no beat and no write address was taken for 1,000 cycles
+    while (cycle - calm_since < 1000 && cycle - start < 40000) begin
+      @(posedge core_clk);
+      if (writes[0].burst_count + writes[1].burst_count != bursts || stream.last_accept_cycle != last_accept) begin
+        bursts = writes[0].burst_count + writes[1].burst_count;
+        last_accept = stream.last_accept_cycle;
+        calm_since = cycle;
+      end
+    end
+    taken = model.arrivals - taken;
+    if (stream.idle() || s_axis_tready !== 1'b0)
+      model.fail($sformatf("held responses: the stream was not held after %0d packets (tready %b)", taken,
+                           s_axis_tready));
+
+    // with every response held the counts only rise, so the last ones are the highest. Each master carries stopped
+    // lanes, and a lane stops with exactly 127 bursts unanswered there
+    for (int m = 0; m < 2; m++) begin
+      string counts = "";
+      for (int id = 0; id < model.lanes; id++) begin
+        counts = {counts, $sformatf(" %0d", writes[m].outstanding[id])};
+        if (writes[m].outstanding[id] > highest[m])
+          highest[m] = writes[m].outstanding[id];
+      end
+      $display("held responses: master %0d bursts without a response by lane:%s", m, counts);
+    end
+    $display("held responses: %0d packets taken, stopped at cycle %0d", taken, calm_since);
+    $display("FIGURE held_responses_per_id %0d", highest[0] > highest[1] ? highest[0] : highest[1]);
+    for (int m = 0; m < 2; m++)
+      if (highest[m] != MAX_RESPONSES_PER_ID)
+        model.fail($sformatf("held responses: lanes stopped at %0d bursts without a response on master %0d, %0d expected",
+                             highest[m], m, MAX_RESPONSES_PER_ID));
+
+    stream.queue.delete();
+    for (int m = 0; m < 2; m++)
+      writes[m].hold_b = 1'b0;
+    checkpoint("held responses");
+    for (int s = first; s < first + sockets; s++)
+      model.sockets[s].strict = 1'b0;
   endtask
 
   // ring placement and wrap
