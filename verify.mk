@@ -5,8 +5,7 @@ BENCH_TOP = $(shell jq -r '.bench.top' $(DESIGN_JSON))
 # the project's own files built with the bench, none for the sign-off bench
 BENCH_EXTRA ?=
 CORE_PERIOD_NS = $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
-# overrides of the bench top's parameters (-GLANES=2), and the runs whose plusargs contain BENCH_ONLY
-BENCH_PARAMETERS ?=
+# only the runs whose plusargs contain this
 BENCH_ONLY ?=
 SIGNOFF_CONFIG := signoff/rxe.toml
 
@@ -16,7 +15,7 @@ SIGNOFF_CONFIG := signoff/rxe.toml
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_EXTRA) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --x-initial unique --x-assign unique \
-	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) $(BENCH_PARAMETERS) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)$(if $(BENCH_EXTRA), $(BENCH_EXTRA)) > $(BENCH_DIR)/build.log 2>&1
 
 bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
@@ -30,9 +29,16 @@ bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the backlog run, whose held write responses stop every lane at its limit, with the block at two lanes
+# the backlog run, whose held write responses stop every lane at its limit, with the block at two lanes; the bench
+# may not override the top's parameters, so it is built from a copy of the top whose default is two
+LANES2_DIR := build/bench-lanes2
 bench-lanes2:
-	$(MAKE) --no-print-directory bench BENCH_DIR=build/bench-lanes2 BENCH_PARAMETERS=-GLANES=2 BENCH_ONLY=+test=backlog
+	mkdir -p $(LANES2_DIR)/rtl
+	sed 's/^  parameter int LANES = 4$$/  parameter int LANES = 2/' rtl/rxe.sv > $(LANES2_DIR)/rtl/rxe.sv.new
+	grep -q '^  parameter int LANES = 2$$' $(LANES2_DIR)/rtl/rxe.sv.new
+	cmp -s $(LANES2_DIR)/rtl/rxe.sv.new $(LANES2_DIR)/rtl/rxe.sv || mv $(LANES2_DIR)/rtl/rxe.sv.new $(LANES2_DIR)/rtl/rxe.sv
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(LANES2_DIR) BENCH_ONLY=+test=backlog \
+	  RTL_FILES="$(filter-out rtl/rxe.sv,$(RTL_FILES)) $(LANES2_DIR)/rtl/rxe.sv"
 
 # the sign-off command's lock, design, bench, coverage and mutants checks, then the flow with its checks
 ci-bench:

@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-module rxe_tb #(
-  parameter int LANES = 4
-);
+module rxe_tb;
 
   import rxe_model_pkg::*;
   import rxe_agents_pkg::*;
@@ -73,9 +71,7 @@ module rxe_tb #(
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
-  rxe #(
-    .LANES(LANES)
-  ) dut (
+  rxe dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .pclk(pclk),
