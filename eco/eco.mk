@@ -52,7 +52,7 @@ check-eco: $(E1_BUILD)/check_eco.log $(B0_BUILD)/check_eco.log
 equiv-eco: $(E1_BUILD)/equiv/passed $(B0_BUILD)/equiv/passed
 
 # one revision: $(1) its layout's folder, $(2) its sources under ECO_BUILD, $(3) its base's layout folder,
-# $(4) the prefix of the names that its patch adds, $(5) the random values a round of its match; like the flow's
+# $(4) the prefix of the names that its patch adds, $(5) the options of its match; like the flow's
 # stages, each step reruns when the hash of its inputs changes
 define eco_revision
 $(1)/synth.inputs: $(RTL_FILES) $(if $(filter e1,$(2)),$(E1_PATCHES),$(B0_PATCHES)) $(SYNTH_SCRIPT) constraints/rxe.sdc tools/tools.mk FORCE
@@ -62,11 +62,11 @@ $(1)/synth.v: $(1)/synth.inputs | $(ECO_BUILD)/$(2)/design.json
 	$$(SYNTH_RUN) $(1) constraints/rxe.sdc $$$$(jq -r '.files[]' $(ECO_BUILD)/$(2)/design.json) 2>&1 | tee $(1)/synth.log
 
 $(1)/patch.inputs: $(1)/synth.v $(3)/6_final.odb scripts/eco_match.py FORCE
-	$$(call inputs_hash,width $(5))
+	$$(call inputs_hash,match $(5))
 
 $(1)/patch.txt: $(1)/patch.inputs
 	$$(PYTHON) scripts/eco_match.py --liberty $$(ECO_LIBERTY) --old $(3)/6_final.v --new $(1)/synth.v \
-	  --prefix $(4) --width $(5) --patch $$@.new --list $(1)/patch_cells.txt 2>&1 | tee $(1)/match.log
+	  --prefix $(4) $(5) --patch $$@.new --list $(1)/patch_cells.txt 2>&1 | tee $(1)/match.log
 	mv $$@.new $$@
 
 $(1)/6_final.inputs: $(1)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(FLOW_COMMON) flow/scenes.tcl flow/rc.tcl \
@@ -97,12 +97,13 @@ $(1)/equiv/passed: $(1)/6_final.odb $(ECO_BUILD)/$(2)/design.json scripts/remove
 	$$(call equivalence,$(1),$(1)/equiv,$$(shell jq -r '.files[]' $(ECO_BUILD)/$(2)/design.json))
 endef
 
-# ECO 2's few changed registers all hang on the priority flag and the write grants, whose differences are rare:
-# with 4,096 values a round, the moves chosen in the first round failed in the other seven. ECO 1's header hold
-# differs from the refill hold only in a refusing service that counts a refill of its own socket, so its moves
-# on the allocator's counts and heads need 4,096: with 1,024, three attempts each failed in five of eight rounds
+# both ECOs' changed registers hang on conditions whose differences are rare (ECO 2's priority flag and write
+# grants; ECO 1's header hold, which differs from the refill hold only in a refusing service that counts a refill
+# of its own socket), so each match draws 16,384 values a round: with 4,096, the moves chosen in the first round
+# failed in later rounds. ECO 1 makes one attempt, since further attempts with the failed rounds' values added
+# chose worse moves than the first; the register inputs that its moves leave wrong take the new netlist's cones
 # with ECO_LAYOUT_RULES=no the ECO layouts are taken as built, as the own checks of a revision do
 ifneq ($(ECO_LAYOUT_RULES),no)
-$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,4096))
-$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,16384))
+$(eval $(call eco_revision,$(E1_BUILD),e1,$(BUILD_DIR),eco1,--width 16384 --attempts 1))
+$(eval $(call eco_revision,$(B0_BUILD),b0,$(E1_BUILD),eco2,--width 16384))
 endif

@@ -454,11 +454,15 @@ def main():
     parser.add_argument("--prefix", default="eco", help="prefix of the names of added gates and nets")
     parser.add_argument("--attempts", type=int, default=4,
                         help="times the moves are chosen, each with the values of the last failed rounds added")
+    parser.add_argument("--no-cone-fallback", action="store_true",
+                        help="in the last attempt, leave the register inputs that no move mends, or that differ in a "
+                             "later round, wrong rather than connect them to the new netlist's own fan-in cone")
     parser.add_argument("--proof-seconds", type=int, default=300,
                         help="time for the SMT solver to prove a reached clock gate enable equal")
     args = parser.parse_args()
     WIDTH = args.width
     MASK = (1 << WIDTH) - 1
+    cone_fallback = not args.no_cone_fallback
 
     random.seed(args.seed)
     liberty = Liberty(args.liberty)
@@ -584,6 +588,16 @@ def main():
 
         gate_enables = [key for key in targets if "GCLK" in old.cells[key[0]][1]]
 
+        # the last resort for a register input: its pin reads the new netlist's net, whose cone is copied back to
+        # the old nets that match it in every round
+        def take_new_cone(key):
+            virtual = ("pin", key[0], key[1])
+            net = new.resolve(target_new[key])
+            values[virtual] = new_values[net] if net in new_values else new.source_value(net, seeds)
+            pin_override[key] = virtual
+            reconnections[:] = [entry for entry in reconnections if (entry[0], entry[1]) != key]
+            reconnections.append((key[0], key[1], target_new[key], False))
+
         # greedy moves, each kept only if it breaks nothing: an old net takes a new function at all its loads, or the
         # loads in one unit of a net and all its copies take a new net instead
         substitutions = []
@@ -658,6 +672,11 @@ def main():
                         choice = (score, move, trial, override, now)
             if choice is None:
                 print(f"eco_match: no move mends the last {len(missing)} register inputs")
+                if cone_fallback and attempt + 1 == args.attempts:
+                    for key in sorted(missing):
+                        take_new_cone(key)
+                    print(f"eco_match: {len(missing)} register inputs take the new netlist's fan-in cone")
+                    missing = set()
                 break
             score, move, trial, override, missing = choice
             distance, kind, net, target_bits, new_net, inverted, pins = move
@@ -724,40 +743,55 @@ def main():
         # further rounds of random values: the patch's register inputs must hold in each, and an old net joins the
         # patch only where it equals the new net in every round, since rare values (a wide AND, an enable that is
         # seldom true) can make unequal nets look equal in one round
-        checks = []
-        failed_rounds = 0
-        counterexamples = []
-        for index in range(1, args.rounds):
-            random.seed(args.seed * 7919 + index)
-            round_seeds = {}
-            round_new = new.evaluate({}, new.order, round_seeds)
+        for mend in range(2):
+            checks = []
+            failed_rounds = 0
+            counterexamples = []
+            for index in range(1, args.rounds):
+                random.seed(args.seed * 7919 + index)
+                round_seeds = {}
+                round_new = new.evaluate({}, new.order, round_seeds)
 
-            def new_value(net, round_new=round_new, round_seeds=round_seeds):
-                net = new.resolve(net)
-                return round_new[net] if net in round_new else new.source_value(net, round_seeds)
+                def new_value(net, round_new=round_new, round_seeds=round_seeds):
+                    net = new.resolve(net)
+                    return round_new[net] if net in round_new else new.source_value(net, round_seeds)
 
-            round_old = {}
-            for net, new_net, inverted in substitutions:
-                bits = new_value(new_net)
-                round_old[net] = ~bits & MASK if inverted else bits
-            for load, pin, new_net, inverted in reconnections:
-                bits = new_value(new_net)
-                round_old[("pin", load, pin)] = ~bits & MASK if inverted else bits
-            old.evaluate(round_old, old.order, round_seeds, fixed=patched, override=pin_override)
-            differ = []
-            columns = 0
-            for key, (net, want) in targets.items():
-                net = pin_override.get(key, net)
-                have = round_old[net] if net in round_old else old.source_value(net, round_seeds)
-                if have != new_value(target_new[key]):
-                    differ.append(key)
-                    columns |= have ^ new_value(target_new[key])
-            if differ:
-                failed_rounds += 1
-                counterexamples.append((round_seeds, columns))
-                print(f"eco_match: round {index + 1}: {len(differ)} register inputs differ, first "
-                      + ", ".join(f"{name} {pin}" for name, pin in sorted(differ)[:3]))
-            checks.append((round_old, round_new, round_seeds))
+                round_old = {}
+                for net, new_net, inverted in substitutions:
+                    bits = new_value(new_net)
+                    round_old[net] = ~bits & MASK if inverted else bits
+                for load, pin, new_net, inverted in reconnections:
+                    bits = new_value(new_net)
+                    round_old[("pin", load, pin)] = ~bits & MASK if inverted else bits
+                old.evaluate(round_old, old.order, round_seeds, fixed=patched, override=pin_override)
+                differ = []
+                columns = 0
+                for key, (net, want) in targets.items():
+                    net = pin_override.get(key, net)
+                    have = round_old[net] if net in round_old else old.source_value(net, round_seeds)
+                    if have != new_value(target_new[key]):
+                        differ.append(key)
+                        columns |= have ^ new_value(target_new[key])
+                if differ:
+                    failed_rounds += 1
+                    counterexamples.append((round_seeds, columns))
+                    print(f"eco_match: round {index + 1}: {len(differ)} register inputs differ, first "
+                          + ", ".join(f"{name} {pin}" for name, pin in sorted(differ)[:3]))
+                checks.append((round_old, round_new, round_seeds))
+            if not failed_rounds or not cone_fallback or attempt + 1 < args.attempts or mend:
+                break
+            differing = set()
+            for round_old, round_new, round_seeds in checks:
+                for key, (net, want) in targets.items():
+                    net = pin_override.get(key, net)
+                    have = round_old[net] if net in round_old else old.source_value(net, round_seeds)
+                    target = new.resolve(target_new[key])
+                    if have != (round_new[target] if target in round_new else new.source_value(target, round_seeds)):
+                        differing.add(key)
+            for key in sorted(differing):
+                take_new_cone(key)
+            print(f"eco_match: {len(differing)} register inputs that differ in a later round take the new netlist's "
+                  f"fan-in cone, and the rounds are checked again")
         print(f"eco_match: {args.rounds} rounds of {WIDTH} random values, {failed_rounds} with register inputs that differ")
         if not failed_rounds or attempt + 1 == args.attempts:
             break
