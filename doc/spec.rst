@@ -28,8 +28,8 @@ frames at 400 Gb/s. LANES is the parameter of ``rxe`` that sets the size.
 The plan's estimate of about 85,000 placed cells is corrected by
 measurement: at LANES = 4, the setting for the 400 GbE rate, the block
 synthesized to 118,866 cells (31,713 registers) at RTL freeze, which is the
-planned size from then on, and to 120,287 cells (31,988 registers) by the
-synthesis report at the netlist freeze.
+planned size from then on, and to 120,180 cells (31,988 registers) by the
+synthesis report of the netlist frozen at commit 95c9688 (run r22).
 
 Each packet of 64 bytes at a headroom that is not a multiple of 64 takes
 two data beats and one descriptor beat, 1.5 write beats a cycle at four
