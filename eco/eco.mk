@@ -76,7 +76,7 @@ $(1)/6_final.inputs: $(1)/patch.txt eco/eco_layout.tcl eco/apply_patch.tcl $(FLO
 
 $(1)/6_final.odb: $(1)/6_final.inputs
 	BUILD_DIR=$(1) BASE=$(3)/6_final PATCH=$(1)/patch.txt REPAIR_OPTIONS="$$(PNR_ECO_REPAIR_OPTIONS)" \
-	  OPT_CONFIG="$$(PNR_ECO_OPT_CONFIG)" DESIGN_REPAIR_OPTIONS="$$(PNR_DESIGN_REPAIR_OPTIONS)" $$(PNR_RUN) eco/eco_layout.tcl \
+	  OPT_CONFIG="$$(PNR_ECO_OPT_CONFIG)" HOLD_REPAIR_OPTIONS="$$(PNR_ECO_HOLD_OPTIONS)" DESIGN_REPAIR_OPTIONS="$$(PNR_DESIGN_REPAIR_OPTIONS)" $$(PNR_RUN) eco/eco_layout.tcl \
 	  2>&1 | tee $(1)/eco.log
 	$$(call final_reports,$(1))
 

@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
 }
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
 set design_repair_options [expr {[info exists ::env(DESIGN_REPAIR_OPTIONS)] ? $::env(DESIGN_REPAIR_OPTIONS) : ""}]
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 set_dont_use $dont_use_cells
 if {[info exists ::env(OPT_CONFIG)] && $::env(OPT_CONFIG) ne ""} { set_opt_config {*}$::env(OPT_CONFIG) }
 remove_fillers
@@ -107,7 +108,7 @@ repair_design -slew_margin 20 -cap_margin 20 {*}$design_repair_options
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$repair_options
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 0 {*}$repair_options
+repair_timing -hold -hold_margin 0 {*}$repair_options {*}$hold_repair_options
 # the new flops load the scan enable's nets, which show no transition under case analysis; as in the final
 # repair of the base, those are repaired once more with the case analysis lifted
 foreach mode $modes {
