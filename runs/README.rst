@@ -230,3 +230,13 @@ area reported by the stage, in um2.
      - 0
      - 0 (sampled DRC windows)
      - 23,299 (sign-off placement check)
+   * - `r22 <r22_burst_limit.rst>`_
+     - 95c9688 (A0), 830c3c5 (ECOs)
+     - a lane reaches 127 bursts without a response on a master; A0 to GDS and a whole sign-off run of it; E1 and B0 to GDS, with their sign-off slack checks alone
+     - 120,180 (A0, synthesis)
+     - A0 +25.3 / +271.3 (sign-off, SS); A0 +16.7 / +273.3, E1 -56.6, B0 -54.4 (flow); E1 -46.4, B0 -45.4 (sign-off slack check alone)
+     - E1 -2,831, B0 -1,752 (sign-off slack check alone)
+     - A0 +28.7 SS, +12.0 FF (sign-off); A0 +12.1, E1 +10.4, B0 +5.8 FF (flow)
+     - 0
+     - 0 (A0, sampled DRC windows)
+     - 23,332 (sign-off placement check)
