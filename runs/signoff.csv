@@ -8,6 +8,7 @@ rxe-a0,bench_cycles_per_beat_mix,1
 rxe-a0,bench_cycles_per_packet,1.999
 rxe-a0,bench_cycles_per_packet_three_beats,2
 rxe-a0,bench_first_write_latency,6
+rxe-a0,bench_held_responses_per_id,127
 rxe-a0,bench_late_doorbell_after_idle_cycles,1501
 rxe-a0,bench_late_doorbell_before_commit_cycles,472
 rxe-a0,bench_master0_beat_share,0.498
@@ -16,19 +17,19 @@ rxe-a0,bench_refill_dropped,0
 rxe-a0,bench_socket_frames_per_read_latency,15.25
 rxe-a0,bench_traffic_end_ns,35312.1
 rxe-a0,bench_traffic_start_ns,17299
-rxe-a0,cell_area_um2,23298.7
+rxe-a0,cell_area_um2,23332
 rxe-a0,core_area_um2,70339.4
 rxe-a0,die_area_um2,71522.1
 rxe-a0,excepted_endpoints,14346
 rxe-a0,exceptions,16
-rxe-a0,hold_slack_ns,0.01173
+rxe-a0,hold_slack_ns,0.012022
 rxe-a0,max_delays_ns,5.7407
 rxe-a0,period_ns,0.7407
-rxe-a0,power_mw,222.432
-rxe-a0,setup_slack_ns,0.007722
-rxe-a0,synth_cells,120262
+rxe-a0,power_mw,222.87
+rxe-a0,setup_slack_ns,0.025287
+rxe-a0,synth_cells,120155
 rxe-a0,timed_endpoints,135066
-rxe-a0,wire_length_um,1.59543e+06
+rxe-a0,wire_length_um,1.58207e+06
 rxe-b0,bench_broken_rule_reads_of_new_ring,1
 rxe-b0,bench_cycles,196543
 rxe-b0,bench_cycles_per_beat,1
