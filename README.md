@@ -9,68 +9,57 @@ and posts one descriptor per frame to the socket's completion ring once the
 data's write responses are back. It is one flat ASAP7 block, `rxe`, at
 1.35 GHz with 25 SRAM macros and four placement lanes.
 
-<img src="runs/r21_a0_final.png" width="280" alt="final layout of rxe A0, run r21">
+<img src="runs/r22_a0_final.png" width="280" alt="final layout of rxe A0, run r22">
 
-*Final layout of A0, run r21 (commit 70b874a), drawn with its signal wires
+*Final layout of A0, run r22 (commit 95c9688), drawn with its signal wires
 by `make picture` and scaled to half size: staging wall on the west, fill
 cache in the north band, ring state macro below the north-east keep-out,
 completion macros in the south-east, lanes in the centre.*
 
 ## Status
 
-The design holds mends of the four faults that tests showed in the RTL of
-release 1.0 (below), each with a test in the bench that fails on the RTL
-before its mend: continuation requests raised late behind a long dropped
-packet, the core's readies and valids still high at the first edge after
-core_rst_n falls, one lane carrying every long packet below one beat a
-cycle, and packets of three output beats below the packet rate with no
-write stall. The three-beat case runs its traffic from eight start states
-left by seeded set-up traffic, and it failed on the RTL of r20 (9 of 48
-groups above 2.0005 cycles a packet, worst 2.043). Its mend is the rule that
-a write master grants a lane's burst only once the burst's first beat has
-been read from the staging buffer, so each master's W order follows the
-data, with a spare address request in each lane that keeps the lanes at one
-packet every 8 cycles (specification, Placement lanes). The bench passes all
-four at four lanes, on A0's, E1's and B0's RTL.
+The design holds mends of five faults that tests showed in the RTL of
+release 1.0 and after it (below), each with a test in the bench that fails
+on the RTL before its mend: continuation requests raised late behind a long
+dropped packet, the core's readies and valids still high at the first edge
+after core_rst_n falls, one lane carrying every long packet below one beat
+a cycle, packets of three output beats below the packet rate with no write
+stall, and a lane that stopped at 126 bursts without a write response on a
+master where the ID limit is 127 (specification, Write masters). The bench
+passes all of them at four lanes, on A0's, E1's and B0's RTL, and the
+backlog run, which holds the burst limit's case, also at two lanes (`make
+bench-lanes2`).
 
-Run r21 laid out A0 of this design from synthesis to GDS at commit 70b874a,
-where its netlist and routed database are frozen. **No revision of the
-current design is signed off**, since none has had a whole sign-off run.
-The sign-off command ran on r21's A0 in three parts side by side
-(`--only`, sources of commit 70b874a, `--record`), and every check of the
-three parts passed: the four that share the constraint audit (sdc, exceptions,
-clocks, constrained, in 3.8 hours), routing, and the other 23 (among them
-bench, coverage, mutants, gatesim, equiv, rtl, lvs, drc, slack, corners,
-power, IR and goals); frozen, antenna, rebuilt, levels and faults did not
-apply. As parts, they give no verdict. E1 and B0 are not
-built on r21's A0. ECO 1's match (`make eco1`, 4,096 random values a round)
-found no patch that held in its first three attempts: in the first, the
-allocator's counts differed in seven of eight rounds, and in the second
-and third no move mended the last 156 and 169 register inputs, the first
-of them the lanes' continuation grants. The fourth and last attempt failed
-as the second and third did (169 register inputs left wrong), so `make
-eco1` stopped. On
-E1's and B0's sources the sign-off command's design, bench, coverage and
-mutants checks passed, and their benches with the probes pass.
-ECO 1 added 396 instances against 300 on r20's A0 (`signoff/pending`). B0 is
-judged against E1's layout with one ECO's limits, as E1 is against A0's, so
-B0 is signed off only when E1 is as well. Release 1.0's A0 is the last
-signed-off revision. The run is described in
-`runs/r21_grant_after_read.rst`.
+Run r22 laid out A0 of this design from synthesis to GDS at commit 95c9688,
+where its netlist and routed database are frozen. A whole sign-off run of
+that A0 (`signoff run signoff/rxe.toml -j 8 --record`, sources of commit
+0045463) gave **SIGNOFF PASS** after 2.8 hours: 28 checks passed, and
+frozen, antenna, rebuilt, levels, faults and record did not apply. The
+current design's A0 is signed off. E1 and B0 are built on that A0 (`make
+eco1 eco2`, scripts of commit 830c3c5), and each ECO netlist is proved
+equal to its patched RTL (`make equiv-eco`; on B0 the sign-off command's
+equiv and rtl checks passed as well). **Neither E1 nor B0 is signed off.**
+E1 misses setup by 46.4 ps at SS by the sign-off slack check and adds 502
+instances against ECO 1's limit of 300; B0 adds 130 instances and moves 6
+cells, within ECO 2's limits, but misses setup by 45.4 ps (E1's misses and
+ECO 2's own), and its own clock gating check fails (ECOs). Neither has had
+a whole sign-off run: their slack and electrical checks, and B0's
+equivalence and placement checks, ran as parts (`--only`). The run is
+described in `runs/r22_burst_limit.rst`.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, design review | written (`doc/`); review cases R1 to R12, S1 to S5, A1 to A3, F1 to F5, and E1 to E11 for the ECOs |
 | protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`, not run again since release 1.0's RTL); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run |
-| RTL at full size, LANES = 4 | 120,262 synthesized cells (r21, the size check), planned 118,866 from RTL freeze against the first estimate of 85,000 |
-| testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in r21), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`); the sign-off command's gate-level runs pass on A0's synthesized and final netlists (r21) |
-| mutants and coverage | run in CI; in r21 the mutants check passed on A0 with three control mutants surviving (94, 102, 105; Known weaknesses), and the coverage check passed |
-| flow | synthesis to GDS with the final repair in about 15 minutes on 8 threads (r21); ECO 1 in about 25 more in r20, ECO 2 in about 15 |
-| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r21's A0: no whole run; in three parts at commit 70b874a with `--record` (the constraint audit, routing, the rest), all 28 checks that apply passed, so the parts give no verdict |
-| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; not built on r21's A0 (ECO 1's match failed in all four of its attempts); on r20's A0, ECO 1 added 396 instances (limit 300) and ECO 2 134 |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; with no ECO layout on r21's A0, only the checks on sources ran: design, bench, coverage and mutants passed on each (r21; mutants 29 of 30 and 18 of 20, survivors 18, 94 and 103) |
-| hand-off views | `make views` writes and checks the views of A0 and B0; not built from r21's layouts |
-| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit 4caeb62 in 45 minutes: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow, the freeze hashes (the clean build reproduced r21's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change only the documents, the run records and the wording of E1's pending row |
+| RTL at full size, LANES = 4 | 120,155 synthesized cells (size check, whole A0 run of r22; 120,180 by the synthesis report), planned 118,866 from RTL freeze against the first estimate of 85,000 |
+| testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in the whole A0 run of r22), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`, 12 of 12 each in r22); the backlog run also at two lanes (`make bench-lanes2`); the sign-off command's gate-level runs pass on A0's synthesized and final netlists (gatesim check, 24 of 24 items, whole A0 run of r22) |
+| mutants and coverage | run in CI; in the whole A0 run of r22 the mutants check passed with 30 of 30 and 17 of 20 in control logic (survivors 94, 102, 105; Known weaknesses) and the coverage check passed; on E1's and B0's sources both last ran on r21's sources |
+| flow | synthesis to GDS with the final repair in about 6 minutes on 8 threads (r22); ECO 1's match in 38 minutes at 16,384 values a round and its layout in about 10, ECO 2's match in about 22 minutes (four attempts) and its layout in about 5 (r22) |
+| sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r22's A0: SIGNOFF PASS in the whole run at commit 0045463 (`--record`, `-j 8`, 2.8 hours), 28 checks passed |
+| ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; built on r22's A0 (ECOs below): ECO 1 adds 502 instances against 300 and misses setup; ECO 2 adds 130 instances and moves 6 cells, within its limits, and inherits E1's setup miss with misses of its own; both ECO netlists are proved equal to their patched RTL |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; on r22's layouts only parts ran (`--only`), so neither has a verdict: the slack check fails on E1 (-46.4 ps at SS, 178 ends) and on B0 (-45.4 ps, 168 ends), both listed in `signoff/pending`; the electrical check passed on both, and B0's lock, placement, frozen (130 instances added, 6 cells moved), equiv and rtl checks passed |
+| hand-off views | `make views` writes and checks the views of A0 and B0; on r22's A0 and B0, `make check-layout-views` passed 33 checks each |
+| continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit 830c3c5 in about 17 minutes: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow, the freeze hashes (the clean build reproduced r22's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change only the documents, the run records, the pending list and the recorded sign-off figures |
 
 ## Release 1.0
 
@@ -98,52 +87,56 @@ The RTL was frozen at commit d11df22, after the refill path (review case
 A3) and the write master's B capture on the free clock. RTL changes
 followed only for faults that a test showed: the write masters' clock
 enables (review case F2, found by `make check-clock-gating`, commit
-a74f28a), and the four faults of r19 to r21 (commits 002b232, ac7f7ab,
-98ff87c, d581076, 7a29e6e, b6e9db2 and 05b1555). The placer measures 20,980 um2 of
+a74f28a), the four faults of r19 to r21 (commits 002b232, ac7f7ab,
+98ff87c, d581076, 7a29e6e, b6e9db2 and 05b1555) and the burst limit of r22
+(commit 95c9688). The placer measures 20,980 um2 of
 cells in the scan netlist of the RTL freeze as placement starts; with
 18,410 um2 of macros at the starting utilization of 56% that gives a core
 of 70,340 um2 and an outline of 211.4 x 338.3 um (core 209.3 x 336.2 um),
-which r21's netlist (21,025 um2 of cells with the macros' 18,410 um2) fills
-to 56.1%.
+which r22's netlist (21,381 um2 of cells with the macros' 18,410 um2, by
+the floorplan stage's report) fills to 56.6%.
 
-The netlist and routed database of A0 are frozen at commit 70b874a (run
-r21). The sha256 of its synthesized netlist, final DEF and GDS stand in
+The netlist and routed database of A0 are frozen at commit 95c9688 (run
+r22). The sha256 of its synthesized netlist, final DEF and GDS stand in
 `runs/a0_freeze.sha256`, and CI checks every build against them (`make
-check-freeze`); the CI rehearsal at commit 4caeb62 rebuilt them from a
-clean clone. The ECO layouts are to be built on that database. A0's RTL,
+check-freeze`); a build from an empty build folder at commit 3265088 reproduced all
+three, and so did the clean clone of the CI rehearsal at commit 830c3c5.
+The ECO layouts of r22 are built on that database. A0's RTL,
 constraints and flow scripts change only for a fault that a report or test
 shows, and any such change repeats the whole A0 sign-off.
 
 ## Targets and measured results
 
-These are the figures of the current design's A0 (r21, frozen at commit
-70b874a). Timing comes from the sign-off command's slack check in r21's run
-of A0's checks other than routing and the constraint audits (extracted
-parasitics, 5% OCV and the clock uncertainty) and from the flow's own
-extraction, in ps. The rates come from the sign-off command's bench in that
-run and from `make bench` on the same RTL.
+These are the figures of the current design's A0 (run r22, frozen at
+commit 95c9688). Timing comes from the sign-off command's slack check in
+the whole A0 run of r22 at commit 0045463 (extracted parasitics, 5% OCV and
+the clock uncertainty) and from the flow's own extraction, in ps. The rates
+come from the sign-off command's bench in that run. The own checks ran on
+the routed layout (`make own-checks CHECK_LAYOUT=build/rxe/6_final`), the
+ECO room check on the placed one, as CI runs it.
 
-| target | limit | measured, r21 |
+| target | limit | measured, r22 |
 |---|---|---|
-| clock | 1.35 GHz, 740.7 ps | setup met: +7.7 ps at SS (func), +283.6 ps (shift), by the sign-off command's slack check; +4.0 ps at the flow's extraction |
-| hold at SS and FF | 0 | +28.6 ps at SS, +11.7 ps at FF by the slack check; +11.8 ps at FF by the flow's extraction |
+| clock | 1.35 GHz, 740.7 ps | setup met: +25.3 ps at SS (func), +271.3 ps (shift), by the sign-off command's slack check; +16.7 ps at SS (func) and +273.3 ps (shift) at the flow's extraction |
+| hold at SS and FF | 0 | +28.7 ps at SS, +12.0 ps at FF by the slack check; +29.3 ps at SS and +12.1 ps at FF at the flow's extraction |
 | packet rate, 64-byte packets | at most 2.0 cycles a packet | 1.999 (workload run) |
-| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | 2.000, the worst of 48 groups from eight start states (frames run), and 2.000 on E1's and B0's RTL |
+| packet rate, three output beats without write stalls | at most 2.0 cycles a packet | 2.000, the worst of 48 groups from eight start states (frames run) |
 | beat rate, 1,500-byte, 1,500/64 mix, one lane with every 1,500-byte packet | at most 1.0 cycle a beat | 1.000, 1.000 and 1.000 (workload run); master 0's share 0.498 |
 | first beat to first write address | at most 7 cycles | 6 cycles (frames run) |
 | refill at 1,000-cycle read latency, 64 sockets | no drop | 0 dropped (refill run) |
-| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 120,262 synthesized cells (the size check), 31,988 registers |
-| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); floorplan check passed on the placed and the final layout |
-| SLVT share | at most 25% of instances | 10.6% of the routed logic cells (own check) |
-| static IR drop per rail | at most 3% | 2.33% (ir check) |
-| power on the workload | no limit | 222.4 mW at TT (power check) |
-| scan | 16 chains within 1% | 16 chains of 1,999 flops, a pattern and its complement shifted through each |
-| no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets |
-| clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 168 idle windows |
-| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 10,542 and 8,806 slots near the ECOs' cones |
-| DRC, LVS, equivalence, gate-level bench | as in the sign-off command | its drc (0 violations on 150 sampled windows), lvs, equiv, rtl and gatesim checks passed in r21 |
-| coverage | 90% of lines and branches | 99.88% and 99.45% (coverage check, r21) |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 17 of 20 (survivors 94, 102, 105; mutants check, r21) |
+| outstanding bursts of one ID on a master | at most 127, and the lanes reach it with responses held | 127 on each master (backlog run; at two lanes too, `make bench-lanes2`) |
+| size | planned 118,866 cells at LANES = 4 (the 85,000 estimate corrected by measurement); at most 170,000 | 120,155 synthesized cells (the size check), 31,988 registers (synthesis report) |
+| outline, starting utilization | at most 71,530 um2; 56% | 71,522 um2 (211.41 x 338.31 um); floorplan check passed on the placed and the final layout (`make ci-flow`) |
+| SLVT share | at most 25% of instances | 11.1% of the routed logic cells (15,855 of 143,021; own check) |
+| static IR drop per rail | at most 3% | 1.99% VDD, 2.34% VSS (ir check) |
+| power on the workload | no limit | 222.9 mW at TT (power check) |
+| scan | 16 chains within 1% | 16 chains of 1,999 flops in the routed netlist, a pattern and its complement shifted through each (own check) |
+| no control output unknown after reset | four-state simulation | 29 control outputs known in all 1,448 samples after both resets (own check) |
+| clock gating per unit | each unit's gated clock stops while it is idle | 197 gated clocks stopped through 170 idle windows, 9 unit clocks within their settle time (own check) |
+| room for the ECOs | both ECOs legalize moving at most 1% of cells | 1,880 of 1,880 room cells keep their two free sites; 10,446 and 7,523 slots of eight free sites near the ECOs' cones |
+| DRC, LVS, equivalence, gate-level bench | as in the sign-off command | its drc (on 150 sampled windows), lvs, equiv, rtl and gatesim checks passed in the whole A0 run of r22 |
+| coverage | 90% of lines and branches | 99.88% and 99.45% (coverage check) |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 17 of 20 (survivors 94, 102, 105; mutants check in the whole A0 run of r22) |
 
 Release 1.0's A0 (commit 2100d6a) was signed off with these figures,
 sign-off timing with extracted parasitics, 5% OCV and the clock
@@ -214,47 +207,73 @@ rounds, moves old nets and loads to new functions, and builds the rest
 from the new netlist; every clock gate enable that its moves reach is
 proved equal to the new netlist's enable by the SMT solver `z3`, and an
 enable that differs keeps copies of its own gates where its function is
-unchanged. Where a later round shows a register input that differs, that
-round's differing values join the first round's and the moves are chosen
-again. String hashes are fixed, so a build repeats its patch exactly.
+unchanged. Each match draws 16,384 values a round. Where a later round
+shows a register input that differs, that round's differing values join
+the first round's and the moves are chosen again, in up to four attempts
+for ECO 2 and in one for ECO 1. In the last attempt, a register input that
+no move mends, or that differs in a later round, reads the new netlist's
+own fan-in cone, copied back onto the old nets that equal it in every
+round, and the rounds are checked once more. String hashes are fixed, so a
+build repeats its patch exactly.
 `make check-eco` measures the ECO limits against each base
 (`scripts/check_eco.py`), and `make equiv-eco` runs the equivalence checker
 on each ECO netlist against its patched RTL.
 
-The ECO layouts were last built in run r20, by `make eco1 eco2` on r20's
-A0, which r21's A0 has replaced, with the scripts of commit e915c60 (flow
-extraction; ECO limits by
+The ECO layouts were built in run r22, by `make eco1 eco2` on the A0
+frozen at commit 95c9688, with the scripts of commit 830c3c5 (flow
+extraction; sign-off timing from the sign-off command's slack check run
+alone on each layout, `--only slack,electrical`; ECO limits by
 `scripts/check_eco.py`; equivalence by the equivalence checker's job of
-`make equiv-eco`):
+`make equiv-eco`). Every ECO script and patch in `eco/` serves these
+layouts; none is left over from an earlier A0.
 
-| figure | limit | ECO 1 on A0 | ECO 2 on ECO 1 |
+| figure | limit | ECO 1 on A0 (E1) | ECO 2 on E1 (B0) |
 |---|---|---|---|
-| instances added (patch + repair) | 300 each | **396 (382 + 14), open** | 134 (132 + 2) |
-| placed cells moved | 1% | 42 of 141,426 | 1 of 141,734 |
-| setup at SS, func (flow) | 0 | +9.9 ps | +6.3 ps |
-| hold at FF (flow) | 0 | +10.8 ps | +10.8 ps |
-| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, farthest leaf buffer 53.5 um | 14 on 7 leaves, farthest leaf buffer 31.6 um |
-| scan chains | within 1% | 1,981 to 2,000 flops | 1,981 to 2,000 flops |
-| equivalence checker against the patched RTL, scan held off | proved | EQUIVALENT | EQUIVALENT |
-| own checks (scan shift, four-state reset, SLVT, clock gating) | pass | pass, SLVT 12.0% | pass, SLVT 12.1% |
+| instances added (patch + repair) | 300 each | **502 (500 + 2), open** | 130 (130 + 0) |
+| placed cells moved | 1% | 32 of 143,046 | 6 of 143,425 |
+| setup at SS, func (sign-off slack check alone) | 0 | **-46.4 ps, 178 ends, open** | **-45.4 ps, 168 ends, open** |
+| setup at SS, func (flow) | 0 | -56.6 ps | -54.4 ps |
+| hold at FF (sign-off slack check alone; flow) | 0 | +11.1 ps; +10.4 ps | +4.4 ps; +5.8 ps |
+| new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, 35 beyond their leaf's reach, farthest leaf buffer 77.6 um | 14 on 8 leaves, 14 beyond their leaf's reach, farthest leaf buffer 30.6 um |
+| scan chains | within 1% | 1,999 to 2,019 flops | 1,999 to 2,019 flops |
+| equivalence checker against the patched RTL, scan held off | proved | proved equal | proved equal; the sign-off command's equiv and rtl checks also passed on B0 alone (`--only`) |
+| own checks (scan shift, four-state reset, SLVT, clock gating) | pass | pass, SLVT 11.1% | scan, reset and SLVT (11.1%) pass; **clock gating fails** (below) |
 
 Still open for B0 and E1:
 
-- Neither is built on r21's A0, since ECO 1's match found no patch that
-  held there (Status). The next step is more random values a round for
-  ECO 1, as for ECO 2: its first attempt failed only on the allocator's
-  counts, the rare differences that 4,096 values had cured in r20. Neither
-  has had a whole sign-off run on any layout of the current RTL. A clean
-  checkout's `make signoff` runs three whole sign-off runs after the
-  builds, and has not been run in one piece.
-- ECO 1 added 396 instances against 300 on r20's A0 (`signoff/pending`),
-  and has not been measured on r21's. On release
-  1.0's A0 it added 369 (368 by the patch), and its netlists proved equal by
-  sign-off gave 398 (r11 try 6) and 368 (r13 try 10); on r20's first A0 the
-  patch held 371 and on the frozen one 383 (382 after the sweep). The count
-  is the stall logic's own (42 registers with their next-state logic, the
-  lanes' answers and the continuation pick, the refill's socket compares,
-  copied enable gates).
+- E1 misses setup: -56.6 ps at SS at the flow's extraction and -46.4 ps
+  (178 ends) by the sign-off slack check. ECO 1's park and wake terms add
+  90 to 136 ps to the allocator's grant paths (an allocator count to
+  `header_hold`, `refill_seen`, the heads, a fill cache SRAM address, the
+  lanes' clock gate enables), which met with 38 to 83 ps to spare in A0,
+  and the ECO repair only sizes and moves cells. A repair with every kind
+  of setup move reached -30.1 ps at the cost of 2,031 added instances, and
+  one that may rebuild cones but keeps pins gave the same figures as sizing
+  alone (`runs/r22_burst_limit.rst`). Closing it needs fewer gate levels
+  in ECO 1's grant term, a change to its RTL patch, or an A0 with more
+  slack on those paths; neither was tried.
+- B0 misses setup by 45.4 ps (168 ends) by the sign-off slack check: it
+  keeps E1's misses and adds its own on ECO 2's pending count and the
+  write grants that its priority flag steers (-39 to -8 ps at the flow's
+  extraction).
+- ECO 1 adds 502 instances against 300 (`signoff/pending`): 500 by the
+  patch and 2 by repair. On release 1.0's A0 it added 369 and on r20's 396.
+  The count is the stall logic's own (42 registers with their next-state
+  logic, the lanes' answers and the continuation pick, the refill's socket
+  compares, 15 copied enable gates).
+- B0's own clock gating check fails: in the backlog run, the staging
+  buffer's gated clock runs 46 edges into an idle window, up to 145 cycles
+  after the ports went quiet, where the check allows 100 to drain. A
+  scratch copy of the check's bench with a monitor of the staging clock's
+  enable terms (not committed) shows that the release of consumed beats
+  (`first_ready`) holds it alone: the release pointer still walks consumed
+  beats, up to two a cycle, so the clock runs for that work and stops once
+  the walk ends. A0 and E1 pass the same check. This was read from one run
+  and is not proved; the check stays as it is, and the miss stays open.
+- Neither E1 nor B0 has had a whole sign-off run: a whole run takes about
+  3 hours here, and one runs at a time. A clean checkout's `make signoff`
+  runs three whole sign-off runs after the builds, and has not been run in
+  one piece.
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
@@ -270,7 +289,7 @@ Still open for B0 and E1:
   collision count was removed when it stopped being observable.
 - The stream input's header and end queues are two copies of the same FIFO
   shape, and the two SRAM simulation models differ only in size.
-- Three control mutants survive (r21's run of A0's checks). Mutant 94
+- Three control mutants survive (the whole A0 run of r22, as in r21). Mutant 94
   (lane 3 loads its packet record's master when it does not retire)
   changes the posting only when three other lanes win one descriptor macro
   pair in the three cycles in which lane 3 writes its last descriptor, an
@@ -303,12 +322,12 @@ Still open for B0 and E1:
   exceptions and constrained checks share, times the 2,503 ports one at a
   time in each mode, twice. On r20's A0 it ran out of its 180 minutes with
   the second pass at 2,031 ports, so the configuration's patience is 5. On
-  r21's A0 the first pass took about 77 minutes in each mode, the second,
-  with the exceptions applied, about 90, and the four checks ended after
-  3.8 hours, where release 1.0's whole runs took 2.5 to 2.8 hours in all; what in the newer RTL or
-  constraints slows it was not found. Inside one run, the audit's two jobs
-  also hold the command's memory allowance for tools on the database, so
-  the routing, power and IR checks wait for them to end.
+  r21's A0, in a part of their own, the four checks ended after 3.8 hours;
+  in the whole A0 run of r22 (`-j 8`) they ended 9,339 s (2.6 hours) after
+  the start, where release 1.0's whole runs took 2.5 to 2.8 hours in all.
+  Inside one run, the audit's two jobs also hold the command's memory
+  allowance for tools on the database: in r22's run the IR check's second
+  rail waited about 95 minutes for them.
 - A write master that has nothing granted and nothing queued for W
   takes a lane's burst before its first beat is read, to keep the first
   write latency at 6 cycles. The bench's rate figures show no loss from it,
@@ -328,19 +347,21 @@ Still open for B0 and E1:
   every refused continuation to it.
 - The reset-entry case samples the ports 20 ps before the first edge after
   core_rst_n falls, in an RTL simulation without delays.
-- The bench is built at four lanes, so its rate cases run there only. A
+- The bench's rate cases run at four lanes only: at two lanes, `make
+  bench-lanes2` runs the backlog run alone, for the burst limit. A
   scratch build at LANES = 2 of r20's RTL (not committed, and not repeated
   with the grant rule of r21) measured the alternating
   1,500/64 mix at 1.042 cycles a beat and one 1,500-byte packet with one of
   64 bytes at 1.033, the rate that the specification (Rates and sizing) states
   for two lanes; the 1,500-byte run, the 64-byte rate and the three-beat
   packets met their two-lane rates. No two-lane rate runs in CI.
-- ECO 1's new flops on r20's A0 hang on clock leaves whose buffers stand up
-  to 53.5 um away (58.1 um on release 1.0's A0, where sign-off measured
-  41.4 ps of clock slew at TT against 60); the slew of r20's ECO layouts
-  has not been measured.
-- On E1's and B0's sources (r21, the sign-off command's mutants check on
-  each), mutant 18 survives besides 94 and 103 (the APB launch mutant, 102
+- ECO 1's 42 new flops on r22's A0 hang on 21 clock leaves, 35 of them
+  beyond their leaf's reach, with leaf buffers up to 77.6 um away (53.5 um
+  on r20's A0; 58.1 um on release 1.0's, where sign-off measured 41.4 ps of
+  clock slew at TT against 60). The sign-off command's clocks check, which
+  measures that slew, has not run on r22's E1 or B0.
+- On E1's and B0's sources of r21 (the sign-off command's mutants check on
+  each; not run on r22's sources), mutant 18 survives besides 94 and 103 (the APB launch mutant, 102
   on A0): it holds ECO 1's refill compare in `refill_now` at 1, so a
   refill of any socket counted in a refusing service wakes the refused
   request a cycle later and holds the headers for a cycle. The sign-off
