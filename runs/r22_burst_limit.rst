@@ -363,15 +363,45 @@ The CI rehearsal, ``.ci/run`` from a clean clone at commit 830c3c5 with an
 empty home folder, passed in about 17 minutes, its clean build reproducing
 the three frozen hashes.
 
+After the A0 run, whole runs of E1 and of B0 (``-j 6`` each, ``--record``,
+sources and layouts of this run at commit 35dda46, each in its own
+worktree) started side by side. B0's was ended by the machine's
+out-of-memory killer after its crossings check (its command held 13.4 GB).
+E1's ran on and was stopped after 2.6 hours so that this work could
+land, with its constraint audit still running; its checks by then::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  design       14 of 14 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 136 s
+    PASS  bench        16 of 16 items passed, 217 s
+    PASS  placement    4 of 4 items passed, 297 s
+    PASS  crossings    6 of 6 items passed, 379 s
+    PASS  coverage     3 of 3 items passed, 608 s
+    PASS  frozen       6 of 6 items passed, 679 s
+    PASS  equiv        6 of 6 items passed, 975 s
+    PASS  rtl          6 of 6 items passed, 1083 s
+    PASS  parasitics   3 of 3 items passed, 2648 s
+    PASS  electrical   13 of 13 items passed, 2648 s
+    OPEN  slack        41 of 42 items passed, 2658 s
+    PASS  corners      11 of 11 items passed, 2661 s
+    PASS  lvs          7 of 7 items passed, 2665 s
+    PASS  grid         7 of 7 items passed, 2933 s
+    PASS  gatesim      24 of 24 items passed, 3503 s
+    PASS  drc          3 of 3 items passed, 4394 s
+    PASS  mutants      2 of 2 items passed, 4584 s
+
+Its mutants check passed with mutants 18, 94 and 103 surviving, as on
+r21's E1 sources.
+
 Not run
 -------
 
-- A whole sign-off run of E1 or of B0: each takes about three hours here
-  and one runs at a time, so only the parts above ran, and neither has a
-  verdict. Their clocks, sdc, exceptions, constrained, routing, drc, lvs,
-  ir, power, gatesim, bench, coverage and mutants checks did not run on
-  r22's layouts and sources, nor E1's lock, placement, frozen, equiv and
-  rtl checks.
+- A sign-off verdict on E1 or on B0. E1's macros, power, IR, routing
+  and goals checks and the constraint audit's four (clocks, sdc,
+  exceptions, constrained) did not end; of B0, only the parts above and the
+  whole run's first checks (lock, size, design, structure, bench,
+  crossings) ran.
 - A fourth attempt at E1's setup: a change of ECO 1's RTL patch that cuts
   the gate levels of its grant term, or an A0 laid out with more slack on
   the allocator's grant paths.

@@ -42,10 +42,15 @@ equiv and rtl checks passed as well). **Neither E1 nor B0 is signed off.**
 E1 misses setup by 46.4 ps at SS by the sign-off slack check and adds 502
 instances against ECO 1's limit of 300; B0 adds 130 instances and moves 6
 cells, within ECO 2's limits, but misses setup by 45.4 ps (E1's misses and
-ECO 2's own), and its own clock gating check fails (ECOs). Neither has had
-a whole sign-off run: their slack and electrical checks, and B0's
-equivalence and placement checks, ran as parts (`--only`). The run is
-described in `runs/r22_burst_limit.rst`.
+ECO 2's own), and its own clock gating check fails (ECOs). Neither has a
+sign-off verdict. A whole run of E1 was stopped unfinished after 2.6 hours
+so that this work could land: 19 checks had passed, its slack check was
+open on its pending row, and its macros, power, IR, routing and goals
+checks and the constraint audit's four (clocks, sdc, exceptions,
+constrained) had not ended. A whole run of B0 started beside it was ended
+by the machine's out-of-memory killer after its crossings check. B0's
+slack, electrical, equivalence and placement checks ran as parts
+(`--only`). The run is described in `runs/r22_burst_limit.rst`.
 
 | item | state |
 |---|---|
@@ -53,11 +58,11 @@ described in `runs/r22_burst_limit.rst`.
 | protocol models | two Murphi models pass (`make model`, `doc/protocol.rst`, not run again since release 1.0's RTL); both counterexamples are directed cases of the rings run; the allocator model with ECO 1's stall term (`make model-b0`) found one counterexample (E10), which is fixed and is a directed case of B0's frames run |
 | RTL at full size, LANES = 4 | 120,155 synthesized cells (size check, whole A0 run of r22; 120,180 by the synthesis report), planned 118,866 from RTL freeze against the first estimate of 85,000 |
 | testbench | 12 runs, all pass on the RTL (`make bench`, and the sign-off command's bench in the whole A0 run of r22), and on E1's and B0's RTL with the probes (`make bench-e1`, `make bench-b0`, 12 of 12 each in r22); the backlog run also at two lanes (`make bench-lanes2`); the sign-off command's gate-level runs pass on A0's synthesized and final netlists (gatesim check, 24 of 24 items, whole A0 run of r22) |
-| mutants and coverage | run in CI; in the whole A0 run of r22 the mutants check passed with 30 of 30 and 17 of 20 in control logic (survivors 94, 102, 105; Known weaknesses) and the coverage check passed; on E1's and B0's sources both last ran on r21's sources |
+| mutants and coverage | run in CI; in the whole A0 run of r22 the mutants check passed with 30 of 30 and 17 of 20 in control logic (survivors 94, 102, 105; Known weaknesses) and the coverage check passed; in the unfinished whole run of E1 both passed (mutants survivors 18, 94, 103); on B0's sources both last ran on r21's sources |
 | flow | synthesis to GDS with the final repair in about 6 minutes on 8 threads (r22); ECO 1's match in 38 minutes at 16,384 values a round and its layout in about 10, ECO 2's match in about 22 minutes (four attempts) and its layout in about 5 (r22) |
 | sign-off of A0 | release 1.0's A0: SIGNOFF PASS in r10 (commit 2100d6a, `--record`) and r17 (commit bf78a1f, `--release`); r22's A0: SIGNOFF PASS in the whole run at commit 0045463 (`--record`, `-j 8`, 2.8 hours), 28 checks passed |
 | ECOs | specified, reviewed (E1 to E11), RTL, bench and model patches in `eco/`; built on r22's A0 (ECOs below): ECO 1 adds 502 instances against 300 and misses setup; ECO 2 adds 130 instances and moves 6 cells, within its limits, and inherits E1's setup miss with misses of its own; both ECO netlists are proved equal to their patched RTL |
-| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; on r22's layouts only parts ran (`--only`), so neither has a verdict: the slack check fails on E1 (-46.4 ps at SS, 178 ends) and on B0 (-45.4 ps, 168 ends), both listed in `signoff/pending`; the electrical check passed on both, and B0's lock, placement, frozen (130 instances added, 6 cells moved), equiv and rtl checks passed |
+| sign-off of E1 and B0 | configurations `signoff/rxe.e1.toml` (against A0) and `signoff/rxe.b0.toml` (against E1), `make signoff-e1`, `make signoff-b0`; neither has a verdict on r22's layouts: E1's whole run was stopped unfinished (19 checks passed, slack open), B0's was ended by the out-of-memory killer, and parts ran (`--only`): the slack check fails on E1 (-46.4 ps at SS, 178 ends) and on B0 (-45.4 ps, 168 ends), both listed in `signoff/pending`; the electrical check passed on both, and B0's lock, placement, frozen (130 instances added, 6 cells moved), equiv and rtl checks passed |
 | hand-off views | `make views` writes and checks the views of A0 and B0; on r22's A0 and B0, `make check-layout-views` passed 33 checks each |
 | continuous integration | `.ci/run` passed from a clean clone with an empty home folder at commit 830c3c5 in about 17 minutes: the sign-off command's lock, design, bench, coverage and mutants checks, then the flow, the freeze hashes (the clean build reproduced r22's frozen netlist, DEF and GDS), the floorplan, early, ECO room and equivalence checks; the commits after it change only the documents, the run records, the pending list and the recorded sign-off figures |
 
@@ -270,10 +275,14 @@ Still open for B0 and E1:
   beats, up to two a cycle, so the clock runs for that work and stops once
   the walk ends. A0 and E1 pass the same check. This was read from one run
   and is not proved; the check stays as it is, and the miss stays open.
-- Neither E1 nor B0 has had a whole sign-off run: a whole run takes about
-  3 hours here, and one runs at a time. A clean checkout's `make signoff`
-  runs three whole sign-off runs after the builds, and has not been run in
-  one piece.
+- Neither E1 nor B0 has a sign-off verdict. A whole run takes about three
+  hours here, and two side by side do not fit in memory: E1's whole run was
+  stopped after 2.6 hours with its macros, power, IR, routing and goals
+  checks and the constraint audit's four (clocks, sdc, exceptions,
+  constrained) still running or waiting, and B0's, started beside it, was
+  ended by the out-of-memory killer. A clean checkout's `make signoff` runs
+  three whole sign-off runs after the builds, and has not been run in one
+  piece.
 - The late-wake case runs only with the probes, since it places its
   trials from the stall monitor's records, so the sign-off command's bench
   on B0 does not run it.
@@ -360,17 +369,17 @@ Still open for B0 and E1:
   on r20's A0; 58.1 um on release 1.0's, where sign-off measured 41.4 ps of
   clock slew at TT against 60). The sign-off command's clocks check, which
   measures that slew, has not run on r22's E1 or B0.
-- On E1's and B0's sources of r21 (the sign-off command's mutants check on
-  each; not run on r22's sources), mutant 18 survives besides 94 and 103 (the APB launch mutant, 102
-  on A0): it holds ECO 1's refill compare in `refill_now` at 1, so a
+- On E1's sources of r22 (the sign-off command's mutants check in E1's
+  unfinished whole run) and on E1's and B0's sources of r21, mutant 18
+  survives besides 94 and 103 (the APB launch mutant, 102 on A0): it holds ECO 1's refill compare in `refill_now` at 1, so a
   refill of any socket counted in a refusing service wakes the refused
   request a cycle later and holds the headers for a cycle. The sign-off
   command's bench runs without the probes, and its port-level checks allow
   the spurious wake (read from the RTL). The same change survived on release
   1.0's B0 (r17, r18) as mutant 17, and the B0 bench with the probes (`make
   bench-b0`) killed it on a copy of release 1.0's B0 RTL ("lane 0 served in
-  cycle 47593 while parked", stress run with seed 2); it has not been run on
-  r21's sources.
+  cycle 47593 while parked", stress run with seed 2); that bench has not
+  been run against the mutant on r21's or r22's sources.
 
 ## Layout of the repository
 
