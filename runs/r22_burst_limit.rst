@@ -76,9 +76,9 @@ Final report of the flow (``build/rxe/6_final.log``)::
     slack hold func FF worst 12.12 total 0.00 failing 0
     slack setup shift SS worst 273.27 total 0.00 failing 0
 
-The own checks on the routed layout (``make own-checks
-CHECK_LAYOUT=build/rxe/6_final``, and the ECO room on the placed layout as
-CI runs it) passed: scan shift on 16 chains of 1,999 flops, 29 control
+The own checks (``make own-checks CHECK_LAYOUT=build/rxe/6_final``: scan
+shift and SLVT on the routed layout, four-state reset and clock gating on
+the RTL, and the ECO room on the placed layout as CI runs it) passed: scan shift on 16 chains of 1,999 flops, 29 control
 outputs known in all 1,448 samples after both resets, SLVT 11.1% (15,855
 of 143,021 routed logic cells), 197 gated clocks stopped through 170 idle
 windows, and ECO room with 10,446 and 7,523 slots of eight free sites near
@@ -342,8 +342,9 @@ B0, before its row was listed::
     PASS  rtl          6 of 6 items passed, 439 s
     figures: cells_added=130 cells_removed=39 cells_resized=14 cells_moved=6 ...
 
-Own checks of the ECO layouts (``make own-checks`` with each layout and its
-sources, as ``make signoff`` runs them): on E1 all pass (scan shift on 16
+Own checks of the ECO revisions (``make own-checks`` with each layout and
+its sources, as ``make signoff`` runs them; the four-state reset and clock
+gating checks simulate the revision's RTL): on E1 all pass (scan shift on 16
 chains of 1,999 to 2,019 flops, four-state reset, SLVT 11.1%, clock
 gating). On B0, scan shift, four-state reset and SLVT (11.1%) pass, and
 the clock gating check fails::

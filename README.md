@@ -104,8 +104,9 @@ the floorplan stage's report) fills to 56.6%.
 The netlist and routed database of A0 are frozen at commit 95c9688 (run
 r22). The sha256 of its synthesized netlist, final DEF and GDS stand in
 `runs/a0_freeze.sha256`, and CI checks every build against them (`make
-check-freeze`); a build from an empty build folder at commit 3265088 reproduced all
-three, and so did the clean clone of the CI rehearsal at commit 830c3c5.
+check-freeze`); a build from an empty build folder at commit 3265088
+reproduced all three, and so did the clean clone of the CI rehearsal at
+commit 830c3c5.
 The ECO layouts of r22 are built on that database. A0's RTL,
 constraints and flow scripts change only for a fault that a report or test
 shows, and any such change repeats the whole A0 sign-off.
@@ -116,9 +117,11 @@ These are the figures of the current design's A0 (run r22, frozen at
 commit 95c9688). Timing comes from the sign-off command's slack check in
 the whole A0 run of r22 at commit 0045463 (extracted parasitics, 5% OCV and
 the clock uncertainty) and from the flow's own extraction, in ps. The rates
-come from the sign-off command's bench in that run. The own checks ran on
-the routed layout (`make own-checks CHECK_LAYOUT=build/rxe/6_final`), the
-ECO room check on the placed one, as CI runs it.
+come from the sign-off command's bench in that run. Of the own checks,
+scan shift and SLVT ran on the routed layout (`make own-checks
+CHECK_LAYOUT=build/rxe/6_final`), the four-state reset and clock gating
+checks simulate the RTL, and the ECO room check ran on the placed layout,
+as CI runs it.
 
 | target | limit | measured, r22 |
 |---|---|---|
@@ -242,7 +245,7 @@ layouts; none is left over from an earlier A0.
 | new flops on clock leaves | existing leaves of the unit's branch | 42 on 21 leaves, 35 beyond their leaf's reach, farthest leaf buffer 77.6 um | 14 on 8 leaves, 14 beyond their leaf's reach, farthest leaf buffer 30.6 um |
 | scan chains | within 1% | 1,999 to 2,019 flops | 1,999 to 2,019 flops |
 | equivalence checker against the patched RTL, scan held off | proved | proved equal | proved equal; the sign-off command's equiv and rtl checks also passed on B0 alone (`--only`) |
-| own checks (scan shift, four-state reset, SLVT, clock gating) | pass | pass, SLVT 11.1% | scan, reset and SLVT (11.1%) pass; **clock gating fails** (below) |
+| own checks (scan shift, four-state reset, SLVT, clock gating) | pass | pass, SLVT 11.1% | scan, reset and SLVT (11.1%) pass; **clock gating fails** on B0's RTL (below) |
 
 Still open for B0 and E1:
 
@@ -266,15 +269,16 @@ Still open for B0 and E1:
   The count is the stall logic's own (42 registers with their next-state
   logic, the lanes' answers and the continuation pick, the refill's socket
   compares, 15 copied enable gates).
-- B0's own clock gating check fails: in the backlog run, the staging
-  buffer's gated clock runs 46 edges into an idle window, up to 145 cycles
-  after the ports went quiet, where the check allows 100 to drain. A
-  scratch copy of the check's bench with a monitor of the staging clock's
-  enable terms (not committed) shows that the release of consumed beats
-  (`first_ready`) holds it alone: the release pointer still walks consumed
-  beats, up to two a cycle, so the clock runs for that work and stops once
-  the walk ends. A0 and E1 pass the same check. This was read from one run
-  and is not proved; the check stays as it is, and the miss stays open.
+- B0's own clock gating check, which simulates B0's RTL, fails: in the
+  backlog run, the staging buffer's gated clock runs 46 edges into an idle
+  window, up to 145 cycles after the ports went quiet, where the check
+  allows 100 to drain. A scratch copy of the check's bench with a monitor
+  of the staging clock's enable terms (not committed) shows that the
+  release of consumed beats (`first_ready`) holds it alone: the release
+  pointer still walks consumed beats, up to two a cycle, so the clock runs
+  for that work and stops once the walk ends. A0 and E1 pass the same
+  check. This was read from one run and is not proved; the check stays as
+  it is, and the miss stays open.
 - Neither E1 nor B0 has a sign-off verdict. A whole run takes about three
   hours here, and two side by side do not fit in memory: E1's whole run was
   stopped after 2.6 hours with its macros, power, IR, routing and goals
